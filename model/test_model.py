@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+"""Hand-computed checks of the remosaic reference model."""
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import remosaic_model as model
+
+WIDTH = 96
+EMPTY = (False, 0, (0, 0, 0, 0))
+
+
+def beat(data, last=0, start=0, configuration=0):
+    return (data & 0xFFFF) | (last << 16) | (start << 17) | (configuration << 18)
+
+
+def packet(address, values):
+    words = [beat(0xC000 | address, last=int(not values), configuration=1)]
+    for number, value in enumerate(values):
+        words.append(beat(value, last=int(number == len(values) - 1), configuration=1))
+    return words
+
+
+def frame_words(image):
+    words = []
+    for row, line in enumerate(image):
+        for column, sample in enumerate(line):
+            words.append(beat(sample, last=int(column == len(line) - 1), start=int(row == 0 and column == 0)))
+    return words
+
+
+def run(words):
+    return model.run([0x10000010] + words + [0xF0000000])
+
+
+def samples_of(engine):
+    return [(word, reference) for word, reference in engine.outputs if not word & (1 << 18)]
+
+
+def status_of(engine):
+    return [word for word, _ in engine.outputs if word & (1 << 18)]
+
+
+def offset_entry(dy, dx, enable=1):
+    return (enable << 6) | ((dy + 3) << 3) | (dx + 3)
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_reciprocal_of_example(self):
+        self.assertEqual(model.reciprocal(200), (7, 1310))
+        self.assertEqual(model.reciprocal(1), (0, 2048))
+        self.assertEqual(model.reciprocal(4095), (11, 1032))
+        self.assertEqual(model.reciprocal(5100), (12, 1659))
+
+    def test_aggregation_example(self):
+        exponents = [200] + [0] * 15
+        features = (3, -2, 7, 1)
+        for sample in (0, 1, 300, 512, 513, 700, 1023):
+            candidates = [(True, sample, features)] + [EMPTY] * 15
+            expected = sample if sample <= 512 else sample - 1
+            self.assertEqual(model.aggregate(sample, features, candidates, exponents, 0), expected, sample)
+
+    def test_two_candidates(self):
+        # Scores 10 and 6 with G = 1 give d = 0 and 2, so e = 128 and 64,
+        # S = 192, p = 7, u = 32, rcp = 1365, weights 1365 and 682, and
+        # A = 1365 * 100 + 682 * 400 = 409300, y = 410324 >> 11 = 200.
+        centre = (1, 1, 0, 0)
+        candidates = [(True, 100, (5, 5, 0, 0)), (True, 400, (3, 3, 0, 0))] + [EMPTY] * 14
+        exponents = [128, 96, 64] + [0] * 13
+        self.assertEqual(model.aggregate(55, centre, candidates, exponents, 1), 200)
+
+    def test_fallback_when_sum_is_zero(self):
+        candidates = [(True, 900, (1, 0, 0, 0))] * 4 + [EMPTY] * 12
+        self.assertEqual(model.aggregate(321, (9, 0, 0, 0), candidates, [0] + [50] * 15, 0), 321)
+        self.assertEqual(model.aggregate(321, (9, 0, 0, 0), [EMPTY] * 16, [255] * 16, 0), 321)
+
+    def test_clip(self):
+        candidates = [(True, 1023, (0, 0, 0, 0))] * 2 + [EMPTY] * 14
+        self.assertEqual(model.aggregate(0, (0, 0, 0, 0), candidates, [255] * 16, 0), 1023)
+
+    def test_projection_rounding(self):
+        weights = [[[-9, 0, 0, 0]] * 4] * 4
+        self.assertEqual(model.project(weights, 4, 0, (100, 0, 0, 0))[0], -56)
+        self.assertEqual(model.project(weights, 0, 0, (100, 0, 0, 0))[0], -128)
+        self.assertEqual(model.project(weights, 1, 0, (7, 0, 0, 0))[0], -31)
+
+
+class Configuration(unittest.TestCase):
+
+    def test_register_rules(self):
+        config = model.Configuration(16)
+        for value, width in ((102, 100), (10, 96), (0x3FFF, 8192), (0xC061, 96), (8195, 8192)):
+            config.write(0x000, value)
+            self.assertEqual(config.width, width, value)
+        for value, height in ((3, 8), (0xFFFF, 16383), (0x4009, 9)):
+            config.write(0x001, value)
+            self.assertEqual(config.height, height, value)
+        config.write(0x002, 0xFFF5)
+        self.assertEqual(config.feature_shift, 5)
+        config.write(0x010 + 16 * 2 + 4 * 3 + 1, 0x12F0)
+        self.assertEqual(config.weights[2][3][1], -16)
+        self.assertTrue(config.write(0x100 + 32 * 5 + 15, 0xFF9B))
+        self.assertEqual(config.offsets[5][15], 0x1B)
+        self.assertFalse(config.write(0x100 + 32 * 5 + 16, 0x5B))
+        self.assertFalse(config.write(0x050, 1))
+        self.assertFalse(config.write(0x300, 1))
+
+
+def direct_frame(image, config):
+    """Every output of a frame computed straight from the whole image."""
+    height, width = len(image), len(image[0])
+    features = []
+    for row in range(height):
+        features.append([])
+        for column in range(width):
+            north, west = max(row - 1, 0), max(column - 1, 0)
+            taps = (image[row][column], image[row][west], image[north][column], image[north][west])
+            plane = model.input_plane(row, column)
+            features[row].append(model.project(config.weights, config.feature_shift, plane, taps))
+    offsets = model.decode_offsets(config.offsets)
+    outputs = []
+    for row in range(height):
+        for column in range(width):
+            candidates = []
+            for offset in offsets[model.phase(row, column)]:
+                if offset and 0 <= row + offset[0] < height and 0 <= column + offset[1] < width:
+                    y, x = row + offset[0], column + offset[1]
+                    candidates.append((True, image[y][x], features[y][x]))
+                else:
+                    candidates.append(EMPTY)
+            outputs.append(model.aggregate(image[row][column], features[row][column], candidates,
+                                           config.exponents, config.score_shift))
+    return outputs
+
+
+def random_setup(rng, width, height):
+    config = model.Configuration(16)
+    values = [width, height, rng.randrange(8, 12), rng.randrange(6, 10)]
+    values += [0] * 12 + [rng.randrange(-127, 128) & 0xFFFF for _ in range(64)] + [0] * 16
+    values += [max(0, 255 - 40 * d + rng.randrange(-5, 6)) for d in range(16)]
+    words = packet(0x000, values)
+    table = [rng.randrange(128) | (0x40 if rng.random() < 0.8 else 0) for _ in range(16 * 32)]
+    words += packet(0x100, table)
+    for address, value in enumerate(values):
+        config.write(address, value)
+    for index, value in enumerate(table):
+        config.write(0x100 + index, value)
+    return config, words
+
+
+class Stream(unittest.TestCase):
+
+    def test_stream_matches_direct_computation(self):
+        rng = random.Random(11)
+        width, height = 100, 9
+        config, words = random_setup(rng, width, height)
+        image = [[rng.randrange(1024) for _ in range(width)] for _ in range(height)]
+        stream = frame_words(image)
+
+        # line 4 is cut short after 40 samples, so the engine pads it with zeros
+        cut = 4 * width + 39
+        stream[cut] |= 1 << 16
+        del stream[cut + 1:5 * width]
+        padded = [list(line) for line in image]
+        padded[4][40:] = [0] * (width - 40)
+
+        engine = run(words + stream)
+        outputs = samples_of(engine)
+        self.assertEqual([word & 0x3FF for word, _ in outputs], direct_frame(padded, config))
+        self.assertEqual(status_of(engine)[-9 + 4] & 0xFFFF, 1)
+
+        kinds = [reference.kind for _, reference in outputs]
+        self.assertEqual(kinds.count(model.Reference.NONE), width - 40 + 3)
+        self.assertEqual(kinds.count(model.Reference.FLUSH), 3 * width)
+
+    def test_feature_at_corners(self):
+        words = packet(0x000, [WIDTH, 8, 4])
+        words += packet(0x010 + 4 * 1, [2, 0xFFFC, 5, 7])
+        words += packet(0x010 + 16 * 1 + 4 * 2, [2, 0xFFFD, 5, 7])
+        line = [0] * WIDTH
+        line[0], line[WIDTH - 2], line[WIDTH - 1] = 100, 40, 100
+        engine = run(words + frame_words([line]))
+        features = engine.frame.features[0]
+
+        # (0, 0): every tap is the sample, so plane 0 feature 1 sums (2 - 4 + 5 + 7) * 100.
+        self.assertEqual(features[0][1], 63)
+
+        # (0, 95): plane 1, north taps clamp to line 0, s = 7 * 100 + 4 * 40 = 860.
+        self.assertEqual(model.input_plane(0, WIDTH - 1), 1)
+        self.assertEqual(features[WIDTH - 1][2], 54)
+
+    def test_aggregation_example_in_frame(self):
+        # Phase 0 takes only its own sample with e = 200, every other phase has no candidate.
+        words = packet(0x000, [WIDTH, 8])
+        words += packet(0x060, [200])
+        words += packet(0x100, [offset_entry(0, 0)])
+        rng = random.Random(5)
+        image = [[rng.randrange(1024) for _ in range(WIDTH)] for _ in range(8)]
+        engine = run(words + frame_words(image))
+        outputs = samples_of(engine)
+        self.assertEqual(len(outputs), WIDTH * 8)
+        for number, (word, _) in enumerate(outputs):
+            row, column = divmod(number, WIDTH)
+            sample = image[row][column]
+            if row % 4 == 0 and column % 4 == 0:
+                expected = sample if sample <= 512 else sample - 1
+            else:
+                expected = sample
+            self.assertEqual(word & 0x3FF, expected, (row, column))
+            self.assertEqual(word >> 16 & 1, int(column == WIDTH - 1))
+            self.assertEqual(word >> 17 & 1, int(number == 0))
+
+    def test_latency_references(self):
+        words = packet(0x000, [WIDTH, 8])
+        first = len(words)
+        engine = run(words + frame_words([[1] * WIDTH] * 8))
+        outputs = samples_of(engine)
+        last = first + 8 * WIDTH - 1
+        for row, column in ((0, 0), (0, WIDTH - 1), (4, 50), (4, WIDTH - 2)):
+            reference = outputs[row * WIDTH + column][1]
+            self.assertEqual(reference.kind, model.Reference.INPUT)
+            self.assertEqual(reference.index, first + (row + 3) * WIDTH + min(column + 3, WIDTH - 1))
+        for row, column, shift in ((5, 0, 3), (5, WIDTH - 1, WIDTH - 1), (7, 10, 2 * WIDTH + 13)):
+            reference = outputs[row * WIDTH + column][1]
+            self.assertEqual((reference.kind, reference.index, reference.shift), (model.Reference.FLUSH, last, shift))
+        self.assertEqual(reference.word(), (1 << 62) | (last << 32) | shift)
+
+    def test_status_packets(self):
+        words = [beat(7)]
+        words += packet(0x001, [8])
+        words += [beat(0xB000, last=1, configuration=1)]
+        words += packet(0x000, [WIDTH])
+        words += frame_words([[3] * WIDTH] * 2)
+        words += [beat(9, start=1, last=1)]
+        engine = run(words)
+        status = status_of(engine)
+        self.assertEqual(len(status), 4 * 9)
+        fields = [[word & 0xFFFF for word in status[i:i + 9]] for i in range(0, len(status), 9)]
+        self.assertEqual(fields[0], [0x5002, 16, 0, 0, 0, 0, 1, 0, 0])
+        self.assertEqual(fields[1], [0x5002, 16, 0, 0, 0, 0, 1, 0, 1])
+        self.assertEqual(fields[2], [0x5002, 16, 0, 0, 0, 0, 1, 0, 1])
+        self.assertEqual(fields[3], [0x5005, 16, 1, 0, 0, 0, 1, 1, 1])
+        self.assertEqual([word >> 16 & 7 for word in status[:9]], [4] * 8 + [5])
+        self.assertEqual(samples_of(engine), [])
+
+    def test_early_end_lines(self):
+        words = packet(0x000, [WIDTH, 8])
+        image = [[5] * WIDTH] * 5
+        mid_line = frame_words(image) + [beat(5)] * 10 + [beat(1, start=1)]
+        engine = run(words + mid_line)
+        outputs = samples_of(engine)
+        self.assertEqual(len(outputs), 3 * WIDTH)
+        status = [word & 0xFFFF for word in status_of(engine)]
+        self.assertEqual(status[-9:], [0x5005, 16, 1, 3, 0, 0, 0, 1, 0])
+
+        boundary = frame_words(image) + [beat(1, start=1)]
+        engine = run(words + boundary)
+        self.assertEqual(len(samples_of(engine)), 2 * WIDTH)
+        self.assertEqual(status_of(engine)[-9 + 3] & 0xFFFF, 2)
+
+
+if __name__ == "__main__":
+    unittest.main()
