@@ -1,0 +1,176 @@
+// Raw line-buffer slot. The stored line streams out of the active word, one
+// sample per input shift, while the standby word holds the next word, read one
+// word ahead. In the write slot the new samples enter the top of the active
+// word, so at each word boundary the finished word moves to the standby word
+// and is written from there, then the standby word takes the next read.
+module rmx_raw_slot #(
+    parameter SLOT = 0
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        test_enable,
+    input  wire        scan_en,
+
+    input  wire        shift_valid,
+    input  wire        shift_self,
+    input  wire [12:0] shift_col,
+    input  wire [9:0]  shift_sample,
+    input  wire [2:0]  shift_slot,
+    input  wire [13:0] cfg_width,
+
+    output wire [9:0]  rd_sample
+);
+
+    wire         input_shift;
+    wire         write_slot;
+    wire         boundary;
+    wire [13:0]  remaining;
+    wire [9:0]   fetch_word;
+    wire [119:0] packed_word;
+    wire [119:0] landing_data;
+    wire         landing_load;
+    wire         standby_load;
+    wire         active_clk;
+    wire         standby_clk;
+    wire [119:0] read_data_0;
+    wire [119:0] read_data_1;
+    wire [119:0] read_data_2;
+
+    reg  [3:0]   sample_index;
+    reg          boundary_next;
+    reg          line_end_next;
+    reg  [9:0]   current_word;
+    reg          fetch_wraps;
+    reg          read_due;
+    reg  [2:0]   request_enable;
+    reg          request_write;
+    reg  [7:0]   request_address;
+    reg  [2:0]   landing;
+    reg  [119:0] active_word;
+    reg  [119:0] standby_word;
+    reg  [119:0] finished_word;
+
+    // Shift decode
+    assign input_shift = shift_valid & ~shift_self;
+    assign write_slot = shift_slot == SLOT;
+    assign boundary = input_shift & boundary_next;
+    assign remaining = cfg_width - {1'b0, shift_col};
+
+    // Word position
+    always @(posedge clk) begin
+        if (rst) begin
+            sample_index <= 4'd0;
+            boundary_next <= 1'b0;
+            line_end_next <= 1'b0;
+            current_word <= 10'd0;
+            fetch_wraps <= 1'b0;
+        end else if (input_shift) begin
+            sample_index <= boundary ? 4'd0 : sample_index + 4'd1;
+            boundary_next <= remaining == 14'd2 || (!boundary_next && sample_index == 4'd10);
+            line_end_next <= remaining == 14'd2;
+            if (boundary) begin
+                current_word <= line_end_next ? 10'd0 : current_word + 10'd1;
+                fetch_wraps <= remaining >= 14'd2 && remaining <= 14'd13;
+            end
+        end
+    end
+
+    // The read follows the boundary by one cycle, so the write of the finished word goes first
+    assign fetch_word = fetch_wraps ? 10'd0 : current_word + 10'd1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_due <= 1'b0;
+            request_enable <= 3'd0;
+            landing <= 3'd0;
+        end else begin
+            read_due <= boundary;
+            landing <= request_enable & {3{~request_write}};
+            if (boundary && write_slot)
+                request_enable <= 3'd1 << current_word[9:8];
+            else if (read_due)
+                request_enable <= 3'd1 << fetch_word[9:8];
+            else
+                request_enable <= 3'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        request_write <= boundary;
+        request_address <= boundary ? current_word[7:0] : fetch_word[7:0];
+    end
+
+    // Word registers
+    assign packed_word = {shift_sample, active_word[119:10]};
+
+    // A short last word (W mod 12 of 4 or 8) is moved down to start at sample 0
+    always @(*) begin
+        case (sample_index[3:2])
+            2'd2:    finished_word = packed_word;
+            2'd1:    finished_word = packed_word >> 40;
+            default: finished_word = packed_word >> 80;
+        endcase
+    end
+
+    assign landing_data = (read_data_0 & {120{landing[0]}})
+                        | (read_data_1 & {120{landing[1]}})
+                        | (read_data_2 & {120{landing[2]}});
+    assign landing_load = |landing;
+    assign standby_load = landing_load | (boundary & write_slot);
+
+    rmx_clock_gate u_active_gate (
+        .clk         (clk),
+        .enable      (input_shift | rst),
+        .test_enable (test_enable),
+        .gated_clk   (active_clk)
+    );
+
+    rmx_clock_gate u_standby_gate (
+        .clk         (clk),
+        .enable      (standby_load | rst),
+        .test_enable (test_enable),
+        .gated_clk   (standby_clk)
+    );
+
+    always @(posedge active_clk) begin
+        active_word <= boundary ? standby_word : packed_word;
+    end
+
+    always @(posedge standby_clk) begin
+        standby_word <= landing_load ? landing_data : finished_word;
+    end
+
+    assign rd_sample = active_word[9:0];
+
+    // Macros
+    rmx_sram_raw u_sram_0 (
+        .clk             (clk),
+        .scan_en         (scan_en),
+        .request_enable  (request_enable[0]),
+        .request_write   (request_write),
+        .request_address (request_address),
+        .request_data    (standby_word),
+        .read_data       (read_data_0)
+    );
+
+    rmx_sram_raw u_sram_1 (
+        .clk             (clk),
+        .scan_en         (scan_en),
+        .request_enable  (request_enable[1]),
+        .request_write   (request_write),
+        .request_address (request_address),
+        .request_data    (standby_word),
+        .read_data       (read_data_1)
+    );
+
+    rmx_sram_raw u_sram_2 (
+        .clk             (clk),
+        .scan_en         (scan_en),
+        .request_enable  (request_enable[2]),
+        .request_write   (request_write),
+        .request_address (request_address),
+        .request_data    (standby_word),
+        .read_data       (read_data_2)
+    );
+
+endmodule

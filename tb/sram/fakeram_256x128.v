@@ -1,0 +1,27 @@
+// Simulation model of the 256x128 single-port SRAM macro
+module fakeram_256x128 (
+    output reg  [127:0] rd_out,
+    input  wire [7:0]   addr_in,
+    input  wire         we_in,
+    input  wire [127:0] wd_in,
+    input  wire         clk,
+    input  wire         ce_in
+);
+
+    reg [127:0] memory [0:255];
+
+    // Read data is only defined after a read edge, so a capture on any later edge fails
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+                rd_out <= {128{1'bx}};
+            end else begin
+                rd_out <= memory[addr_in];
+            end
+        end else begin
+            rd_out <= {128{1'bx}};
+        end
+    end
+
+endmodule
