@@ -230,6 +230,39 @@ class Stream(unittest.TestCase):
             self.assertEqual((reference.kind, reference.index, reference.shift), (model.Reference.FLUSH, last, shift))
         self.assertEqual(reference.word(), (1 << 62) | (last << 32) | shift)
 
+    def test_long_line(self):
+        rng = random.Random(12)
+        width, height = 96, 8
+        config, words = random_setup(rng, width, height)
+        image = [[rng.randrange(1024) for _ in range(width)] for _ in range(height)]
+        stream = frame_words(image)
+        cut = 2 * width + width - 1
+        stream[cut] &= ~(1 << 16)
+        stream[cut + 1:cut + 1] = [beat(1), beat(2), beat(3, last=1)]
+        engine = run(words + stream)
+        self.assertEqual([word & 0x3FF for word, _ in samples_of(engine)], direct_frame(image, config))
+        self.assertEqual([word & 0xFFFF for word in status_of(engine)[-9:]],
+                         [0x5001, 16, 1, 8, 0, 1, 3, 0, 0])
+
+    def test_reset_restores_configuration(self):
+        rng = random.Random(13)
+        config, words = random_setup(rng, WIDTH, 8)
+        image = [[rng.randrange(1024) for _ in range(WIDTH)] for _ in range(8)]
+        stream = frame_words(image)
+        engine = run(words + stream[:5 * WIDTH + 40] + [0x20000004] + packet(0x000, [WIDTH, 8]) + stream)
+        outputs = engine.outputs
+        marker = [number for number, (word, _) in enumerate(outputs) if word == model.RESET_MARKER]
+        self.assertEqual(len(marker), 1)
+        before = [word for word, _ in outputs[:marker[0]] if not word & (1 << 18)]
+        self.assertEqual(len(before), 2 * WIDTH + 37)
+        self.assertEqual(outputs[marker[0]][1].kind, model.Reference.RESET)
+
+        # every register is back to 0, so every output is its centre sample
+        after = outputs[marker[0] + 1:]
+        self.assertEqual([word & 0xFFFF for word, _ in after[:9]], [0x5002, 16, 0, 0, 0, 0, 0, 0, 0])
+        self.assertEqual([word & 0x3FF for word, _ in after[9:9 + 8 * WIDTH]], [x for line in image for x in line])
+        self.assertEqual(after[9][1].index, len(words) + 5 * WIDTH + 40 + 3 + 3 * WIDTH + 3)
+
     def test_status_packets(self):
         words = [beat(7)]
         words += packet(0x001, [8])
