@@ -459,11 +459,11 @@ def case_pause():
     pauses = {
         0: {width - 1: 10},
         2: {0: 1},
-        3: {0: 2},
+        3: {0: 2, width - 1: 1},
         4: {0: 3, 1: 6},
-        5: {1: 1},
-        6: {1: 5},
-        7: {2: 4},
+        5: {1: 1, width - 1: 2},
+        6: {1: 5, width - 1: 7},
+        7: {0: 1, 2: 4},
     }
     stream.frame(scene(rng, width, height), pauses=pauses)
     stream.idle(blanking(width))
