@@ -9,10 +9,12 @@ module ICGx2_ASAP7_75t_L (
 
     reg enable_latch;
 
+    /* verilator lint_off LATCH */
     always @(CLK or ENA or SE) begin
         if (!CLK)
             enable_latch = ENA | SE;
     end
+    /* verilator lint_on LATCH */
 
     assign GCLK = CLK & enable_latch;
 
