@@ -49,7 +49,9 @@ beat. A shorter gap only delays the next beat.
 
 A beat with ``s_axis_tuser[1]`` high is a configuration beat, whatever
 ``s_axis_tuser[0]`` holds. Configuration beats form packets that end with
-``s_axis_tlast``.
+``s_axis_tlast``. A sample beat that arrives before a packet's last beat ends
+the packet as if the beat before it had been the last. The packet is then
+answered as usual and the sample beat is handled after it.
 
 Output stream
 -------------
@@ -113,7 +115,9 @@ Beat  Content
 ====  ==========================================================================
 
 One status packet is sent after every frame and one after every accepted
-configuration packet, including one with a bad header.
+configuration packet, including one with a bad header. A status packet
+carries the counters as they were in the cycle in which it was requested, so
+beats dropped while it waits or is sent count in the next one.
 
 Frames and configuration
 ------------------------

@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan of the remosaic engine was reviewed against the block owner's
+requirements before any design work, by reviewers who had no part in it. They
+worked concrete cases through the plan and reported only faults that they
+could show. A second reading of the plan added three cases (DR-15 to DR-17).
+The table keeps each failing case, the fix that the specification
+(doc/plan.rst, doc/interface.rst) now carries, and the test or run that covers
+it. A run named ``test=NAME`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - After power-up or a scan shift, a minimum-length reset with no packet
+       leaves gated configuration banks, counters and FIFO pointers at X or at
+       the shifted pattern, so ``m_axis_tvalid`` is X.
+     - Every clock gate's enable includes the reset, the minimum length covers
+       the gate's cycle, and ready and valid are released last.
+     - Four-state reset check (scripts/xcheck), ``test=reset_mid``.
+   * - DR-2
+     - serious
+     - ``m_axis_tready`` low for 10 cycles mid-frame with the source always
+       valid. The FIFO stays full and every later sample waits as many cycles
+       as there are credits, which could exceed 32.
+     - At most 28 samples in flight, a 25-cycle pipeline, and credits taken by
+       the flush and drain shifts too. The worst latency is 31 cycles.
+     - ``test=stall`` checks every sample's latency against 32.
+   * - DR-3
+     - serious
+     - W = 24 with no blanking: word 0 of line r is read for line r+1 before
+       its write has landed, so the first features of the line are wrong.
+     - Smallest W raised to 96, and a word of line r is read for line r+1 only
+       after its write.
+     - ``test=small_w`` (W = 96, no horizontal blanking) against the model.
+   * - DR-4
+     - serious
+     - A 10 um pin channel of a north-row pair would have to hold 532 launch
+       registers in rows too short for taps, so placement and the tap rule
+       fail.
+     - Channels carry pin escape only and hold no cells. Launch registers sit
+       at the channel mouths, and taps are placed by script beside macros.
+     - ``signoff run --early`` on the placed design (taps) and the floorplan
+       check in CI (keep-outs).
+   * - DR-5
+     - serious
+     - The kit update swaps SLVT flops to LVT (17 to 20 ps each) and adds 12%
+       wire capacitance, more than the slack that the plan kept.
+     - Flops and clock buffers are LVT, SLVT logic only where timing needs it,
+       at least 35 ps of setup slack kept, and a trial of the update on the
+       first routed database sets the final margin.
+     - Trial of the update on the first routed database (not run yet).
+   * - DR-6
+     - serious
+     - An own trunk with many clock gates left gated branches unbalanced,
+       84 ps of skew against the 60 ps limit.
+     - Gates at one level at the leaf clusters, every gated net listed to the
+       tree builder with a bounded skew, insertion and skew measured per tap.
+     - Insertion and skew script after the tree and on the final layout (not
+       run yet).
+   * - DR-7
+     - serious
+     - Sparse M5 to M7 straps over a band of about 1.5 W/mm2 exceed the 3%
+       static drop.
+     - Fine M5 and M6 straps over the band, M7 to M9 mesh, an early drop run on
+       the workload's power with feed points that model the parent's bumps.
+     - Early drop estimate at placement, then the sign-off drop check (not run
+       yet).
+   * - DR-8
+     - serious
+     - A 64 x 16 frame with three line times of blanking: the flush needs
+       3W + 3 shifts, so the next start of frame waits and the throughput
+       figure reads 996.
+     - A minimum vertical blanking of 3W + 32 cycles, and the figure taken over
+       the frame's lines.
+     - ``test=workload`` honours the blanking and prints
+       ``FIGURE samples_per_kcycle``.
+   * - DR-9
+     - minor
+     - A delay-mapped 49:1 select and four INT8 multipliers may cost about
+       5,000 cells a candidate, about 107,000 at K = 16.
+     - The first synthesis counts cells at K = 16 and K = 8, and K is set from
+       the count.
+     - Both synthesis counts in runs/.
+   * - DR-10
+     - minor
+     - The kit's macro models OR a write into the old word and blank the read
+       data after an edge with the enable low, so line rotation reads the OR of
+       two lines.
+     - Own models with the macros' names behind the wrappers, and read data
+       captured on the edge after the read.
+     - Every testbench run, which uses the own models.
+   * - DR-11
+     - minor
+     - A minimum-length reset: ``s_axis_tready`` stays high until the
+       synchronized reset arrives, and units with different fan-out depths
+       leave reset apart.
+     - Reset timing given from the pin, equal fan-out depth, ready released
+       after the last unit.
+     - ``test=reset_mid`` with 4-cycle resets and a transfer in the first cycle
+       after release.
+   * - DR-12
+     - minor
+     - First frame after power-up: masked candidates from unwritten SRAM are X,
+       and weight 0 times X is X in four-state simulation.
+     - Invalid candidates' samples and features forced to zero at the select
+       stage.
+     - Four-state reset check (scripts/xcheck), first frame after power-up.
+   * - DR-13
+     - minor
+     - ``core_rst_n`` held to the 290 ps port budget, and ``scan_en`` held at 1
+       in the flow, which hides shift hold at gated flops.
+     - Reset bounded as an asynchronous input, ``scan_en`` left free in the
+       flow's constraints, no chain ending on the synchronizer's first stage.
+     - ``signoff run --early`` in CI. Hold in mode ``shift`` at sign-off (not
+       run yet).
+   * - DR-14
+     - minor
+     - An early start of frame after line 3 would force padding of up to
+       (H-3) x W samples with the input stalled.
+     - An early start of frame ends the frame after the output line in
+       progress, and the status packet flags it.
+     - ``test=malformed_frames``.
+   * - DR-15
+     - serious
+     - Sample 0 of the next line arrives right after sample W-1 and the source
+       then pauses for 100 cycles. Centres W-2 and W-1 wait for input and leave
+       long after 32 cycles, or a plain self-shift puts an empty column
+       between samples 0 and 1.
+     - Self-shifts whenever a drain shift is owed and no sample is ready. A
+       held self-shift moves only the finished line's columns and keeps the
+       next line's first one or two columns in place.
+     - ``test=pause``.
+   * - DR-16
+     - serious
+     - H is left at 6144 while the source sends 3072-line frames. A packet in
+       the blanking that sets H = 3072 arrives while the engine still waits
+       for lines, so it is discarded, and only a reset recovers.
+     - A configuration beat while a frame is active ends that frame early
+       (as an early start of frame does), and the packet is then accepted.
+     - ``test=malformed_frames``.
+   * - DR-17
+     - serious
+     - With rising-edge flops first in a chain, the first falling-edge flop
+       copies the last rising-edge flop's new bit in the same shift cycle, so
+       each chain holds one bit less than its length and loses a captured
+       value on unload.
+     - Falling-edge flops first in every chain (nearest ``scan_in``) and
+       rising-edge flops last.
+     - Scan shift simulation with each chain's exact length and a distinct
+       unload value from every flop (not run yet).
