@@ -17,10 +17,6 @@ WORD_END = 0xF
 RESET_MARKER = 0x2 << 28
 
 
-class UnspecifiedInput(Exception):
-    pass
-
-
 # Arithmetic
 
 def sat8(value):
@@ -359,8 +355,9 @@ class Engine:
                 self.packet_data(data, last)
             return
 
+        # A sample beat closes an open packet
         if self.packet is not None:
-            raise UnspecifiedInput("sample beat %d inside a configuration packet" % index)
+            self.end_packet()
 
         if start:
             self.discard = False
