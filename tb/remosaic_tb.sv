@@ -1,0 +1,587 @@
+// Self-checking top-level testbench of the remosaic engine
+`timescale 1ns / 1ps
+
+module remosaic_tb;
+
+    localparam int DEPTH = 1 << 17;
+    localparam int LATENCY_LIMIT = 32;
+    localparam int ERROR_LIMIT = 5;
+    localparam int POWER_UP_RESET = 4;
+    localparam int NEVER = 32'h3fff_ffff;
+
+    localparam logic [3:0] WORD_BEAT = 4'h0;
+    localparam logic [3:0] WORD_IDLE = 4'h1;
+    localparam logic [3:0] WORD_RESET = 4'h2;
+    localparam logic [3:0] WORD_END = 4'hf;
+
+    // Fill values that no case file holds, so that a short or missing file shows
+    localparam logic [31:0] UNLOADED = 32'he000_0000;
+    localparam logic [63:0] UNLOADED_LATENCY = 64'hffff_ffff_ffff_ffff;
+
+    // Clock
+    real period_ns;
+    logic core_clk = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 0.714;
+        forever begin
+            #(period_ns / 2.0);
+            core_clk = ~core_clk;
+        end
+    end
+
+    // Ports
+    logic        core_rst_n = 1'b0;
+    logic [15:0] s_axis_tdata = '0;
+    logic [1:0]  s_axis_tuser = '0;
+    logic        s_axis_tlast = 1'b0;
+    logic        s_axis_tvalid = 1'b0;
+    wire         s_axis_tready;
+    wire  [15:0] m_axis_tdata;
+    wire  [1:0]  m_axis_tuser;
+    wire         m_axis_tlast;
+    wire         m_axis_tvalid;
+    logic        m_axis_tready = 1'b0;
+    wire  [15:0] scan_out;
+
+    remosaic dut (
+        .core_clk      (core_clk),
+        .core_rst_n    (core_rst_n),
+        .scan_clk      (1'b0),
+        .scan_mode     (1'b0),
+        .scan_en       (1'b0),
+        .scan_in       (16'h0000),
+        .scan_out      (scan_out),
+        .s_axis_tdata  (s_axis_tdata),
+        .s_axis_tuser  (s_axis_tuser),
+        .s_axis_tlast  (s_axis_tlast),
+        .s_axis_tvalid (s_axis_tvalid),
+        .s_axis_tready (s_axis_tready),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tuser  (m_axis_tuser),
+        .m_axis_tlast  (m_axis_tlast),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready)
+    );
+
+    // Case files
+    logic [31:0] input_words [DEPTH];
+    logic [31:0] expected_words [DEPTH];
+    logic [63:0] latency_words [DEPTH];
+    int input_count;
+    int expected_count;
+    int beat_total;
+    int reset_total;
+    int marker_total;
+    longint idle_total;
+
+    // Transfer cycle of each input beat, and the m_axis_tready count at that cycle
+    int beat_cycle [DEPTH];
+    int beat_ready_count [DEPTH];
+
+    // Options
+    string test_name;
+    string case_folder;
+    int gap_percent = 0;
+    int stall_percent = 0;
+    int stall_after = NEVER;
+    int stall_cycles = 0;
+    int stall_every = 0;
+    int reset_stall = 0;
+    int drain_cycles = 4000;
+    longint watchdog_cycles = 0;
+    int seed = 1;
+    bit figures = 1'b0;
+    logic [31:0] random_state;
+
+    // Run state
+    int cycle = 0;
+    int error_count = 0;
+    string first_error = "";
+    bit loaded = 1'b0;
+    bit finished = 1'b0;
+
+    int input_pointer = 0;
+    int beat_index = 0;
+    int beats_sent = 0;
+    int idle_left = 0;
+    int reset_left = POWER_UP_RESET;
+    int reset_fall = 0;
+    int reset_rise = NEVER;
+    int reset_length = 0;
+    int reset_delay = 0;
+    bit marker_pending = 1'b0;
+    bit first_after_reset = 1'b1;
+    bit offering = 1'b0;
+    bit source_done = 1'b0;
+
+    int expected_pointer = 0;
+    int outputs_seen = 0;
+    int outputs_skipped = 0;
+    int ready_count = 0;
+    int ready_low_cycle = 0;
+    int idle_output_cycles = 0;
+    int stall_left = 0;
+    int tail_left = -1;
+
+    bit   held_valid = 1'b0;
+    logic [18:0] held_beat;
+
+    int latency_checked = 0;
+    int latency_unchecked = 0;
+    int latency_max = 0;
+    int first_cycle_transfers = 0;
+    longint samples_in = 0;
+    longint sample_offer_cycles = 0;
+
+    // Reporting
+    task automatic report_error(input string message);
+        if (finished)
+            return;
+        error_count++;
+        if (error_count == 1)
+            first_error = message;
+        $display("ERROR cycle %0d: %s", cycle, message);
+        if (error_count >= ERROR_LIMIT)
+            end_run();
+    endtask
+
+    task automatic end_run();
+        if (finished)
+            return;
+        finished = 1'b1;
+        $display("cycles %0d, input beats %0d of %0d, output beats %0d of %0d (%0d skipped at resets)",
+                 cycle, beats_sent, beat_total, outputs_seen, expected_count - marker_total, outputs_skipped);
+        $display("latency checked on %0d samples (largest %0d), unchecked on %0d, transfers in the first cycle after reset %0d",
+                 latency_checked, latency_max, latency_unchecked, first_cycle_transfers);
+        $display("FIGURE cycles %0d", cycle);
+        if (figures && error_count == 0) begin
+            if (sample_offer_cycles == 0 || latency_checked == 0) begin
+                error_count++;
+                first_error = "no sample was offered or checked for latency, so the figures can't be taken";
+            end else begin
+                $display("%0d samples taken in %0d cycles with a sample offered", samples_in, sample_offer_cycles);
+                $display("FIGURE samples_per_kcycle %0d", (1000 * samples_in + sample_offer_cycles / 2) / sample_offer_cycles);
+                $display("FIGURE latency_cycles %0d", latency_max);
+            end
+        end
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+        $finish;
+    endtask
+
+    function automatic int next_random();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return int'(random_state % 100);
+    endfunction
+
+    // Plusargs and case files
+    function automatic string load_case();
+        int handle;
+        int resets_seen;
+        bit ended;
+        string name;
+
+        if (!$value$plusargs("test=%s", test_name))
+            return "no +test=NAME given";
+        void'($value$plusargs("gap=%d", gap_percent));
+        void'($value$plusargs("stall=%d", stall_percent));
+        void'($value$plusargs("stall_after=%d", stall_after));
+        void'($value$plusargs("stall_cycles=%d", stall_cycles));
+        void'($value$plusargs("stall_every=%d", stall_every));
+        void'($value$plusargs("reset_stall=%d", reset_stall));
+        void'($value$plusargs("drain=%d", drain_cycles));
+        void'($value$plusargs("watchdog=%d", watchdog_cycles));
+        void'($value$plusargs("seed=%d", seed));
+        figures = $test$plusargs("figures");
+        if (gap_percent < 0 || gap_percent > 90 || stall_percent < 0 || stall_percent > 90)
+            return "+gap and +stall take 0 to 90 percent";
+        if (reset_stall < 0)
+            return "+reset_stall takes a count of cycles";
+        random_state = 32'h9e37_79b9 ^ seed;
+        if (random_state == 0)
+            random_state = 32'h1;
+
+        if (!$value$plusargs("cases=%s", case_folder))
+            case_folder = "tests/cases";
+        case_folder = {case_folder, "/", test_name};
+        foreach (input_words[i])
+            input_words[i] = UNLOADED;
+        foreach (expected_words[i])
+            expected_words[i] = UNLOADED;
+        foreach (latency_words[i])
+            latency_words[i] = UNLOADED_LATENCY;
+        foreach (beat_cycle[i]) begin
+            beat_cycle[i] = -1;
+            beat_ready_count[i] = 0;
+        end
+
+        name = {case_folder, "/in.hex"};
+        handle = $fopen(name, "r");
+        if (handle == 0)
+            return {"can't open ", name};
+        $fclose(handle);
+        $readmemh(name, input_words);
+        name = {case_folder, "/exp.hex"};
+        handle = $fopen(name, "r");
+        if (handle == 0)
+            return {"can't open ", name};
+        $fclose(handle);
+        $readmemh(name, expected_words);
+        name = {case_folder, "/lat.hex"};
+        handle = $fopen(name, "r");
+        if (handle == 0)
+            return {"can't open ", name};
+        $fclose(handle);
+        $readmemh(name, latency_words);
+
+        // Stimulus
+        ended = 1'b0;
+        beat_total = 0;
+        reset_total = 0;
+        idle_total = 0;
+        for (int i = 0; i < DEPTH && !ended; i++) begin
+            case (input_words[i][31:28])
+                WORD_BEAT: beat_total++;
+                WORD_IDLE: idle_total += input_words[i][23:0];
+                WORD_RESET: begin
+                    if (input_words[i][23:0] < POWER_UP_RESET)
+                        return $sformatf("in.hex word %0d asks for a reset shorter than %0d cycles", i, POWER_UP_RESET);
+                    reset_total++;
+                    idle_total += input_words[i][23:0];
+                end
+                WORD_END: begin
+                    ended = 1'b1;
+                    input_count = i + 1;
+                end
+                default:
+                    return $sformatf("in.hex word %0d is %h, not a beat, idle, reset or end", i, input_words[i]);
+            endcase
+        end
+        if (!ended)
+            return "in.hex has no end word";
+        if (beat_total == 0)
+            return "in.hex holds no beat";
+
+        // Expected beats and their latency references
+        expected_count = 0;
+        while (expected_count < DEPTH && expected_words[expected_count] !== UNLOADED)
+            expected_count++;
+        if (expected_count == 0)
+            return "exp.hex holds no beat";
+        if (expected_count == DEPTH)
+            return "exp.hex is larger than the bench's arrays";
+        marker_total = 0;
+        for (int i = 0; i < DEPTH; i++) begin
+            logic is_marker;
+            if (i >= expected_count) begin
+                if (expected_words[i] !== UNLOADED)
+                    return $sformatf("exp.hex has a hole before word %0d", i);
+                if (latency_words[i] !== UNLOADED_LATENCY)
+                    return $sformatf("lat.hex has more words than exp.hex (%0d)", expected_count);
+                continue;
+            end
+            if (latency_words[i] === UNLOADED_LATENCY)
+                return $sformatf("lat.hex has fewer words than exp.hex (%0d)", expected_count);
+            is_marker = expected_words[i][31:28] == WORD_RESET;
+            if (!is_marker && expected_words[i][31:19] != 0)
+                return $sformatf("exp.hex word %0d is %h", i, expected_words[i]);
+            if (is_marker != (latency_words[i][63:62] == 2'd3))
+                return $sformatf("exp.hex and lat.hex disagree on a reset marker at word %0d", i);
+            if (latency_words[i][63:62] <= 2'd1 && latency_words[i][61:32] >= beat_total)
+                return $sformatf("lat.hex word %0d names input beat %0d of %0d", i, latency_words[i][61:32], beat_total);
+            if (is_marker)
+                marker_total++;
+        end
+        if (marker_total != reset_total)
+            return $sformatf("in.hex has %0d resets and exp.hex %0d markers", reset_total, marker_total);
+
+        if (watchdog_cycles == 0)
+            watchdog_cycles = 3 * (longint'(beat_total) + idle_total + expected_count) * 100 / (100 - gap_percent)
+                              * 100 / (100 - stall_percent) + 50000;
+        return "";
+    endfunction
+
+    initial begin
+        string problem;
+        problem = load_case();
+        if (problem != "") begin
+            $display("BENCH FAIL %s", problem);
+            $finish;
+        end else begin
+            $display("test %s: %0d input beats, %0d idle and reset cycles, %0d expected beats, %0d resets",
+                     test_name, beat_total, idle_total, expected_count - marker_total, reset_total);
+            loaded = 1'b1;
+        end
+    end
+
+    // Source
+    task automatic start_reset();
+        core_rst_n <= 1'b0;
+        reset_left = reset_length;
+        reset_fall = cycle;
+        reset_rise = NEVER;
+        marker_pending = 1'b1;
+    endtask
+
+    task automatic drive_source(input bit transfer);
+        if (transfer) begin
+            beat_cycle[beat_index] = cycle;
+            beat_ready_count[beat_index] = ready_count;
+            beat_index++;
+            beats_sent++;
+            offering = 1'b0;
+            if (cycle == reset_rise + 6)
+                first_cycle_transfers++;
+        end
+
+        if (reset_delay > 0) begin
+            reset_delay--;
+            if (reset_delay == 0)
+                start_reset();
+        end else if (reset_left > 0) begin
+            reset_left--;
+            if (reset_left == 0) begin
+                core_rst_n <= 1'b1;
+                reset_rise = cycle;
+                first_after_reset = 1'b1;
+            end
+        end else if (idle_left > 0) begin
+            idle_left--;
+        end
+
+        while (!offering && !source_done && reset_delay == 0 && reset_left == 0 && idle_left == 0) begin
+            logic [31:0] word;
+            word = input_words[input_pointer];
+            case (word[31:28])
+                WORD_IDLE: begin
+                    idle_left = word[23:0];
+                    input_pointer++;
+                end
+                WORD_RESET: begin
+                    reset_length = word[23:0];
+                    input_pointer++;
+                    if (reset_stall > 0)
+                        reset_delay = reset_stall;
+                    else
+                        start_reset();
+                end
+                WORD_END:
+                    source_done = 1'b1;
+                default: begin
+                    if (!first_after_reset && gap_percent > 0 && next_random() < gap_percent) begin
+                        idle_left = 1;
+                    end else begin
+                        offering = 1'b1;
+                        first_after_reset = 1'b0;
+                        input_pointer++;
+                        s_axis_tdata <= word[15:0];
+                        s_axis_tlast <= word[16];
+                        s_axis_tuser <= word[18:17];
+                    end
+                end
+            endcase
+        end
+        s_axis_tvalid <= offering;
+    endtask
+
+    // Sink
+    task automatic drive_sink();
+        bit ready;
+        ready = 1'b1;
+        if (stall_percent > 0 && next_random() < stall_percent)
+            ready = 1'b0;
+        if (stall_left > 0) begin
+            stall_left--;
+            ready = 1'b0;
+        end else if (stall_cycles > 0 && outputs_seen >= stall_after) begin
+            stall_left = stall_cycles - 1;
+            ready = 1'b0;
+            stall_after = stall_every > 0 ? stall_after + stall_every : NEVER;
+        end
+        if (reset_stall > 0 && (reset_delay > 0 || reset_left > 0 || cycle <= reset_rise + 5))
+            ready = 1'b0;
+        if (tail_left >= 0)
+            ready = 1'b1;
+        // No output is judged before the power-up reset has acted
+        if (cycle <= POWER_UP_RESET + 5)
+            ready = 1'b0;
+        m_axis_tready <= ready;
+    endtask
+
+    // Reset window: ready and valid low from 3 cycles after the fall to 5 cycles after the rise
+    task automatic check_reset_window();
+        if (cycle >= reset_fall + 4 && cycle <= reset_rise + 5) begin
+            if (s_axis_tready !== 1'b0)
+                report_error($sformatf("s_axis_tready is %b %0d cycles after the reset pin fell", s_axis_tready, cycle - reset_fall));
+            if (m_axis_tvalid !== 1'b0)
+                report_error($sformatf("m_axis_tvalid is %b %0d cycles after the reset pin fell", m_axis_tvalid, cycle - reset_fall));
+        end else if (cycle >= reset_fall + 4) begin
+            if ($isunknown({s_axis_tready, m_axis_tvalid}))
+                report_error($sformatf("s_axis_tready %b, m_axis_tvalid %b after reset", s_axis_tready, m_axis_tvalid));
+        end
+        if (cycle == reset_rise + 6 && s_axis_tready !== 1'b1)
+            report_error("s_axis_tready not high in the first cycle after reset release");
+    endtask
+
+    // AXI4-Stream rules at m_axis: a beat offered and not taken stays as it is
+    task automatic check_output_protocol();
+        bit exempt;
+        exempt = cycle >= reset_fall + 2 && cycle <= reset_rise + 6;
+        if (held_valid && !exempt) begin
+            if (m_axis_tvalid !== 1'b1)
+                report_error("m_axis_tvalid fell before its beat was taken");
+            else if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} !== held_beat)
+                report_error($sformatf("m_axis beat changed while held: was %h, now %h",
+                                       held_beat, {m_axis_tuser, m_axis_tlast, m_axis_tdata}));
+        end
+        held_valid = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+        held_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    endtask
+
+    // Output beats against exp.hex, and latency against lat.hex
+    task automatic check_output_beat();
+        logic [31:0] expected;
+        logic [63:0] reference;
+        logic [18:0] actual;
+        int source_beat;
+        int latency;
+        int completing;
+
+        actual = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+        outputs_seen++;
+        if (expected_pointer >= expected_count) begin
+            report_error($sformatf("output beat %0d (%h) is beyond the %0d expected", expected_pointer, actual, expected_count));
+            return;
+        end
+        expected = expected_words[expected_pointer];
+        reference = latency_words[expected_pointer];
+        if (expected[31:28] == WORD_RESET) begin
+            report_error($sformatf("output beat %0d (%h) came where a reset was expected", expected_pointer, actual));
+            return;
+        end
+        if (actual !== expected[18:0]) begin
+            report_error($sformatf("output beat %0d: expected tdata %h tuser %b tlast %b, got tdata %h tuser %b tlast %b",
+                                   expected_pointer, expected[15:0], expected[18:17], expected[16],
+                                   m_axis_tdata, m_axis_tuser, m_axis_tlast));
+        end else if (m_axis_tuser[1] == 1'b0 && m_axis_tdata[15:10] != 6'd0) begin
+            report_error($sformatf("output beat %0d: sample with tdata %h has bits 15:10 set", expected_pointer, m_axis_tdata));
+        end
+
+        source_beat = int'(reference[61:32]);
+        case (reference[63:62])
+            2'd0: begin
+                if (beat_cycle[source_beat] < 0) begin
+                    report_error($sformatf("output beat %0d left before input beat %0d that completes it", expected_pointer, source_beat));
+                end else begin
+                    latency = ready_count - beat_ready_count[source_beat];
+                    latency_checked++;
+                    if (latency > latency_max)
+                        latency_max = latency;
+                    if (latency > LATENCY_LIMIT)
+                        report_error($sformatf("output beat %0d: latency %0d after input beat %0d", expected_pointer, latency, source_beat));
+                end
+            end
+            2'd1: begin
+                // Flush references count from the frame's last sample, and only hold while the link layer kept up
+                if (beat_cycle[source_beat] < 0) begin
+                    report_error($sformatf("output beat %0d left before input beat %0d that ends its frame", expected_pointer, source_beat));
+                end else if (ready_low_cycle > beat_cycle[source_beat]) begin
+                    latency_unchecked++;
+                end else begin
+                    completing = beat_cycle[source_beat] + 1 + int'(reference[31:0]);
+                    latency = cycle - completing;
+                    latency_checked++;
+                    if (latency > latency_max)
+                        latency_max = latency;
+                    if (latency > LATENCY_LIMIT)
+                        report_error($sformatf("output beat %0d: latency %0d after flush shift %0d of the frame ending at input beat %0d",
+                                               expected_pointer, latency, reference[31:0], source_beat));
+                end
+            end
+            default:
+                ;
+        endcase
+        expected_pointer++;
+    endtask
+
+    // Beats that the reset cut off are skipped up to the reset marker
+    task automatic skip_to_marker();
+        while (expected_pointer < expected_count && expected_words[expected_pointer][31:28] != WORD_RESET) begin
+            expected_pointer++;
+            outputs_skipped++;
+        end
+        if (expected_pointer < expected_count)
+            expected_pointer++;
+        else
+            report_error("reset applied, but exp.hex has no marker left");
+    endtask
+
+    // Every cycle
+    always @(posedge core_clk) begin
+        bit s_transfer;
+        bit m_transfer;
+
+        if (loaded && !finished) begin
+            cycle++;
+            s_transfer = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+            m_transfer = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+            if (m_axis_tready === 1'b1)
+                ready_count++;
+            else
+                ready_low_cycle = cycle;
+
+            // Throughput over the frames' sample beats
+            if (s_axis_tvalid && !s_axis_tuser[1] && cycle > reset_rise + 5) begin
+                sample_offer_cycles++;
+                if (s_transfer)
+                    samples_in++;
+            end
+
+            check_reset_window();
+            check_output_protocol();
+            if (m_transfer)
+                check_output_beat();
+            if (m_transfer || !source_done)
+                idle_output_cycles = 0;
+            else if (m_axis_tready === 1'b1)
+                idle_output_cycles++;
+            if (marker_pending && cycle >= reset_fall + 3) begin
+                marker_pending = 1'b0;
+                skip_to_marker();
+            end
+
+            drive_source(s_transfer);
+            drive_sink();
+
+            // End of the run
+            if (tail_left > 0) begin
+                tail_left--;
+                if (tail_left == 0) begin
+                    if (m_axis_tvalid === 1'b1)
+                        report_error($sformatf("an extra beat %h is offered at the end", {m_axis_tuser, m_axis_tlast, m_axis_tdata}));
+                    end_run();
+                end
+            end else if (source_done && tail_left < 0) begin
+                if (expected_pointer == expected_count) begin
+                    tail_left = 200;
+                end else if (idle_output_cycles > drain_cycles) begin
+                    report_error($sformatf("output beat %0d (%h) never came, %0d missing",
+                                           expected_pointer, expected_words[expected_pointer], expected_count - expected_pointer));
+                    end_run();
+                end
+            end
+            if (cycle >= watchdog_cycles) begin
+                report_error($sformatf("watchdog after %0d cycles, at input word %0d and output beat %0d",
+                                       cycle, input_pointer, expected_pointer));
+                end_run();
+            end
+        end
+    end
+
+endmodule
