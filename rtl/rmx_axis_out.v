@@ -36,7 +36,7 @@ module rmx_axis_out #(
 );
 
     localparam DEPTH = 28;
-    localparam [15:0] CANDIDATE_COUNT = CANDIDATES;
+    localparam [31:0] CANDIDATE_COUNT = CANDIDATES;
 
     // FIFO of {last, first, sample}
     reg [11:0] fifo [0:DEPTH-1];
@@ -138,7 +138,7 @@ module rmx_axis_out #(
     always @* begin
         case (beat_number)
             4'd0: status_word = {13'h0a00, snap_code};
-            4'd1: status_word = CANDIDATE_COUNT;
+            4'd1: status_word = CANDIDATE_COUNT[15:0];
             4'd2: status_word = snap_frames;
             4'd3: status_word = snap_lines;
             4'd4: status_word = snap_short;
