@@ -53,7 +53,7 @@
       "+test=workload +figures",
       "+test=config",
       "+test=small_w",
-      "+test=stall +stall_after=1000 +stall_cycles=10",
+      "+test=stall +stall_after=1000 +stall_cycles=10 +stall_every=700",
       "+test=malformed_lines",
       "+test=malformed_frames",
       "+test=reset_mid +reset_stall=8",
