@@ -1,0 +1,4 @@
+# Command lines of the synthesis and layout tools
+
+SYNTHESIS = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit -no_splash -threads 8
