@@ -62,18 +62,23 @@ module rmx_axis_out #(
     wire fifo_empty = fill == 5'd0;
     wire status_start = status_pending & ~line_open;
 
-    // Source of the next output beat
-    wire load_status = out_free & (status_sending | status_start);
-    wire load_fifo = out_free & ~status_sending & ~status_start & ~fifo_empty;
-    wire load_result = out_free & ~status_sending & ~status_start & fifo_empty & result_valid;
-    wire fifo_write = result_valid & ~load_result;
+    // Source of the next output beat once the register is free
+    wire select_status = status_sending | status_start;
+    wire select_fifo = ~select_status & ~fifo_empty;
+    wire select_result = ~select_status & fifo_empty & result_valid;
+
+    wire load_status = out_free & select_status;
+    wire load_fifo = out_free & select_fifo;
+    wire load_result = out_free & select_result;
 
     wire [11:0] fifo_head = fifo[read_pointer];
-    wire [11:0] sample_beat = load_fifo ? fifo_head : {result_last, result_first, result_sample};
+    wire [11:0] sample_beat = select_fifo ? fifo_head : {result_last, result_first, result_sample};
 
     assign status_busy = status_pending | status_sending;
 
-    // FIFO storage, clocked only while results arrive
+    // FIFO storage. A result is always written at the write pointer, which is free
+    // because the credits keep at most 28 samples in flight, and the pointer only
+    // moves when the result stays in the FIFO. So m_axis_tready stays off the enables.
     wire fifo_clk;
 
     rmx_clock_gate u_gate_fifo (
@@ -88,11 +93,16 @@ module rmx_axis_out #(
     generate
         for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_fifo
             always @(posedge fifo_clk) begin
-                if (fifo_write & (write_pointer == entry))
+                if (result_valid & (write_pointer == entry))
                     fifo[entry] <= {result_last, result_first, result_sample};
             end
         end
     endgenerate
+
+    wire [4:0] write_next = (write_pointer == DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
+    wire [4:0] read_next = (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
+    wire [4:0] fill_held = fill + {4'd0, result_valid};
+    wire [4:0] fill_free = fill + {4'd0, result_valid & ~select_result} - {4'd0, select_fifo};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -100,11 +110,11 @@ module rmx_axis_out #(
             read_pointer <= 5'd0;
             fill <= 5'd0;
         end else begin
-            if (fifo_write)
-                write_pointer <= (write_pointer == DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
+            if (result_valid & ~load_result)
+                write_pointer <= write_next;
             if (load_fifo)
-                read_pointer <= (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
-            fill <= fill + {4'd0, fifo_write} - {4'd0, load_fifo};
+                read_pointer <= read_next;
+            fill <= out_free ? fill_free : fill_held;
         end
     end
 

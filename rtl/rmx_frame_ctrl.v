@@ -396,23 +396,52 @@ module rmx_frame_ctrl (
         config_last <= beat_last;
     end
 
-    // Credits, from the s_axis transfer or the engine's own shift to the m_axis transfer
-    wire engine_take = (pad | self_shift) & token;
+    // Credits, from the s_axis transfer or the engine's own shift to the m_axis transfer.
+    // Both outcomes of s_axis_tvalid are prepared, so the port only drives the final selects.
+    wire credit_up = (pad | self_shift) & token;
     wire frame_return = (take_sample & ~token) | drop | take_config;
-    wire [5:0] credit_base = {1'b0, in_flight} + {5'd0, engine_take} - {5'd0, frame_return} - {5'd0, sample_return};
+    wire [1:0] credit_down = {1'b0, frame_return} + {1'b0, sample_return};
+    wire [4:0] flight_base = in_flight + {4'd0, credit_up} - {3'd0, credit_down};
+    wire [4:0] flight_plus = in_flight + 5'd1 + {4'd0, credit_up} - {3'd0, credit_down};
 
-    wire ready_state = ((state_next == IDLE) | (state_next == ACTIVE) | (state_next == PACKET_END) |
-                        (state_next == PACKET_STATUS)) & ~padding_next & ~ending_next;
+    reg credit_after_idle;
+    reg credit_after_transfer;
 
-    assign allow_after_transfer = ready_state & (credit_base < {1'b0, CREDITS - 5'd1});
-    assign allow_after_idle = ready_state & (credit_base < {1'b0, CREDITS});
+    always @* begin
+        case ({credit_up, credit_down})
+            3'b000: credit_after_idle = in_flight < CREDITS;
+            3'b001: credit_after_idle = in_flight < CREDITS + 5'd1;
+            3'b010: credit_after_idle = in_flight < CREDITS + 5'd2;
+            3'b100: credit_after_idle = in_flight < CREDITS - 5'd1;
+            3'b101: credit_after_idle = in_flight < CREDITS;
+            default: credit_after_idle = in_flight < CREDITS + 5'd1;
+        endcase
+
+        case ({credit_up, credit_down})
+            3'b000: credit_after_transfer = in_flight < CREDITS - 5'd1;
+            3'b001: credit_after_transfer = in_flight < CREDITS;
+            3'b010: credit_after_transfer = in_flight < CREDITS + 5'd1;
+            3'b100: credit_after_transfer = in_flight < CREDITS - 5'd2;
+            3'b101: credit_after_transfer = in_flight < CREDITS - 5'd1;
+            default: credit_after_transfer = in_flight < CREDITS;
+        endcase
+    end
+
+    // Input is held during pads, the flush and the end of a frame. The events of this
+    // cycle that start one of them are decoded from the head beat directly.
+    wire stop_event = (take_sample & beat_last & ~col_last) | (take_sample & col_last & line_last) | trigger;
+    wire input_state = in_idle | (in_active & ~padding) | (state == PACKET_END) | (state == PACKET_STATUS);
+    wire ready_state = (input_state & ~stop_event) | ((state == WAIT_OUT) & request_next);
+
+    assign allow_after_transfer = ready_state & credit_after_transfer;
+    assign allow_after_idle = ready_state & credit_after_idle;
 
     always @(posedge clk) begin
         if (rst) begin
             in_flight <= 5'd0;
             outstanding <= 5'd0;
         end else begin
-            in_flight <= credit_base[4:0] + {4'd0, in_transfer};
+            in_flight <= in_transfer ? flight_plus : flight_base;
             outstanding <= outstanding + {4'd0, token} - {4'd0, sample_return};
         end
     end
