@@ -58,7 +58,6 @@ module rmx_axis_out #(
     reg [15:0] snap_early;
     reg [15:0] snap_rejected;
 
-    wire out_free = ~m_axis_tvalid | m_axis_tready;
     wire fifo_empty = fill == 5'd0;
     wire status_start = status_pending & ~line_open;
 
@@ -66,10 +65,7 @@ module rmx_axis_out #(
     wire select_status = status_sending | status_start;
     wire select_fifo = ~select_status & ~fifo_empty;
     wire select_result = ~select_status & fifo_empty & result_valid;
-
-    wire load_status = out_free & select_status;
-    wire load_fifo = out_free & select_fifo;
-    wire load_result = out_free & select_result;
+    wire select_sample = select_fifo | select_result;
 
     wire [11:0] fifo_head = fifo[read_pointer];
     wire [11:0] sample_beat = select_fifo ? fifo_head : {result_last, result_first, result_sample};
@@ -78,7 +74,7 @@ module rmx_axis_out #(
 
     // FIFO storage. A result is always written at the write pointer, which is free
     // because the credits keep at most 28 samples in flight, and the pointer only
-    // moves when the result stays in the FIFO. So m_axis_tready stays off the enables.
+    // moves when the result stays in the FIFO.
     wire fifo_clk;
 
     rmx_clock_gate u_gate_fifo (
@@ -99,25 +95,6 @@ module rmx_axis_out #(
         end
     endgenerate
 
-    wire [4:0] write_next = (write_pointer == DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
-    wire [4:0] read_next = (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
-    wire [4:0] fill_held = fill + {4'd0, result_valid};
-    wire [4:0] fill_free = fill + {4'd0, result_valid & ~select_result} - {4'd0, select_fifo};
-
-    always @(posedge clk) begin
-        if (rst) begin
-            write_pointer <= 5'd0;
-            read_pointer <= 5'd0;
-            fill <= 5'd0;
-        end else begin
-            if (result_valid & ~load_result)
-                write_pointer <= write_next;
-            if (load_fifo)
-                read_pointer <= read_next;
-            fill <= out_free ? fill_free : fill_held;
-        end
-    end
-
     // Counter snapshot at the request
     wire snap_clk;
 
@@ -128,22 +105,22 @@ module rmx_axis_out #(
         .gated_clk   (snap_clk)
     );
 
+    // The gate alone selects the load, so status_request drives no data enables
     always @(posedge snap_clk) begin
-        if (status_request) begin
-            snap_code <= status_code;
-            snap_frames <= count_frames;
-            snap_lines <= count_lines;
-            snap_short <= count_short;
-            snap_long <= count_long;
-            snap_dropped <= count_dropped;
-            snap_early <= count_early;
-            snap_rejected <= count_rejected;
-        end
+        snap_code <= status_code;
+        snap_frames <= count_frames;
+        snap_lines <= count_lines;
+        snap_short <= count_short;
+        snap_long <= count_long;
+        snap_dropped <= count_dropped;
+        snap_early <= count_early;
+        snap_rejected <= count_rejected;
     end
 
     // Status packet, 9 beats
     reg [15:0] status_word;
     wire [3:0] beat_number = status_sending ? status_beat : 4'd0;
+    wire       beat_final = beat_number == 4'd8;
 
     always @* begin
         case (beat_number)
@@ -159,50 +136,51 @@ module rmx_axis_out #(
         endcase
     end
 
-    always @(posedge clk) begin
-        if (rst) begin
-            status_pending <= 1'b0;
-            status_sending <= 1'b0;
-            status_beat <= 4'd0;
-        end else begin
-            if (status_request)
-                status_pending <= 1'b1;
-            else if (load_status & status_start)
-                status_pending <= 1'b0;
+    // Next state with the output register free, and with it held. Every register that
+    // a transfer moves takes one of the two, so m_axis_tready only drives the last select.
+    wire [4:0] write_next = (write_pointer == DEPTH - 1) ? 5'd0 : write_pointer + 5'd1;
+    wire [4:0] read_next = (read_pointer == DEPTH - 1) ? 5'd0 : read_pointer + 5'd1;
 
-            if (load_status) begin
-                status_sending <= beat_number != 4'd8;
-                status_beat <= beat_number + 4'd1;
-            end
-        end
-    end
+    wire        valid_free = select_status | select_sample;
+    wire [15:0] data_free = select_status ? status_word : {6'd0, sample_beat[9:0]};
+    wire [1:0]  user_free = select_status ? 2'b10 : {1'b0, sample_beat[10]};
+    wire        last_free = select_status ? beat_final : sample_beat[11];
 
-    // A line is open from a sample without tlast until the sample with it
+    wire        pending_free = status_request | (status_pending & ~status_start);
+    wire        pending_held = status_request | status_pending;
+    wire        sending_free = select_status & ~beat_final;
+    wire [3:0]  beat_free = select_status ? beat_number + 4'd1 : status_beat;
+    wire        line_free = select_sample ? ~sample_beat[11] : line_open;
+    wire [4:0]  read_free = select_fifo ? read_next : read_pointer;
+    wire [4:0]  write_free = (result_valid & ~select_result) ? write_next : write_pointer;
+    wire [4:0]  write_held = result_valid ? write_next : write_pointer;
+    wire [4:0]  fill_free = fill + {4'd0, result_valid & ~select_result} - {4'd0, select_fifo};
+    wire [4:0]  fill_held = fill + {4'd0, result_valid};
+
+    wire [21:0] control_free = {pending_free, sending_free, beat_free, line_free, read_free, write_free, fill_free};
+    wire [21:0] control_held = {pending_held, status_sending, status_beat, line_open, read_pointer, write_held, fill_held};
+    wire [21:0] control_wait = m_axis_tvalid ? control_held : control_free;
+    wire [18:0] beat_wait = m_axis_tvalid ? {m_axis_tdata, m_axis_tuser, m_axis_tlast} : {data_free, user_free, last_free};
+
+    // Control registers
     always @(posedge clk) begin
         if (rst)
-            line_open <= 1'b0;
-        else if (load_fifo | load_result)
-            line_open <= ~sample_beat[11];
+            {status_pending, status_sending, status_beat, line_open, read_pointer, write_pointer, fill} <= 22'd0;
+        else
+            {status_pending, status_sending, status_beat, line_open, read_pointer, write_pointer, fill} <=
+                m_axis_tready ? control_free : control_wait;
     end
 
     // Port registers
     always @(posedge clk) begin
         if (rst | port_hold)
             m_axis_tvalid <= 1'b0;
-        else if (out_free)
-            m_axis_tvalid <= load_status | load_fifo | load_result;
+        else
+            m_axis_tvalid <= m_axis_tready ? valid_free : (m_axis_tvalid | valid_free);
     end
 
     always @(posedge clk) begin
-        if (load_status) begin
-            m_axis_tdata <= status_word;
-            m_axis_tuser <= 2'b10;
-            m_axis_tlast <= beat_number == 4'd8;
-        end else if (load_fifo | load_result) begin
-            m_axis_tdata <= {6'd0, sample_beat[9:0]};
-            m_axis_tuser <= {1'b0, sample_beat[10]};
-            m_axis_tlast <= sample_beat[11];
-        end
+        {m_axis_tdata, m_axis_tuser, m_axis_tlast} <= m_axis_tready ? {data_free, user_free, last_free} : beat_wait;
     end
 
     always @(posedge clk) begin
