@@ -143,8 +143,8 @@ module rmx_axis_out #(
 
     wire        valid_free = select_status | select_sample;
     wire [15:0] data_free = select_status ? status_word : {6'd0, sample_beat[9:0]};
-    wire [1:0]  user_free = select_status ? 2'b10 : {1'b0, sample_beat[10]};
-    wire        last_free = select_status ? beat_final : sample_beat[11];
+    wire [1:0]  user_free = select_status ? 2'b10 : {1'b0, select_sample & sample_beat[10]};
+    wire        last_free = select_status ? beat_final : select_sample & sample_beat[11];
 
     wire        pending_free = status_request | (status_pending & ~status_start);
     wire        pending_held = status_request | status_pending;
@@ -179,8 +179,17 @@ module rmx_axis_out #(
             m_axis_tvalid <= m_axis_tready ? valid_free : (m_axis_tvalid | valid_free);
     end
 
+    // The flags are reset with the valid, so that every control output is known after
+    // reset. The data stays unreset, like the rest of the datapath.
     always @(posedge clk) begin
-        {m_axis_tdata, m_axis_tuser, m_axis_tlast} <= m_axis_tready ? {data_free, user_free, last_free} : beat_wait;
+        if (rst | port_hold)
+            {m_axis_tuser, m_axis_tlast} <= 3'd0;
+        else
+            {m_axis_tuser, m_axis_tlast} <= m_axis_tready ? {user_free, last_free} : beat_wait[2:0];
+    end
+
+    always @(posedge clk) begin
+        m_axis_tdata <= m_axis_tready ? data_free : beat_wait[18:3];
     end
 
     always @(posedge clk) begin
