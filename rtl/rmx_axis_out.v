@@ -1,8 +1,8 @@
 // Output stage: the m_axis register, the 28-sample output FIFO and the status sender.
 // A result goes straight into the output register when the FIFO is empty and the
-// register is free, otherwise it waits in the FIFO. A requested status packet takes
-// the register at the next line boundary and sends the counters as they stood at the
-// request. Every sample transfer returns one credit to frame control.
+// register is free, otherwise it waits in the FIFO. A requested status packet goes
+// ahead of any sample in the FIFO and sends the counters as they stood at the request.
+// Every sample transfer returns one credit to frame control.
 module rmx_axis_out #(
     parameter CANDIDATES = 16
 ) (
@@ -48,7 +48,6 @@ module rmx_axis_out #(
     reg        status_pending;
     reg        status_sending;
     reg [3:0]  status_beat;
-    reg        line_open;
     reg [2:0]  snap_code;
     reg [15:0] snap_frames;
     reg [15:0] snap_lines;
@@ -59,10 +58,11 @@ module rmx_axis_out #(
     reg [15:0] snap_rejected;
 
     wire fifo_empty = fill == 5'd0;
-    wire status_start = status_pending & ~line_open;
 
-    // Source of the next output beat once the register is free
-    wire select_status = status_sending | status_start;
+    // Source of the next output beat once the register is free. Frame control requests
+    // a status only when every sample of its frame has left, and a frame always ends on
+    // a whole line, so a status that goes first never splits an output line.
+    wire select_status = status_sending | status_pending;
     wire select_fifo = ~select_status & ~fifo_empty;
     wire select_result = ~select_status & fifo_empty & result_valid;
     wire select_sample = select_fifo | select_result;
@@ -146,28 +146,27 @@ module rmx_axis_out #(
     wire [1:0]  user_free = select_status ? 2'b10 : {1'b0, select_sample & sample_beat[10]};
     wire        last_free = select_status ? beat_final : select_sample & sample_beat[11];
 
-    wire        pending_free = status_request | (status_pending & ~status_start);
+    wire        pending_free = status_request;
     wire        pending_held = status_request | status_pending;
     wire        sending_free = select_status & ~beat_final;
     wire [3:0]  beat_free = select_status ? beat_number + 4'd1 : status_beat;
-    wire        line_free = select_sample ? ~sample_beat[11] : line_open;
     wire [4:0]  read_free = select_fifo ? read_next : read_pointer;
     wire [4:0]  write_free = (result_valid & ~select_result) ? write_next : write_pointer;
     wire [4:0]  write_held = result_valid ? write_next : write_pointer;
     wire [4:0]  fill_free = fill + {4'd0, result_valid & ~select_result} - {4'd0, select_fifo};
     wire [4:0]  fill_held = fill + {4'd0, result_valid};
 
-    wire [21:0] control_free = {pending_free, sending_free, beat_free, line_free, read_free, write_free, fill_free};
-    wire [21:0] control_held = {pending_held, status_sending, status_beat, line_open, read_pointer, write_held, fill_held};
-    wire [21:0] control_wait = m_axis_tvalid ? control_held : control_free;
+    wire [20:0] control_free = {pending_free, sending_free, beat_free, read_free, write_free, fill_free};
+    wire [20:0] control_held = {pending_held, status_sending, status_beat, read_pointer, write_held, fill_held};
+    wire [20:0] control_wait = m_axis_tvalid ? control_held : control_free;
     wire [18:0] beat_wait = m_axis_tvalid ? {m_axis_tdata, m_axis_tuser, m_axis_tlast} : {data_free, user_free, last_free};
 
     // Control registers
     always @(posedge clk) begin
         if (rst)
-            {status_pending, status_sending, status_beat, line_open, read_pointer, write_pointer, fill} <= 22'd0;
+            {status_pending, status_sending, status_beat, read_pointer, write_pointer, fill} <= 21'd0;
         else
-            {status_pending, status_sending, status_beat, line_open, read_pointer, write_pointer, fill} <=
+            {status_pending, status_sending, status_beat, read_pointer, write_pointer, fill} <=
                 m_axis_tready ? control_free : control_wait;
     end
 
