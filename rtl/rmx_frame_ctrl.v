@@ -61,7 +61,6 @@ module rmx_frame_ctrl (
     localparam [2:0] CLOSE         = 3'd3;
     localparam [2:0] WAIT_OUT      = 3'd4;
     localparam [2:0] PACKET_END    = 3'd5;
-    localparam [2:0] PACKET_STATUS = 3'd6;
 
     localparam [4:0] CREDITS = 5'd28;
 
@@ -226,13 +225,10 @@ module rmx_frame_ctrl (
                 end
             end
 
+            // The header waited for the status sender, and nothing else requests a
+            // status while a packet is open, so the answer goes out at once
             PACKET_END: begin
-                if (packet_done)
-                    state_next = PACKET_STATUS;
-            end
-
-            PACKET_STATUS: begin
-                if (~status_wait) begin
+                if (packet_done) begin
                     request_next = 1'b1;
                     code_next = 3'b010;
                     reject_hit = packet_rejected;
@@ -430,7 +426,7 @@ module rmx_frame_ctrl (
     // Input is held during pads, the flush and the end of a frame. The events of this
     // cycle that start one of them are decoded from the head beat directly.
     wire stop_event = (take_sample & beat_last & ~col_last) | (take_sample & col_last & line_last) | trigger;
-    wire input_state = in_idle | (in_active & ~padding) | (state == PACKET_END) | (state == PACKET_STATUS);
+    wire input_state = in_idle | (in_active & ~padding) | (state == PACKET_END);
     wire ready_state = (input_state & ~stop_event) | ((state == WAIT_OUT) & request_next);
 
     assign allow_after_transfer = ready_state & credit_after_transfer;
