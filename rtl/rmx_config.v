@@ -13,6 +13,7 @@ module rmx_config #(
     input  wire                         config_valid,
     input  wire [15:0]                  config_data,
     input  wire                         config_last,
+    input  wire                         config_close,
     output reg                          packet_done,
     output reg                          packet_rejected,
 
@@ -70,7 +71,7 @@ module rmx_config #(
             packet_done <= 1'b0;
         end else begin
             stage_valid <= config_valid;
-            stage_write <= config_valid & in_packet & packet_good & ~address[12];
+            stage_write <= config_valid & ~config_close & in_packet & packet_good & ~address[12];
             stage_last <= config_last;
             packet_done <= stage_valid & stage_last;
         end

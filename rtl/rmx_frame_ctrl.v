@@ -24,6 +24,7 @@ module rmx_frame_ctrl (
     output reg         config_valid,
     output reg  [15:0] config_data,
     output reg         config_last,
+    output reg         config_close,
     input  wire        packet_done,
     input  wire        packet_rejected,
 
@@ -122,9 +123,12 @@ module rmx_frame_ctrl (
     wire room = in_ready ? (in_flight < CREDITS - 5'd1) : (in_flight < CREDITS);
 
     // Actions of this cycle
-    wire take_sample = (in_idle & head_start) | (in_active & ~padding & ~discard & head_plain);
-    wire drop = (in_idle | (in_active & ~padding & discard)) & head_plain;
+    wire take_sample = (in_idle & ~packet_open & head_start) | (in_active & ~padding & ~discard & head_plain);
+    wire drop = ((in_idle & ~packet_open) | (in_active & ~padding & discard)) & head_plain;
     wire take_config = in_idle & head_config & (packet_open | ~status_wait);
+
+    // A sample beat ends an open packet and waits until the packet is answered
+    wire close_packet = in_idle & packet_open & head_sample;
     wire trigger = in_active & ~padding & (head_start | head_config);
     wire pad = ((in_active & padding) | in_flush) & room;
     wire self_shift = ((in_active & ~padding & ~take_sample) | in_close) & drain_owed & room;
@@ -180,6 +184,10 @@ module rmx_frame_ctrl (
                     packet_open_next = ~beat_last;
                     if (beat_last)
                         state_next = PACKET_END;
+                end
+                if (close_packet) begin
+                    packet_open_next = 1'b0;
+                    state_next = PACKET_END;
                 end
                 if (take_sample)
                     state_next = ACTIVE;
@@ -384,12 +392,13 @@ module rmx_frame_ctrl (
         if (rst)
             config_valid <= 1'b0;
         else
-            config_valid <= take_config;
+            config_valid <= take_config | close_packet;
     end
 
     always @(posedge clk) begin
         config_data <= beat_data;
-        config_last <= beat_last;
+        config_last <= beat_last | close_packet;
+        config_close <= close_packet;
     end
 
     // Credits, from the s_axis transfer or the engine's own shift to the m_axis transfer.
