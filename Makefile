@@ -4,7 +4,7 @@ include tools/tools.mk
 
 RTL_DIR ?= rtl
 RTL := $(sort $(wildcard $(RTL_DIR)/*.v))
-CANDIDATES ?= 16
+CANDIDATES ?= 8
 SYNTH ?= build/synth
 FLOW ?= build/flow
 export NETLIST = $(SYNTH)/remosaic.v

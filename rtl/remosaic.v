@@ -1,6 +1,6 @@
 // Remosaic engine top level
 module remosaic #(
-    parameter CANDIDATES = 16
+    parameter CANDIDATES = 8
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
@@ -112,6 +112,7 @@ module remosaic #(
     wire        config_valid;
     wire [15:0] config_data;
     wire        config_last;
+    wire        config_close;
     wire        packet_done;
     wire        packet_rejected;
 
@@ -159,6 +160,7 @@ module remosaic #(
         .config_valid         (config_valid),
         .config_data          (config_data),
         .config_last          (config_last),
+        .config_close         (config_close),
         .packet_done          (packet_done),
         .packet_rejected      (packet_rejected),
         .shift_valid          (shift_valid),
@@ -198,6 +200,7 @@ module remosaic #(
         .config_valid      (config_valid),
         .config_data       (config_data),
         .config_last       (config_last),
+        .config_close      (config_close),
         .packet_done       (packet_done),
         .packet_rejected   (packet_rejected),
         .cfg_width         (cfg_width),
