@@ -339,6 +339,16 @@ def case_malformed_frames():
     stream.idle(40)
     lines(8)
     stream.idle(blanking(width))
+
+    # a sample beat closes an open packet and is then dropped, and a start of
+    # frame closes the next open packet and starts a frame
+    stream.packet(0x002, [3], last=False)
+    stream.idle(STATUS_GAP)
+    stream.beat(0x155)
+    stream.idle(STATUS_GAP)
+    stream.packet(0x002, [0], last=False)
+    lines(8)
+    stream.idle(blanking(width))
     return stream
 
 
