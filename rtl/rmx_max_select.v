@@ -1,42 +1,48 @@
-// Largest of COUNT signed values, by comparing every pair at once and selecting the winner
+// Largest of COUNT signed values, by a tree of pairwise compares
 module rmx_max_select #(
     parameter COUNT = 4,
     parameter WIDTH = 18
 ) (
     input  wire [WIDTH*COUNT-1:0]   values,
-    output reg  [WIDTH-1:0]         maximum
+    output wire [WIDTH-1:0]         maximum
 );
 
+    integer level;
     integer i;
-    integer j;
+    integer count;
 
-    reg [COUNT*COUNT-1:0] not_less;
-    reg [COUNT-1:0]       winner;
-
-    // Pairwise compare
-    always @* begin
-        not_less = {COUNT*COUNT{1'b0}};
-        for (i = 0; i < COUNT; i = i + 1) begin
-            for (j = i + 1; j < COUNT; j = j + 1)
-                not_less[COUNT*i+j] = $signed(values[WIDTH*i +: WIDTH]) >= $signed(values[WIDTH*j +: WIDTH]);
+    function integer levels_for;
+        input integer n;
+        begin
+            levels_for = 0;
+            while ((1 << levels_for) < n)
+                levels_for = levels_for + 1;
         end
-    end
+    endfunction
 
-    // Winner and select
-    // Ties go to the lower index, so exactly one winner is set.
+    localparam LEVELS = levels_for(COUNT);
+
+    reg [WIDTH*COUNT-1:0] node;
+
+    // Each level halves the count, an odd one out moves up unchanged
     always @* begin
-        maximum = {WIDTH{1'b0}};
-        for (i = 0; i < COUNT; i = i + 1) begin
-            winner[i] = 1'b1;
-            for (j = 0; j < COUNT; j = j + 1) begin
-                if (j > i)
-                    winner[i] = winner[i] & not_less[COUNT*i+j];
-                else if (j < i)
-                    winner[i] = winner[i] & ~not_less[COUNT*j+i];
+        node  = values;
+        count = COUNT;
+        for (level = 0; level < LEVELS; level = level + 1) begin
+            for (i = 0; i < COUNT; i = i + 1) begin
+                if (2 * i + 1 < count) begin
+                    if ($signed(node[WIDTH*(2*i+1) +: WIDTH]) > $signed(node[WIDTH*2*i +: WIDTH]))
+                        node[WIDTH*i +: WIDTH] = node[WIDTH*(2*i+1) +: WIDTH];
+                    else
+                        node[WIDTH*i +: WIDTH] = node[WIDTH*2*i +: WIDTH];
+                end else if (2 * i < count) begin
+                    node[WIDTH*i +: WIDTH] = node[WIDTH*2*i +: WIDTH];
+                end
             end
-            if (winner[i])
-                maximum = maximum | values[WIDTH*i +: WIDTH];
+            count = (count + 1) / 2;
         end
     end
+
+    assign maximum = node[WIDTH-1:0];
 
 endmodule

@@ -1,4 +1,4 @@
-// Softmax weights. The largest score is found in two stages of all-pairs compares, each
+// Softmax weights. The largest score is found by a compare tree over two stages, each
 // candidate's distance below it is shifted, clipped to 15 and looked up in the exponent table,
 // and the entries are summed. The reciprocal of the sum comes from a 64-entry table on the six
 // bits below its leading one, and each entry times the reciprocal, shifted back, is its weight.
