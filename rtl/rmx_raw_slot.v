@@ -28,7 +28,6 @@ module rmx_raw_slot #(
     wire [9:0]   fetch_word;
     wire [119:0] packed_word;
     wire [119:0] landing_data;
-    wire         landing_load;
     wire         standby_load;
     wire         active_clk;
     wire         standby_clk;
@@ -41,11 +40,13 @@ module rmx_raw_slot #(
     reg          line_end_next;
     reg  [9:0]   current_word;
     reg          fetch_wraps;
+    reg  [9:0]   fetch_ahead;
     reg          read_due;
     reg  [2:0]   request_enable;
     reg          request_write;
     reg  [7:0]   request_address;
     reg  [2:0]   landing;
+    reg          landing_load;
     reg  [119:0] active_word;
     reg  [119:0] standby_word;
     reg  [119:0] finished_word;
@@ -63,6 +64,7 @@ module rmx_raw_slot #(
             boundary_next <= 1'b0;
             line_end_next <= 1'b0;
             current_word <= 10'd0;
+            fetch_ahead <= 10'd2;
             fetch_wraps <= 1'b0;
         end else if (input_shift) begin
             sample_index <= boundary ? 4'd0 : sample_index + 4'd1;
@@ -70,22 +72,28 @@ module rmx_raw_slot #(
             line_end_next <= remaining == 14'd2;
             if (boundary) begin
                 current_word <= line_end_next ? 10'd0 : current_word + 10'd1;
+                fetch_ahead <= line_end_next ? 10'd1 : current_word + 10'd2;
                 fetch_wraps <= remaining >= 14'd2 && remaining <= 14'd13;
             end
         end
     end
 
-    // The read follows the boundary by one cycle, so the write of the finished word goes first
-    assign fetch_word = fetch_wraps ? 10'd0 : current_word + 10'd1;
+    // Macro requests
+    assign fetch_word = fetch_wraps ? 10'd0 : fetch_ahead;
 
+    // The write of the finished word goes out in T+1 and the read of the next word in T+2, so the
+    // read lands in the standby word at the end of T+3. A short last word of four entries ends at
+    // T+4 at the earliest, which is why nothing in this schedule may slip by a cycle.
     always @(posedge clk) begin
         if (rst) begin
             read_due <= 1'b0;
             request_enable <= 3'd0;
             landing <= 3'd0;
+            landing_load <= 1'b0;
         end else begin
             read_due <= boundary;
             landing <= request_enable & {3{~request_write}};
+            landing_load <= |request_enable & ~request_write;
             if (boundary && write_slot)
                 request_enable <= 3'd1 << current_word[9:8];
             else if (read_due)
@@ -115,7 +123,6 @@ module rmx_raw_slot #(
     assign landing_data = (read_data_0 & {120{landing[0]}})
                         | (read_data_1 & {120{landing[1]}})
                         | (read_data_2 & {120{landing[2]}});
-    assign landing_load = |landing;
     assign standby_load = landing_load | (boundary & write_slot);
 
     rmx_clock_gate u_active_gate (

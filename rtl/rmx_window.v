@@ -42,6 +42,7 @@ module rmx_window (
 );
 
     localparam STAGE_BITS = 109;
+    localparam SLOT_LSB = 80;
 
     wire [STAGE_BITS-1:0] stage_in;
     wire                  stage_1_clk;
@@ -62,11 +63,13 @@ module rmx_window (
     reg  [STAGE_BITS-1:0] stage_3;
     reg  [3:1]            shift_valid_delay;
     reg  [3:1]            token_valid_delay;
+    reg  [5:0]            rotation;
     reg  [5:0]            self_moves;
+    reg  [251:0]          slot_entries;
     reg  [293:0]          new_column;
 
     integer row;
-    integer source;
+    integer slot;
 
     // Bundle delay to T+3
     assign stage_in = {shift_self, shift_hold, shift_sample, shift_col, shift_slot, raw_rows,
@@ -111,8 +114,10 @@ module rmx_window (
         stage_2 <= stage_1;
     end
 
+    // The rotation is decoded a cycle early, because it selects every bit of the new column
     always @(posedge stage_3_clk) begin
         stage_3 <= stage_2;
+        rotation <= 6'd1 << stage_2[SLOT_LSB +: 3];
     end
 
     assign late_valid = shift_valid_delay[3];
@@ -122,13 +127,13 @@ module rmx_window (
 
     // New column, row j from slot (r + j) mod 6
     always @(*) begin
-        for (row = 0; row < 6; row = row + 1) begin
-            source = {29'd0, late_slot} + row;
-            if (source > 5)
-                source = source - 6;
-            new_column[42*row +: 42] = {feat_rows[32*source +: 32], late_raw[10*source +: 10]};
-        end
-        new_column[252 +: 42] = {new_feature, late_sample};
+        for (slot = 0; slot < 6; slot = slot + 1)
+            slot_entries[42*slot +: 42] = {feat_rows[32*slot +: 32], late_raw[10*slot +: 10]};
+        new_column = {new_feature, late_sample, 252'd0};
+        for (row = 0; row < 6; row = row + 1)
+            for (slot = 0; slot < 6; slot = slot + 1)
+                if (rotation[slot])
+                    new_column[42*row +: 42] = new_column[42*row +: 42] | slot_entries[42*((slot + row) % 6) +: 42];
     end
 
     // Columns that a self-shift moves, by hold
