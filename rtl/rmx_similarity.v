@@ -1,6 +1,6 @@
 // Similarity scores. Each candidate's score is the dot product of its four INT8 features with
-// the centre's, summed in the first stage and held in the second. An invalid candidate gets the
-// lowest 18-bit value in the second stage, so the max tree needs no enable of its own.
+// the centre's, taken as two pair sums in the first stage and added in the second. An invalid
+// candidate gets the lowest 18-bit value, so the max tree needs no enable of its own.
 module rmx_similarity #(
     parameter CANDIDATES = 16
 ) (
@@ -30,51 +30,46 @@ module rmx_similarity #(
 
     integer k;
 
-    // Dot products
-    reg  [18*K-1:0] dot;
-    reg  [18*K-1:0] dot_q;
-    reg  [K-1:0]    dot_enable;
-    reg  [10*K-1:0] dot_sample;
-    reg  [9:0]      dot_centre_sample;
-    reg             dot_first;
-    reg             dot_last;
-    reg             dot_valid;
-    wire            dot_clk;
+    // Pair sums
+    reg  signed [16:0]  pair_low     [0:K-1];
+    reg  signed [16:0]  pair_high    [0:K-1];
+    reg  [K-1:0]        pair_enable;
+    reg  [10*K-1:0]     pair_sample;
+    reg  [9:0]          pair_centre_sample;
+    reg                 pair_first;
+    reg                 pair_last;
+    reg                 pair_valid;
+    wire                pair_clk;
 
     wire signed [7:0] centre_0 = cand_centre_feature[7:0];
     wire signed [7:0] centre_1 = cand_centre_feature[15:8];
     wire signed [7:0] centre_2 = cand_centre_feature[23:16];
     wire signed [7:0] centre_3 = cand_centre_feature[31:24];
 
-    always @* begin
-        for (k = 0; k < K; k = k + 1)
-            dot[18*k +: 18] = centre_0 * $signed(cand_feature[32*k +: 8])
-                            + centre_1 * $signed(cand_feature[32*k+8 +: 8])
-                            + centre_2 * $signed(cand_feature[32*k+16 +: 8])
-                            + centre_3 * $signed(cand_feature[32*k+24 +: 8]);
-    end
-
-    rmx_clock_gate u_dot_gate (
+    rmx_clock_gate u_pair_gate (
         .clk         (clk),
         .enable      (cand_valid | rst),
         .test_enable (test_enable),
-        .gated_clk   (dot_clk)
+        .gated_clk   (pair_clk)
     );
 
-    always @(posedge dot_clk) begin
-        dot_q             <= dot;
-        dot_enable        <= cand_enable;
-        dot_sample        <= cand_sample;
-        dot_centre_sample <= cand_centre_sample;
-        dot_first         <= cand_first;
-        dot_last          <= cand_last;
+    always @(posedge pair_clk) begin
+        for (k = 0; k < K; k = k + 1) begin
+            pair_low[k]  <= centre_0 * $signed(cand_feature[32*k +: 8]) + centre_1 * $signed(cand_feature[32*k+8 +: 8]);
+            pair_high[k] <= centre_2 * $signed(cand_feature[32*k+16 +: 8]) + centre_3 * $signed(cand_feature[32*k+24 +: 8]);
+        end
+        pair_enable        <= cand_enable;
+        pair_sample        <= cand_sample;
+        pair_centre_sample <= cand_centre_sample;
+        pair_first         <= cand_first;
+        pair_last          <= cand_last;
     end
 
     always @(posedge clk) begin
         if (rst)
-            dot_valid <= 1'b0;
+            pair_valid <= 1'b0;
         else
-            dot_valid <= cand_valid;
+            pair_valid <= cand_valid;
     end
 
     // Score
@@ -84,32 +79,32 @@ module rmx_similarity #(
     // An invalid candidate has zero features, so its sum is 0 and setting bit 17 gives -131072
     always @* begin
         for (k = 0; k < K; k = k + 1) begin
-            score[18*k +: 18] = dot_q[18*k +: 18];
-            score[18*k+17]    = dot_q[18*k+17] | ~dot_enable[k];
+            score[18*k +: 18] = pair_low[k] + pair_high[k];
+            score[18*k+17]    = score[18*k+17] | ~pair_enable[k];
         end
     end
 
     rmx_clock_gate u_score_gate (
         .clk         (clk),
-        .enable      (dot_valid | rst),
+        .enable      (pair_valid | rst),
         .test_enable (test_enable),
         .gated_clk   (score_clk)
     );
 
     always @(posedge score_clk) begin
         score_value         <= score;
-        score_enable        <= dot_enable;
-        score_sample        <= dot_sample;
-        score_centre_sample <= dot_centre_sample;
-        score_first         <= dot_first;
-        score_last          <= dot_last;
+        score_enable        <= pair_enable;
+        score_sample        <= pair_sample;
+        score_centre_sample <= pair_centre_sample;
+        score_first         <= pair_first;
+        score_last          <= pair_last;
     end
 
     always @(posedge clk) begin
         if (rst)
             score_valid <= 1'b0;
         else
-            score_valid <= dot_valid;
+            score_valid <= pair_valid;
     end
 
 endmodule
