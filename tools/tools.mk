@@ -2,3 +2,4 @@
 
 SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit -no_splash -threads 8
+export LAYOUT_OPTIONS = tools/layout_options.tcl

@@ -1,0 +1,7 @@
+# Options of the layout tool's own that the flow's stages add to OpenROAD's commands.
+# The flow sources this file through LAYOUT_OPTIONS; without it the stages run on plain OpenROAD.
+
+# Clock tree: a bound on skew, so that the tree builder balances gated branches against free
+# ones instead of spending skew on slack, a slew aim at the register pins, and copies of each
+# clock gate at the leaf clusters, so that gates sit at one level
+set clock_tree_options {-max_skew 40 -max_slew 70 -clone_clock_gates}
