@@ -1,0 +1,45 @@
+#!/bin/sh
+# Checks of every landing: scripts/ci.sh, from the project's root
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    name=$1
+    shift
+    log=build/ci/$name.log
+    start=$(date +%s)
+    if "$@" > "$log" 2>&1; then
+        result=PASS
+        passed=$((passed + 1))
+    else
+        result=FAIL
+        failed=$((failed + 1))
+    fi
+    printf '%-5s %-16s %5ss  %s\n' "$result" "$name" "$(($(date +%s) - start))" "$*"
+    [ "$result" = PASS ] || tail -n 15 "$log" | sed 's/^/      /'
+}
+
+# A sign-off run passes here only when its verdict line says so
+signoff_partial() {
+    signoff run signoff/remosaic.toml "$@" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PARTIAL'
+}
+
+# Reference model and generated cases
+step model python3 model/test_model.py
+step cases python3 model/gen_cases.py --check
+
+# Design, bench and mutants on the RTL
+step signoff-rtl signoff_partial --only lock,design,bench,mutants --out build/ci/signoff_rtl
+step xcheck scripts/xcheck
+
+# Flow at full size, then the floorplan targets, early sign-off and equivalence
+step flow make route
+step floorplan make check-floorplan
+step signoff-early signoff_partial --early build/flow/8_place.def
+step eqcheck make eqcheck
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
