@@ -76,7 +76,7 @@ Output stage                 ``rmx_axis_out``          output FIFO, status packe
 SRAMs, clock gates, the clock mux and the reset synchronizer stand behind
 wrappers (``rmx_sram_raw``, ``rmx_sram_feat``, ``rmx_clock_gate``,
 ``rmx_clock_mux``, ``rmx_sync``). The top module is ``remosaic`` with the
-parameter ``CANDIDATES`` (K).
+parameter ``CANDIDATES`` (K), which is 8 (see Size).
 
 Arithmetic
 ----------
@@ -179,7 +179,8 @@ Softmax
 
        w_k = (e_k * rcp) >> p
 
-   w_k fits 12 bits. The weights sum to about 2048 (Q11).
+   w_k fits 12 bits and can reach 2080, a little above 2048, because rcp is
+   rounded down from a truncated S. The weights sum to about 2048 (Q11).
 
 Aggregation
 ~~~~~~~~~~~
@@ -187,7 +188,7 @@ Aggregation
     A = sum over k of w_k * x_k
     y = min((A + 1024) >> 11, 1023)
 
-A fits 23 bits. If S is 0, which happens when no candidate is valid or every
+Each product w_k * x_k needs 22 bits and A fits 23 bits. If S is 0, which happens when no candidate is valid or every
 valid candidate meets a zero entry of the exponent table, y is the centre
 sample x of entry (3, 3) instead.
 
@@ -523,6 +524,22 @@ band, M7 is lighter, and M8 and M9 carry the main mesh with the block's supply
 pins on M9. Signals use M1 to M7. The static drop is at most 3% per rail at
 the slow corner with 3.0 mW for each 256x256 macro and 1.8 mW for each
 256x128 macro (DR-7).
+
+Size
+----
+
+K may lie from 8 to 20, and the block owner's estimate is about 84,000
+cells. The first synthesis (run ``synth-k16`` and ``synth-k8`` in runs/)
+counted 121,676 cells at K = 16 and 87,620 at K = 8, so each candidate costs
+about 4,260 cells and the rest of the engine about 53,500. K = 8 comes
+nearest the estimate and is the design's value. Two items make the rest larger
+than planned. The slots' packing and launch registers take about 36,000 cells,
+and every ASAP7 flop has an inverted output only, so each flop drives its
+readers through an inverter (16% of all cells).
+
+With about 11,900 um2 of standard cells and 92,313 um2 of macros at 63%
+utilization, the core is 165,000 um2. At 4:3 this gives the first outline of
+483.3 x 362.3 um for the die (runs/first_placement.rst).
 
 Kit update
 ----------
