@@ -5,3 +5,8 @@
 # ones instead of spending skew on slack, a slew aim at the register pins, and copies of each
 # clock gate at the leaf clusters, so that gates sit at one level
 set clock_tree_options {-max_skew 40 -max_slew 70 -clone_clock_gates}
+
+# Nets that must not detour round crowded places: routed first, within the length given (um)
+proc route_short {net length} {
+    set_net_routing -max_length $length $net
+}
