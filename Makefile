@@ -13,7 +13,7 @@ export FLOW_OUT = $(FLOW)
 KEY = flow/key.sh
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc
 
-.PHONY: synth units floorplan place ir check-floorplan FORCE
+.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH)/remosaic.v
@@ -21,6 +21,13 @@ units: $(SYNTH)/units.rpt
 floorplan: $(FLOW)/2_floorplan.odb
 place: $(FLOW)/8_place.odb $(FLOW)/reports/ir.log
 ir: $(FLOW)/reports/ir.log
+cts: $(FLOW)/10_cts_repair.odb clock-report
+clock-report: $(FLOW)/reports/clock_tree_SS.rpt $(FLOW)/reports/clock_tree_FF.rpt
+route: $(FLOW)/12_route.odb
+eco: $(FLOW)/13_eco.odb
+final: $(FLOW)/14_final.odb $(FLOW)/reports/clock_final_SS.rpt $(FLOW)/reports/clock_final_FF.rpt
+gds: $(FLOW)/remosaic.gds
+layout-picture: doc/layout.png
 
 # Each step has a key of its inputs' content, and reruns only when that key changes,
 # so a fresh checkout with new file dates rebuilds nothing that is up to date.
@@ -77,6 +84,56 @@ $(FLOW)/ir.key: $(FLOW)/8_place.key FORCE
 $(FLOW)/reports/ir.log: $(FLOW)/ir.key $(FLOW)/8_place.odb
 	$(LAYOUT) flow/ir.tcl > $@ 2>&1 || (tail -20 $@; false)
 	@grep -E "^(Net|Total power|Percentage drop)" $@
+
+# Clock tree and the repair behind it
+$(FLOW)/9_cts.key: $(FLOW)/8_place.key FORCE
+	@$(KEY) $@ $< $(FLOW_COMMON) flow/cts.tcl $(LAYOUT_OPTIONS)
+$(FLOW)/9_cts.odb: $(FLOW)/9_cts.key $(FLOW)/8_place.odb
+	$(LAYOUT) flow/cts.tcl > $(FLOW)/cts.log 2>&1 || (tail -20 $(FLOW)/cts.log; false)
+
+$(FLOW)/10_cts_repair.key: $(FLOW)/9_cts.key FORCE
+	@$(KEY) $@ $< $(FLOW_COMMON) flow/cts_repair.tcl
+$(FLOW)/10_cts_repair.odb: $(FLOW)/10_cts_repair.key $(FLOW)/9_cts.odb
+	$(LAYOUT) flow/cts_repair.tcl > $(FLOW)/cts_repair.log 2>&1 || (tail -20 $(FLOW)/cts_repair.log; false)
+
+# Insertion delay and skew at every flop and macro clock pin, before routing on estimated
+# wires and on the final layout's parasitics; each run fails above the limits
+CLOCK_REPORT = openroad -exit -no_splash scripts/clock_tree_report.tcl
+$(FLOW)/reports/clock_tree_%.rpt: $(FLOW)/10_cts_repair.odb scripts/clock_tree_report.tcl
+	CLOCK_DEF=$(FLOW)/10_cts_repair.def CLOCK_CORNER=$* CLOCK_REPORT=$@ $(CLOCK_REPORT) > $(FLOW)/clock_tree_$*.log 2>&1 || (tail -20 $(FLOW)/clock_tree_$*.log; false)
+	@tail -1 $@
+$(FLOW)/reports/clock_final_%.rpt: $(FLOW)/14_final.odb scripts/clock_tree_report.tcl
+	CLOCK_DEF=$(FLOW)/14_final.def CLOCK_SPEF=$(FLOW)/14_final.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ $(CLOCK_REPORT) > $(FLOW)/clock_final_$*.log 2>&1 || (tail -20 $(FLOW)/clock_final_$*.log; false)
+	@tail -1 $@
+
+# Routing, the ECO on the routed design, and the final layout
+$(FLOW)/11_groute.key: $(FLOW)/10_cts_repair.key FORCE
+	@$(KEY) $@ $< $(FLOW_COMMON) flow/groute.tcl
+$(FLOW)/11_groute.odb: $(FLOW)/11_groute.key $(FLOW)/10_cts_repair.odb
+	$(LAYOUT) flow/groute.tcl > $(FLOW)/groute.log 2>&1 || (tail -20 $(FLOW)/groute.log; false)
+
+$(FLOW)/12_route.key: $(FLOW)/11_groute.key FORCE
+	@$(KEY) $@ $< $(FLOW_COMMON) flow/route.tcl
+$(FLOW)/12_route.odb: $(FLOW)/12_route.key $(FLOW)/11_groute.odb
+	$(LAYOUT) flow/route.tcl > $(FLOW)/route.log 2>&1 || (tail -20 $(FLOW)/route.log; false)
+
+$(FLOW)/13_eco.key: $(FLOW)/12_route.key FORCE
+	@$(KEY) $@ $< $(FLOW_COMMON) flow/eco.tcl
+$(FLOW)/13_eco.odb: $(FLOW)/13_eco.key $(FLOW)/12_route.odb
+	$(LAYOUT) flow/eco.tcl > $(FLOW)/eco.log 2>&1 || (tail -20 $(FLOW)/eco.log; false)
+
+$(FLOW)/14_final.key: $(FLOW)/13_eco.key FORCE
+	@$(KEY) $@ $< $(FLOW_COMMON) flow/final.tcl
+$(FLOW)/14_final.odb: $(FLOW)/14_final.key $(FLOW)/13_eco.odb
+	$(LAYOUT) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; false)
+
+# GDS of the final layout with the kit's cell layouts merged in
+$(FLOW)/remosaic.gds: $(FLOW)/14_final.odb flow/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(FLOW)/14_final.def -rd out=$@ -r flow/merge_gds.py > $(FLOW)/gds.log 2>&1 || (tail -20 $(FLOW)/gds.log; false)
+
+# Picture of the final layout for the README
+doc/layout.png: $(FLOW)/14_final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/14_final.def openroad -exit -no_splash scripts/layout_picture.tcl > $(FLOW)/picture.log 2>&1 || (tail -20 $(FLOW)/picture.log; false)
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW)/8_place.odb
