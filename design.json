@@ -60,7 +60,8 @@
       "+test=edges",
       "+test=pause",
       "+test=random +gap=20 +stall=20 +seed=7",
-      "+test=small_w +stall=30 +seed=3"
+      "+test=small_w +stall=30 +seed=3",
+      "+test=stall +stall_after=500 +stall_cycles=80 +stall_every=400"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,6 +8,7 @@ module remosaic_tb;
     localparam int ERROR_LIMIT = 5;
     localparam int POWER_UP_RESET = 4;
     localparam int NEVER = 32'h3fff_ffff;
+    localparam int SCAN_FLUSH_LIMIT = 4096;
 
     localparam logic [3:0] WORD_BEAT = 4'h0;
     localparam logic [3:0] WORD_IDLE = 4'h1;
@@ -43,15 +44,19 @@ module remosaic_tb;
     wire         m_axis_tlast;
     wire         m_axis_tvalid;
     logic        m_axis_tready = 1'b0;
+    logic        scan_clk = 1'b0;
+    logic        scan_mode = 1'b0;
+    logic        scan_en = 1'b0;
+    logic [15:0] scan_in = '0;
     wire  [15:0] scan_out;
 
     remosaic dut (
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_n),
-        .scan_clk      (1'b0),
-        .scan_mode     (1'b0),
-        .scan_en       (1'b0),
-        .scan_in       (16'h0000),
+        .scan_clk      (scan_clk),
+        .scan_mode     (scan_mode),
+        .scan_en       (scan_en),
+        .scan_in       (scan_in),
         .scan_out      (scan_out),
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tuser  (s_axis_tuser),
@@ -100,6 +105,7 @@ module remosaic_tb;
     int error_count = 0;
     string first_error = "";
     bit loaded = 1'b0;
+    bit prologue_done = 1'b0;
     bit finished = 1'b0;
 
     int input_pointer = 0;
@@ -164,6 +170,11 @@ module remosaic_tb;
                 $display("%0d samples taken in %0d cycles with a sample offered", samples_in, sample_offer_cycles);
                 $display("FIGURE samples_per_kcycle %0d", (1000 * samples_in + sample_offer_cycles / 2) / sample_offer_cycles);
                 $display("FIGURE latency_cycles %0d", latency_max);
+                if (samples_in < sample_offer_cycles) begin
+                    error_count++;
+                    first_error = $sformatf("samples_per_kcycle below 1000: %0d of %0d offered samples taken at once",
+                                            samples_in, sample_offer_cycles);
+                end
             end
         end
         if (error_count == 0)
@@ -522,12 +533,92 @@ module remosaic_tb;
             report_error("reset applied, but exp.hex has no marker left");
     endtask
 
+    // Scan and clock select, before the power-up reset of the run
+    task automatic scan_pattern(input logic [15:0] pattern);
+        int pulses;
+        scan_in = pattern;
+        #1;
+        // Chains stitched into a netlist are flushed with scan_clk first, which the RTL's empty chains never need
+        pulses = 0;
+        while (scan_out !== pattern && pulses < SCAN_FLUSH_LIMIT) begin
+            scan_en = 1'b1;
+            #5 scan_clk = 1'b1;
+            #5 scan_clk = 1'b0;
+            pulses++;
+        end
+        scan_en = 1'b0;
+        #1;
+        if (scan_out !== pattern)
+            report_error($sformatf("scan_out is %h with scan_mode high and scan_in %h", scan_out, pattern));
+    endtask
+
+    task automatic check_unclocked_ports(input string when);
+        if (s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b0)
+            report_error($sformatf("s_axis_tready %b, m_axis_tvalid %b %s", s_axis_tready, m_axis_tvalid, when));
+    endtask
+
+    initial begin
+        wait (loaded);
+
+        // scan_out stays quiet in functional mode
+        for (int i = 0; i < 4; i++) begin
+            @(negedge core_clk);
+            scan_in = 16'h1 << (4 * i + 3) | 16'h0810;
+        end
+
+        // Select changes only while core_clk and scan_clk are both low, so the root mux makes no edge
+        @(negedge core_clk);
+        scan_mode = 1'b1;
+        scan_pattern(16'hffff);
+        scan_pattern(16'h0000);
+        scan_pattern(16'ha5c3);
+        scan_pattern(16'h5a3c);
+        @(negedge core_clk);
+        scan_mode = 1'b0;
+        scan_in = 16'hffff;
+
+        // Power-up reset, then a reset pulse that must not reach the engine while scan_mode selects the stopped
+        // scan_clk. Pins change on the falling edge of core_clk, away from the engine's edge.
+        repeat (POWER_UP_RESET) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        repeat (6) @(negedge core_clk);
+        check_unclocked_ports("after the first reset");
+        scan_mode = 1'b1;
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (8) begin
+            @(negedge core_clk);
+            check_unclocked_ports("with scan_mode high and the reset pin low");
+        end
+        core_rst_n = 1'b1;
+        repeat (4) begin
+            @(negedge core_clk);
+            check_unclocked_ports("with scan_mode high after the reset pin rose");
+        end
+        scan_mode = 1'b0;
+
+        // The run starts with its own power-up reset
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        prologue_done = 1'b1;
+    end
+
+    // scan_out is 0 in every cycle with scan_mode low, while scan_in keeps changing
+    always @(posedge core_clk) begin
+        if (loaded && !finished && scan_mode === 1'b0) begin
+            if (scan_out !== 16'h0000)
+                report_error($sformatf("scan_out is %h with scan_mode low and scan_in %h", scan_out, scan_in));
+            if (prologue_done)
+                scan_in <= scan_in * 16'd25173 + 16'd13849;
+        end
+    end
+
     // Every cycle
     always @(posedge core_clk) begin
         bit s_transfer;
         bit m_transfer;
 
-        if (loaded && !finished) begin
+        if (loaded && prologue_done && !finished) begin
             cycle++;
             s_transfer = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
             m_transfer = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
