@@ -513,6 +513,27 @@ def case_random():
                 if rng.random() < 0.08:
                     stream.idle(rng.randrange(1, 12))
         stream.idle(blanking(width) + rng.randrange(0, 50))
+
+    # small exponent entries, so that the sum S stays below 128 and its leading one
+    # sits low, and taller frames with many candidates three lines up
+    for _ in range(2):
+        width = 4 * rng.randrange(24, 41)
+        height = rng.randrange(12, 15)
+        ceiling = rng.choice((2, 4, 8, 16))
+        exponents = sorted((rng.randrange(ceiling) for _ in range(16)), reverse=True)
+        exponents[0] = max(exponents[0], 1)
+        table = []
+        for _ in range(16):
+            entries = [0x40 | rng.randrange(7) if rng.random() < 0.5 else rng.randrange(0x80)
+                       for _ in range(CANDIDATES)]
+            table.append(entries)
+        setup = {"width": width, "height": height, "feature_shift": rng.randrange(7, 12),
+                 "score_shift": rng.randrange(4, 11), "weights": [rng.randrange(-128, 128) for _ in range(64)],
+                 "exponents": exponents, "offsets": table}
+        setup_packet(stream, setup)
+        stream.idle(STATUS_GAP)
+        stream.frame(noise_image(rng, width, height))
+        stream.idle(blanking(width) + rng.randrange(0, 50))
     return stream
 
 
