@@ -537,9 +537,10 @@ than planned. The slots' packing and launch registers take about 36,000 cells,
 and every ASAP7 flop has an inverted output only, so each flop drives its
 readers through an inverter (16% of all cells).
 
-With about 11,900 um2 of standard cells and 92,313 um2 of macros at 63%
-utilization, the core is 165,000 um2. At 4:3 this gives the first outline of
-483.3 x 362.3 um for the die (runs/first_placement.rst).
+With 11,748 um2 of standard cells at K = 8 and 92,313 um2 of macros at 63%
+utilization, the core is 165,100 um2. At 4:3 this gives a core of 470.0 x
+351.3 um and a die of 474.3 x 355.6 um (run ``place-k8`` in runs/). The
+outline is frozen at RTL freeze.
 
 Kit update
 ----------
