@@ -2,3 +2,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,notes
 synth-k16,2026-12-24,fda6cab,synth,1,,,,,121676,106575,synthesis estimate at SS; RTL working tree with uncommitted unit edits (file hash b762d9d61720); 26688 flops
 synth-k8,2026-12-24,fda6cab,synth,-24,,,,,87620,102662,CANDIDATES=8 override of the same RTL; 22538 flops
 place-k16,2026-12-24,fda6cab,place,23.6,0,9.1,,,130930,111083,ideal clocks at SS and FF with scan flops and 16 chains; no global route yet; early static drop 0.85%
+place-k8,2026-12-24,97f3bc1,place,38.6,0,11.9,,,97558,106552,K=8; core 470.02 x 351.27 um at 63% start and 65% placed; ideal clocks at SS and FF with scan flops and 16 chains; early static drop 0.69%
