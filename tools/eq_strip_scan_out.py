@@ -10,7 +10,11 @@ header_end = text.index(");")
 header = text[:header_end]
 if "scan_out" not in header:
     sys.exit("no scan_out port in " + source)
-header = re.sub(r"\bscan_out,\s*", "", header, count=1)
+header, count = re.subn(r"\bscan_out,\s*", "", header, count=1)
+if count == 0:
+    header, count = re.subn(r",\s*scan_out\s*$", "", header, count=1)
+if count != 1:
+    sys.exit("scan_out is not in the port list of " + source)
 
 body = text[header_end:]
 body, count = re.subn(r"\boutput\s+(\[15:0\]\s+)?scan_out;", r"wire \1scan_out;", body, count=1)
