@@ -139,4 +139,8 @@ doc/layout.png: $(FLOW)/14_final.odb scripts/layout_picture.tcl
 check-floorplan: $(FLOW)/8_place.odb
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# Equivalence of the synthesized and the last layout netlist with the RTL
+eqcheck: eqcheck-layout
+include tools/eqcheck.mk
+
 FORCE:
