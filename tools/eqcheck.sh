@@ -2,6 +2,7 @@
 # Equivalence of a flat netlist with the RTL: eqcheck.sh NETLIST WORK_DIR STAGES_DIR CANDIDATES RTL_FILES..
 set -e
 netlist=$1
+work=$2
 stages=$3
 candidates=$4
 shift 4
@@ -9,8 +10,8 @@ tools=$(cd "$(dirname "$0")" && pwd)
 lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # eqcheck refuses paths through links and inputs in its own folder
-mkdir -p "$2"
-work=$(realpath "$2")
+mkdir -p "$work"
+work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
 
