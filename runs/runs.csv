@@ -3,3 +3,5 @@ synth-k16,2026-12-24,fda6cab,synth,1,,,,,121676,106575,synthesis estimate at SS;
 synth-k8,2026-12-24,fda6cab,synth,-24,,,,,87620,102662,CANDIDATES=8 override of the same RTL; 22538 flops
 place-k16,2026-12-24,fda6cab,place,23.6,0,9.1,,,130930,111083,ideal clocks at SS and FF with scan flops and 16 chains; no global route yet; early static drop 0.85%
 place-k8,2026-12-24,97f3bc1,place,38.6,0,11.9,,,97558,106552,K=8; core 470.02 x 351.27 um at 63% start and 65% placed; ideal clocks at SS and FF with scan flops and 16 chains; early static drop 0.69%
+route-k8-1,2026-12-24,553b81f,route,87.9,0,-33.1,0,42,,,K=8; tree with double-width clock rule (illegal width in this kit); extracted insertion 319-357 ps skew 37 ps at SS; 42 markers are VDD/VSS strap spacing on M8/M9; one corner macro clock pin at 114 ps slew after a detour
+final-k8-2,2026-12-24,0143c9b,final,67.9,0,-22.5,0,42,,107344,K=8; double-spacing clock rule; route closed on signal nets in four router calls; ECO then final; insertion 315-352 ps skew 36 ps at SS and 223 ps skew 35 ps at FF (extracted); hold misses on s_axis inputs at FF; GDS merged with 42 abstract SRAMs
