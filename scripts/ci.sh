@@ -35,8 +35,10 @@ step cases python3 model/gen_cases.py --check
 step signoff-rtl signoff_partial --only lock,design,bench,mutants --out build/ci/signoff_rtl
 step xcheck scripts/xcheck
 
-# Flow at full size, then the floorplan targets, early sign-off and equivalence
-step flow make route
+# Flow at full size to the final layout, its router markers and slack against the pending
+# list, then the floorplan targets, early sign-off and equivalence
+step flow make final gds
+step route python3 scripts/check_route.py
 step floorplan make check-floorplan
 step signoff-early signoff_partial --early build/flow/8_place.def
 step eqcheck make eqcheck

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/remosaic.v"
-def = "build/flow/place/remosaic.def"
+def = "build/flow/14_final.def"
+gds = "build/flow/remosaic.gds"
 
 # Modes
 [[mode]]
