@@ -41,7 +41,7 @@ step flow make final gds
 step route python3 scripts/check_route.py
 step floorplan make check-floorplan
 step signoff-early signoff_partial --early build/flow/8_place.def
-step eqcheck make eqcheck
+step eqcheck make eqcheck LAST_DB=build/flow/8_place.odb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
