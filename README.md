@@ -12,29 +12,32 @@ per sample.
 ![Layout of the remosaic level](doc/layout.png)
 
 The design is **not signed off**. The RTL is complete and passes its
-testbench, and the flow reaches a routed layout, but no whole sign-off run has
-been made yet and the routed layout still has open items (below).
+testbench, and the flow reaches a routed layout and GDS, but no whole sign-off
+run has been made yet and the routed layout still misses hold at the fast
+corner (below).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 714 ps | met at placement, +38.6 ps at SS with ideal clocks | `place-k8` |
-| Hold (FF) | 0 ps | +11.9 ps at placement with ideal clocks | `place-k8` |
+| Core clock | 714 ps | +79.1 ps at SS on the final layout, extracted | `final-k8-3` |
+| Hold (FF) | 0 ps | -21.1 ps on the final layout (s_axis inputs), open | `final-k8-3` |
 | Throughput | 1000 samples per kcycle | 1000 | bench `test=workload`, sign-off `bench` |
 | Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | bench, every run |
 | Cells | about 84,000 | 86,641 synthesized, 97,558 placed with taps and repair | `place-k8` |
 | Starting utilization | 63% | 63.0% (65% placed) | `place-k8` |
 | Outline | 4:3 rectangle | die 474.34 x 355.59 um, core 470.02 x 351.27 um | `place-k8` |
 | Static IR drop | at most 3% per rail | 0.69% early estimate at placement | `place-k8` |
-| Clock insertion | at most 380 ps | not yet measured on a final layout | |
-| Clock skew | at most 60 ps | not yet measured on a final layout | |
+| Clock insertion | at most 380 ps | 350.8 ps at SS, 223.2 ps at FF | `final-k8-3` |
+| Clock skew | at most 60 ps | 34.3 ps at SS, 34.5 ps at FF | `final-k8-3` |
+| Router markers | 0 | 0 | `final-k8-3` |
 | SLVT share | at most 35% of instances | 22% at the first placement | `place-k16` |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | passes | sign-off `coverage` |
 
 Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of each in
-runs/. The figures of `place-k8` come from commit 97f3bc1 of the RTL.
+runs/. The figures of `place-k8` and `final-k8-3` come from commit 97f3bc1 of
+the RTL, and those of `final-k8-3` from the flow of commit 80d4ab8.
 
 ## Status
 
@@ -52,8 +55,10 @@ Closed so far:
 
 Open:
 
-- The clock tree, routing, ECO and GDS stages run, but the routed layout is
-  not clean yet and no whole sign-off run has been made.
+- The clock tree, routing, ECO and GDS stages run. Hold at the fast corner
+  misses by 21 ps on the input ports, and no whole sign-off run has been made.
+- The equivalence check proves the synthesized and the placed netlist. On the
+  final routed netlist it has given no answer yet.
 - The kit update (ECO) has not been started.
 - The sign-off command's planned cell count in the locked limits is 168,000,
   twice the requirements' estimate of about 84,000. It is listed in
