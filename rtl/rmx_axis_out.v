@@ -67,7 +67,17 @@ module rmx_axis_out #(
     wire select_result = ~select_status & fifo_empty & result_valid;
     wire select_sample = select_fifo | select_result;
 
-    wire [11:0] fifo_head = fifo[read_pointer];
+    // Pointer values past the last entry never occur, and read as zero rather than unknown
+    reg [11:0] fifo_head;
+    integer slot;
+
+    always @* begin
+        fifo_head = 12'd0;
+        for (slot = 0; slot < DEPTH; slot = slot + 1)
+            if (read_pointer == slot)
+                fifo_head = fifo[slot];
+    end
+
     wire [11:0] sample_beat = select_fifo ? fifo_head : {result_last, result_first, result_sample};
 
     assign status_busy = status_pending | status_sending;
