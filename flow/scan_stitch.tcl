@@ -122,6 +122,18 @@ foreach chain $chains {
         }
     }
 
+    # Every flop passes QN on, so a chain of odd length gets an inverter after its last flop
+    # and every chain shifts scan_in to scan_out uninverted
+    if {[llength $chain] % 2} {
+        set last_box [[lindex $chain end] getBBox]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_L] "scan_out_inverter_$index"]
+        $inverter setLocation [$last_box xMax] [$last_box yMin]
+        $inverter setPlacementStatus PLACED
+        [$inverter findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_out_link_$index"]
+        [$inverter findITerm Y] connect $net
+    }
+
     # The gate that passes the chain to scan_out while scan_mode is high: its input that
     # does not come from scan_mode now takes the last flop of the chain
     set port_net [$block findNet "scan_out\[$index\]"]
