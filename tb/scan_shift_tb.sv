@@ -156,6 +156,10 @@ module scan_shift_tb;
             end
         join
         #(SCAN_PERIOD_NS);
+        if (scan_out !== 16'h0000) begin
+            $display("ERROR scan_out is %b with scan_mode low", scan_out);
+            failed++;
+        end
 
         // Shift mode with the reset released
         scan_mode = 1'b1;
@@ -201,7 +205,7 @@ module scan_shift_tb;
         if (failed == 0)
             $display("SCAN PASS");
         else
-            $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
+            $display("SCAN FAIL %0d errors", failed);
         $finish;
     end
 
