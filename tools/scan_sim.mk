@@ -1,10 +1,10 @@
 # Scan shift flush of a netlist in the four-state simulator
-#   make -f tools/scan_sim.mk scan-sim-run SCAN_NETLIST=... SCAN_CHAINS=...
+#   make -f tools/scan_sim.mk scan-sim-run SCAN_NETLIST=... SCAN_LENGTHS=...
 
 SCAN_DIR ?= build/scan_sim
 SCAN_THREADS ?= 4
 SCAN_NETLIST ?= build/flow/14_final.v
-SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
+SCAN_LENGTHS ?= $(SCAN_DIR)/chain_lengths.args
 KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 SRAM_MODELS = $(wildcard tb/sram/*.v)
@@ -20,6 +20,5 @@ $(SCAN_DIR)/cell_wrappers.v: scripts/cell_wrappers.py $(KIT_MODELS)
 	python3 scripts/cell_wrappers.py --suffix L --suffix SL --flop-delay-ns 0.02 --out $@ $(KIT_MODELS)
 
 scan-sim-run: $(SCAN_DIR)/cell_wrappers.v
-	python3 scripts/scan_chains.py $(SCAN_CHAINS) $(SCAN_NETLIST) > $(SCAN_DIR)/chain_lengths.args
 	$(SIMULATOR) --top scan_shift_tb tb/scan_shift_tb.sv $(SCAN_NETLIST) $(SRAM_MODELS) \
-	    $(SCAN_DIR)/cell_wrappers.v $(KIT_MODELS) $$(cat $(SCAN_DIR)/chain_lengths.args)
+	    $(SCAN_DIR)/cell_wrappers.v $(KIT_MODELS) -f $(SCAN_LENGTHS)
