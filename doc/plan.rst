@@ -423,8 +423,12 @@ each chain the falling-edge flops come first (nearest ``scan_in``) and the
 rising-edge flops last. In the other order a rising-edge flop would load a new
 bit at the rising edge and the falling-edge flop behind it would copy that
 same bit half a cycle later, so the pair would hold one bit and a captured
-value would be lost on unload. ``scan_out`` is gated by ``scan_mode``, so it
-is quiet in functional mode. SRAM chip enables are held off while ``scan_en``
+value would be lost on unload. One ``scan_clk`` pulse shifts every chain by
+exactly one place, and a chain of N flops gives back at ``scan_out`` after N
+pulses what went into ``scan_in``, uninverted. The ASAP7 scan flops have an
+inverted output only and every link inverts, so a chain of odd length ends in
+one inverter. ``scan_out`` is gated by ``scan_mode``, so it is quiet in
+functional mode. SRAM chip enables are held off while ``scan_en``
 is high. Clock gates are integrated gates whose test enable is ``scan_en``. No
 chain ends on the first stage of the reset synchronizer.
 
