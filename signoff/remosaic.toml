@@ -2,10 +2,14 @@
 include = "signoff/remosaic.limits.toml"
 design = "design.json"
 
+# Layout folder; -D layout=FOLDER judges another run's layout
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/remosaic.v"
-def = "build/flow/14_final.def"
-gds = "build/flow/remosaic.gds"
+def = "$layout/14_final.def"
+gds = "$layout/remosaic.gds"
 
 # Modes
 [[mode]]
