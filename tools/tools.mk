@@ -3,3 +3,5 @@
 SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit -no_splash -threads 8
 export LAYOUT_OPTIONS = tools/layout_options.tcl
+# Runs beside a flow run, such as the kit-update trial
+LAYOUT_SIDE = laypnr -exit -no_splash -threads 4
