@@ -1,5 +1,5 @@
 # Remosaic engine, one level on ASAP7
-include = "signoff/remosaic.limits.toml"
+include = ["signoff/remosaic.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # Layout folder; -D layout=FOLDER judges another run's layout
