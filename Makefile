@@ -13,7 +13,7 @@ export FLOW_OUT = $(FLOW)
 KEY = flow/key.sh
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc
 
-.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture FORCE
+.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture layout-figures kit-trial power-sources signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH)/remosaic.v
@@ -134,6 +134,28 @@ $(FLOW)/remosaic.gds: $(FLOW)/14_final.odb flow/merge_gds.py
 # Picture of the final layout for the README
 doc/layout.png: $(FLOW)/14_final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW)/14_final.def openroad -exit -no_splash scripts/layout_picture.tcl > $(FLOW)/picture.log 2>&1 || (tail -20 $(FLOW)/picture.log; false)
+
+# Final layout's figures: outline, utilization, SLVT share and the kit update's counts
+layout-figures: $(FLOW)/14_final.odb scripts/layout_figures.tcl
+	FIGURES_DEF=$(FLOW)/14_final.def FIGURES_REPORT=$(FLOW)/reports/layout_figures.rpt openroad -exit -no_splash scripts/layout_figures.tcl > $(FLOW)/layout_figures.log 2>&1 || (tail -20 $(FLOW)/layout_figures.log; false)
+	@tail -3 $(FLOW)/reports/layout_figures.rpt
+
+# Trial of the kit update on the final layout: frozen and updated wire models, cell bans
+KIT_TRIAL = build/kit_trial
+kit-trial: $(FLOW)/14_final.odb flow/kit_trial.tcl scripts/clock_tree_report.tcl
+	mkdir -p $(KIT_TRIAL)
+	KIT_TRIAL_DB=$(FLOW)/14_final.odb KIT_WIRE_MODEL=frozen $(LAYOUT_SIDE) flow/kit_trial.tcl > $(KIT_TRIAL)/frozen.log 2>&1 || (tail -20 $(KIT_TRIAL)/frozen.log; false)
+	KIT_TRIAL_DB=$(FLOW)/14_final.odb $(LAYOUT_SIDE) flow/kit_trial.tcl > $(KIT_TRIAL)/update.log 2>&1 || (tail -20 $(KIT_TRIAL)/update.log; false)
+	CLOCK_DEF=$(FLOW)/14_final.def CLOCK_SPEF=$(KIT_TRIAL)/update.spef CLOCK_CORNER=SS CLOCK_REPORT=$(KIT_TRIAL)/clock_update_SS.rpt $(CLOCK_REPORT) > $(KIT_TRIAL)/clock_update_SS.log 2>&1 || (tail -20 $(KIT_TRIAL)/clock_update_SS.log; false)
+
+# Feed points of the sign-off drop run, from the final layout's M9 straps
+power-sources: $(FLOW)/14_final.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(FLOW)/14_final.def signoff/power_sources.toml
+
+# Whole sign-off: the layout from the committed sources, the project's own checks and every
+# check of the sign-off command
+signoff:
+	scripts/full_signoff.sh
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW)/8_place.odb

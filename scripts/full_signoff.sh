@@ -1,0 +1,46 @@
+#!/bin/sh
+# Whole sign-off of the final layout: scripts/full_signoff.sh [signoff run options], from the project's root
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/full
+passed=0
+failed=0
+
+step() {
+    name=$1
+    shift
+    log=build/full/$name.log
+    start=$(date +%s)
+    if "$@" > "$log" 2>&1; then
+        result=PASS
+        passed=$((passed + 1))
+    else
+        result=FAIL
+        failed=$((failed + 1))
+    fi
+    printf '%-5s %-16s %5ss  %s\n' "$result" "$name" "$(($(date +%s) - start))" "$*"
+    tail -n 3 "$log" | sed 's/^/      /'
+}
+
+# The feed points in the sign-off configuration must be those of this layout's straps
+power_sources_current() {
+    python3 scripts/power_sources.py build/flow/14_final.def build/full/power_sources.toml &&
+        cmp build/full/power_sources.toml signoff/power_sources.toml
+}
+
+# Layout from the committed sources, then the project's own checks on it
+step flow make final gds
+step route python3 scripts/check_route.py
+step floorplan make check-floorplan
+step figures make layout-figures
+step power-sources power_sources_current
+step xcheck scripts/xcheck
+step scan-shift scripts/scan_shift build/flow/14_final.v build/flow/reports/scan_chains.txt
+step eqcheck make eqcheck LAST_DB=build/flow/14_final.odb
+
+# Every check of the sign-off command, in both modes and at every corner
+signoff run signoff/remosaic.toml "$@" 2>&1 | tee build/full/signoff.log | tail -n 40
+verdict=$(tail -n 1 build/full/signoff.log)
+
+echo "own checks: $passed passed, $failed failed; sign-off: $verdict"
+[ "$failed" -eq 0 ] && case $verdict in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) true ;; *) false ;; esac
