@@ -1,4 +1,4 @@
-# ECO on the routed design: the last setup and hold misses on extracted wires, then incremental routes
+# ECO on the routed design: slew, setup and hold misses on extracted wires, then incremental routes
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 12_route
@@ -6,20 +6,36 @@ load_stage 12_route
 set reports $out/reports
 set_routing_layers -signal $signal_layers -clock M6-M7
 set rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
 
-# The port budgets take the mean clock arrival when the SDC is read, so it is read again on
-# the extracted wires, as sign-off reads it; on the bare database the reference register was
-# 17 ps early at FF and the repaired s_axis inputs missed hold in the final report.
-read_sdc $flow_sdc
-report_worst_slack -max -digits 1 > $reports/eco_before.rpt
-report_tns -max -digits 1 >> $reports/eco_before.rpt
-report_worst_slack -min -digits 1 >> $reports/eco_before.rpt
-report_tns -min -digits 1 >> $reports/eco_before.rpt
+# The timer sees the extracted wires only once they are read back from SPEF. Straight after
+# extraction it still gave 204 ps of clock latency where the written SPEF gives 365, and
+# missed setup and slew into the macros' data pins.
+proc annotate {name} {
+    global out rules flow_sdc
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/$name.spef
+    read_spef $out/$name.spef
+    # The port budgets take the mean clock arrival when the SDC is read, so it is read again
+    # on the extracted wires, as sign-off reads it
+    read_sdc $flow_sdc
+}
 
-# Sizing and buffers on the extracted wires; new and moved cells get their routes anew
+proc report_slack {file} {
+    report_worst_slack -max -digits 1 > $file
+    report_tns -max -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    report_tns -min -digits 1 >> $file
+}
+
+annotate 13_eco_before
+report_slack $reports/eco_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_before_limits.rpt
+
+# Slew and load first, then setup with the kit update's margin, then hold; new and moved
+# cells get their routes anew
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 35
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
@@ -29,9 +45,6 @@ check_antennas -report_file $reports/eco_antennas.rpt
 
 save_stage 13_eco
 
-extract_parasitics -ext_model_file $rules
-read_sdc $flow_sdc
-report_worst_slack -max -digits 1 > $reports/eco_after.rpt
-report_tns -max -digits 1 >> $reports/eco_after.rpt
-report_worst_slack -min -digits 1 >> $reports/eco_after.rpt
-report_tns -min -digits 1 >> $reports/eco_after.rpt
+annotate 13_eco
+report_slack $reports/eco_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_after_limits.rpt

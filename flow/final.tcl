@@ -14,6 +14,10 @@ write_verilog $out/14_final.v
 set reports $out/reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/14_final.spef
+
+# The timer sees the extracted wires once they are read back, and the port budgets once the
+# SDC is read on them
+read_spef $out/14_final.spef
 read_sdc $flow_sdc
 report_worst_slack -max -digits 1 > $reports/final_slack.rpt
 report_tns -max -digits 1 >> $reports/final_slack.rpt
