@@ -5,6 +5,13 @@ load_stage 10_cts_repair
 
 set reports $out/reports
 set_routing_layers -signal $signal_layers -clock M6-M7
+
+# The feature wrappers of the outer pin channels sit beside the raw groups, and their wires
+# cross over the raw macros on M5 and M6. At the groups' inner corners the global router's
+# capacity on those layers ran to 130 to 150% of what the detailed router could fill, which
+# left shorts there, so it gets less and spreads the crossing over the macros' height.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M6 0.3
 global_route -congestion_report_file $reports/congestion_first.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/groute_first_slack.rpt

@@ -22,12 +22,19 @@ proc signal_markers {file} {
 
 # The channel mouths at the raw groups' inner edges are crowded, and there the router can stop
 # with markers left. Each further call goes on from the wires it has, so it runs again while
-# signal markers remain, at most four calls in all.
-for {set call 1} {$call <= 4} {incr call} {
+# signal markers remain, at most three calls in all.
+for {set call 1} {$call <= 3} {incr call} {
     detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
     set markers [signal_markers $reports/route_drc.rpt]
     puts "route: call $call leaves $markers markers on signal nets"
     if {$markers == 0} break
+}
+
+# The last markers go to the router's own mending of a routed design
+if {$markers > 0} {
+    set left [finish_route]
+    detailed_route -check_only -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    puts "route: mending leaves [signal_markers $reports/route_drc.rpt] markers on signal nets"
 }
 check_antennas -report_file $reports/route_antennas.rpt
 
