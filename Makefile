@@ -13,7 +13,7 @@ export FLOW_OUT = $(FLOW)
 KEY = flow/key.sh
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc
 
-.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture layout-figures kit-trial power-sources signoff FORCE
+.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture layout-figures kit-trial scan-shift power-sources signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH)/remosaic.v
@@ -147,6 +147,10 @@ kit-trial: $(FLOW)/14_final.odb flow/kit_trial.tcl scripts/clock_tree_report.tcl
 	KIT_TRIAL_DB=$(FLOW)/14_final.odb KIT_WIRE_MODEL=frozen $(LAYOUT_SIDE) flow/kit_trial.tcl > $(KIT_TRIAL)/frozen.log 2>&1 || (tail -20 $(KIT_TRIAL)/frozen.log; false)
 	KIT_TRIAL_DB=$(FLOW)/14_final.odb $(LAYOUT_SIDE) flow/kit_trial.tcl > $(KIT_TRIAL)/update.log 2>&1 || (tail -20 $(KIT_TRIAL)/update.log; false)
 	CLOCK_DEF=$(FLOW)/14_final.def CLOCK_SPEF=$(KIT_TRIAL)/update.spef CLOCK_CORNER=SS CLOCK_REPORT=$(KIT_TRIAL)/clock_update_SS.rpt $(CLOCK_REPORT) > $(KIT_TRIAL)/clock_update_SS.log 2>&1 || (tail -20 $(KIT_TRIAL)/clock_update_SS.log; false)
+
+# Flush of every scan chain of the final netlist at scan_clk
+scan-shift: $(FLOW)/14_final.odb
+	scripts/scan_shift $(FLOW)/14_final.v $(FLOW)/reports/scan_chains.txt
 
 # Feed points of the sign-off drop run, from the final layout's M9 straps
 power-sources: $(FLOW)/14_final.odb scripts/power_sources.py

@@ -39,6 +39,8 @@ step xcheck scripts/xcheck
 # list, then the floorplan targets, early sign-off and equivalence
 step flow make final gds
 step route python3 scripts/check_route.py
+step scan-shift make scan-shift
+step figures make layout-figures
 step floorplan make check-floorplan
 step signoff-early signoff_partial --early build/flow/8_place.def
 step eqcheck make eqcheck LAST_DB=build/flow/8_place.odb

@@ -35,7 +35,7 @@ step floorplan make check-floorplan
 step figures make layout-figures
 step power-sources power_sources_current
 step xcheck scripts/xcheck
-step scan-shift scripts/scan_shift build/flow/14_final.v build/flow/reports/scan_chains.txt
+step scan-shift make scan-shift
 step eqcheck make eqcheck LAST_DB=build/flow/14_final.odb
 
 # Every check of the sign-off command, in both modes and at every corner
