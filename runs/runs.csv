@@ -5,5 +5,7 @@ place-k16,2026-12-24,fda6cab,place,23.6,0,9.1,,,130930,111083,ideal clocks at SS
 place-k8,2026-12-24,97f3bc1,place,38.6,0,11.9,,,97558,106552,K=8; core 470.02 x 351.27 um at 63% start and 65% placed; ideal clocks at SS and FF with scan flops and 16 chains; early static drop 0.69%
 route-k8-1,2026-12-24,553b81f,route,87.9,0,-33.1,0,42,,,K=8; tree with double-width clock rule (illegal width in this kit); extracted insertion 319-357 ps skew 37 ps at SS; 42 markers are VDD/VSS strap spacing on M8/M9; one corner macro clock pin at 114 ps slew after a detour
 final-k8-2,2026-12-24,0143c9b,final,67.9,0,-22.5,0,42,,107344,K=8; double-spacing clock rule; route closed on signal nets in four router calls; ECO then final; insertion 315-352 ps skew 36 ps at SS and 223 ps skew 35 ps at FF (extracted); hold misses on s_axis inputs at FF; GDS merged with 42 abstract SRAMs
-final-k8-3,2026-12-24,80d4ab8,final,79.1,0,-21.1,0,0,,107328,K=8; M8/M9 strap spacing 1 um clears the grid's 42 markers; insertion 350.8 ps skew 34.3 ps at SS and 223.2 ps skew 34.5 ps at FF (extracted); hold misses on s_axis inputs at FF; flow from power grid to GDS in 8 min 49 s
+final-k8-3,2026-12-24,80d4ab8,final,79.1,0,-21.1,0,0,,107328,K=8; M8/M9 strap spacing 1 um clears the grid's 42 markers; insertion 350.8 ps skew 34.3 ps at SS and 223.2 ps skew 34.5 ps at FF (extracted); hold misses on s_axis inputs at FF; flow from power grid to GDS in 8 min 49 s; the slack and hold figures were timed without the extracted wires (signoff-slack-k8-3)
 kit-trial-1,2026-12-24,80d4ab8,kit-trial,-58.6,-1360.9,6.6,,,101536,107467,final-k8-3 database with M1-M7 wire capacitance x1.12 and xp33 swapped to the next drive; SPEF read back before the SDC; frozen wires -37.7/-479.8 hold 6.2 (the final row was timed without parasitics); update wires before the swap -58.6/-1358.6; insertion 350.8 to 366.8 ps and skew 34.3 to 36.1 ps at SS; 27309 of 29324 xp33 swapped and 2015 of 14 functions need a remap; 0 SLVT flops; an unlegalised repair reached -14.8 with 2522 cells added
+signoff-slack-k8-3,2026-12-24,80d4ab8,signoff slack,-24.1,,6.1,,,,,sign-off --only slack on the final-k8-3 DEF; setup misses at SS on 13 feature SRAM write-data pins (INVx1 driving 33 fF up the pin channel); hold met at FF; 28 min
+route-k8-5,2026-12-24,ce82ca7,route,,,,0,50,,107383,output FIFO read fix and scan-chain inverters; 50 markers (42 shorts) left after 4 detailed-route calls at the raw groups' inner corners below the north feature row; rip-up of marker nets and the router's mending did not clear them (route_congestion.rst)
