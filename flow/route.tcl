@@ -30,12 +30,6 @@ for {set call 1} {$call <= 3} {incr call} {
     if {$markers == 0} break
 }
 
-# The last markers go to the router's own mending of a routed design
-if {$markers > 0} {
-    set left [finish_route]
-    detailed_route -check_only -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-    puts "route: mending leaves [signal_markers $reports/route_drc.rpt] markers on signal nets"
-}
 check_antennas -report_file $reports/route_antennas.rpt
 
 save_stage 12_route
