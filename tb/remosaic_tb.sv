@@ -455,7 +455,8 @@ module remosaic_tb;
         held_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
     endtask
 
-    // Output beats against exp.hex, and latency against lat.hex
+    // Output beats against exp.hex, and latency against lat.hex. m_axis_tdata is judged on transfers only,
+    // because with m_axis_tvalid low it shows the unreset result register, which the interface leaves open.
     task automatic check_output_beat();
         logic [31:0] expected;
         logic [63:0] reference;
