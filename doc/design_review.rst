@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan of the remosaic engine was reviewed against the block owner's
-requirements before any design work, by reviewers who had no part in it. They
-worked concrete cases through the plan and reported only faults that they
-could show. A second reading of the plan added three cases (DR-15 to DR-17).
+requirements before any design work. The review worked concrete cases through
+the plan and kept only faults that it could show. A second reading of the plan
+added three cases (DR-15 to DR-17).
 The table keeps each failing case, the fix that the specification
 (doc/plan.rst, doc/interface.rst) now carries, and the test or run that covers
 it. A run named ``test=NAME`` is a run of the top-level testbench.
@@ -57,15 +57,17 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
      - Flops and clock buffers are LVT, SLVT logic only where timing needs it,
        at least 35 ps of setup slack kept, and a trial of the update on the
        first routed database sets the final margin.
-     - Trial of the update on the first routed database (not run yet).
+     - Trial of the update on the first routed database, run ``kit-trial-1``
+       in runs/: 12% more wire capacitance costs 21 ps of setup and 16 ps of
+       insertion at SS, and 2,015 xp33 instances of 14 functions need a remap.
    * - DR-6
      - serious
      - An own trunk with many clock gates left gated branches unbalanced,
        84 ps of skew against the 60 ps limit.
      - Gates at one level at the leaf clusters, every gated net listed to the
        tree builder with a bounded skew, insertion and skew measured per tap.
-     - Insertion and skew script after the tree and on the final layout (not
-       run yet).
+     - Insertion and skew script after the tree and on the final layout. Run
+       ``final-k8-4``: 356.5 ps and 42.3 ps at SS, 227.6 ps and 30.1 ps at FF.
    * - DR-7
      - serious
      - Sparse M5 to M7 straps over a band of about 1.5 W/mm2 exceed the 3%
@@ -120,8 +122,8 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
        in the flow, which hides shift hold at gated flops.
      - Reset bounded as an asynchronous input, ``scan_en`` left free in the
        flow's constraints, no chain ending on the synchronizer's first stage.
-     - ``signoff run --early`` in CI. Hold in mode ``shift`` at sign-off (not
-       run yet).
+     - ``signoff run --early`` in CI. Hold in mode ``shift`` at SS, TT and FF
+       in the whole sign-off run on ``final-k8-4`` (slack check passed).
    * - DR-14
      - minor
      - An early start of frame after line 3 would force padding of up to
@@ -155,5 +157,7 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
        value on unload.
      - Falling-edge flops first in every chain (nearest ``scan_in``) and
        rising-edge flops last.
-     - Scan shift simulation with each chain's exact length and a distinct
-       unload value from every flop (not run yet).
+     - Scan shift simulation (``make scan-shift``) with each chain's exact
+       length and its own unload stream. All 16 chains pass on run
+       ``final-k8-4``; on the netlist of ``final-k8-3``, which had no inverter
+       at the end of odd chains, the ten odd chains failed as inverted.
