@@ -34,6 +34,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Slew and load first, then setup with the kit update's margin, then hold; new and moved
 # cells get their routes anew
 global_route -start_incremental
+
+# Every switching port drives or is driven by a buffer or inverter of its own. Repair had taken the input
+# buffers of core_rst_n and s_axis_tvalid, and the scan_out gates drove their ports directly.
+set block [ord::get_db_block]
+set port_count 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk scan_clk}} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB|INV)} [$master getName]]} continue
+    incr port_count
+    puts "eco: buffer on port [$bterm getName]"
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer_$port_count -net_name port_net_$port_count
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 35
 repair_timing -hold -hold_margin 10
