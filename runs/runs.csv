@@ -9,3 +9,5 @@ final-k8-3,2026-12-24,80d4ab8,final,79.1,0,-21.1,0,0,,107328,K=8; M8/M9 strap sp
 kit-trial-1,2026-12-24,80d4ab8,kit-trial,-58.6,-1360.9,6.6,,,101536,107467,final-k8-3 database with M1-M7 wire capacitance x1.12 and xp33 swapped to the next drive; SPEF read back before the SDC; frozen wires -37.7/-479.8 hold 6.2 (the final row was timed without parasitics); update wires before the swap -58.6/-1358.6; insertion 350.8 to 366.8 ps and skew 34.3 to 36.1 ps at SS; 27309 of 29324 xp33 swapped and 2015 of 14 functions need a remap; 0 SLVT flops; an unlegalised repair reached -14.8 with 2522 cells added
 signoff-slack-k8-3,2026-12-24,80d4ab8,signoff slack,-24.1,,6.1,,,,,sign-off --only slack on the final-k8-3 DEF; setup misses at SS on 13 feature SRAM write-data pins (INVx1 driving 33 fF up the pin channel); hold met at FF; 28 min
 route-k8-5,2026-12-24,ce82ca7,route,,,,0,50,,107383,output FIFO read fix and scan-chain inverters; 50 markers (42 shorts) left after 4 detailed-route calls at the raw groups' inner corners below the north feature row; rip-up of marker nets and the router's mending did not clear them (route_congestion.rst)
+final-k8-4,2026-12-24,bb152a2,final,11.6,0,12.5,5626,0,104102,107469,flow timing on extracted wires read back from SPEF (not comparable with the rows before); global route with M4 0.15 and M5-M6 0.3 capacity cuts counts 5626 tracks over the cut capacity and no edge short of tracks; detailed route clean in one call; insertion 356.5 ps skew 42.3 ps at SS and 227.6 ps skew 30.1 ps at FF; SLVT 25.26%; 16 of 16 scan chains flush; global route to GDS in 7 min 10 s
+signoff-k8-4,2026-12-24,bb152a2,signoff,18.3,0,4.7,,0,104102,107469,whole sign-off run on final-k8-4 in both modes at SS TT FF: FAIL on electrical port_buffers (18 ports without a buffer) and 27 checks passing; IR 2.67%; coverage 99.6/99.1%; mutants 90/95%; power 237 mW; 86 min
