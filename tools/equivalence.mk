@@ -6,7 +6,9 @@ EQ_DIR ?= build/eqcheck
 EQ_STAGES = 14_final 13_eco 12_route 11_groute 10_cts_repair 9_cts 8_place 7_repair 6_stitch 5_global 4_scan 3_pdn 2_floorplan
 LAST_DB ?= $(firstword $(wildcard $(foreach stage,$(EQ_STAGES),$(FLOW)/$(stage).odb)))
 
-.PHONY: eqcheck eqcheck-synth eqcheck-layout
+.PHONY: equivalence eqcheck-synth eqcheck-layout
+
+equivalence: eqcheck-layout
 
 eqcheck-synth: $(SYNTH)/remosaic.v
 	$(EQCHECK) $(SYNTH)/remosaic.v $(EQ_DIR)/synth $(SYNTH)/stages $(CANDIDATES) $(RTL)
