@@ -166,7 +166,6 @@ check-floorplan: $(FLOW)/8_place.odb
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # Equivalence of the synthesized and the last layout netlist with the RTL
-eqcheck: eqcheck-layout
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 FORCE:

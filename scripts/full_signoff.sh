@@ -36,7 +36,7 @@ step figures make layout-figures
 step power-sources power_sources_current
 step xcheck scripts/xcheck
 step scan-shift make scan-shift
-step eqcheck make eqcheck LAST_DB=build/flow/14_final.odb
+step equivalence make equivalence LAST_DB=build/flow/14_final.odb
 
 # Every check of the sign-off command, in both modes and at every corner
 signoff run signoff/remosaic.toml "$@" 2>&1 | tee build/full/signoff.log | tail -n 40
