@@ -74,8 +74,9 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
        static drop.
      - Fine M5 and M6 straps over the band, M7 to M9 mesh, an early drop run on
        the workload's power with feed points that model the parent's bumps.
-     - Early drop estimate at placement, then the sign-off drop check (not run
-       yet).
+     - Early drop estimate at placement (0.69%), then the sign-off drop check
+       on the workload's power with feed points under a 50 um bump grid: 2.67%
+       (16.8 mV) in run ``signoff-k8-4``.
    * - DR-8
      - serious
      - A 64 x 16 frame with three line times of blanking: the flush needs
