@@ -13,7 +13,7 @@ export FLOW_OUT = $(FLOW)
 KEY = flow/key.sh
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc
 
-.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture layout-figures kit-trial scan-shift power-sources signoff FORCE
+.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture layout-figures kit-trial check-connections scan-shift power-sources signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH)/remosaic.v
@@ -147,6 +147,11 @@ kit-trial: $(FLOW)/14_final.odb flow/kit_trial.tcl scripts/clock_tree_report.tcl
 	KIT_TRIAL_DB=$(FLOW)/14_final.odb KIT_WIRE_MODEL=frozen $(LAYOUT_SIDE) flow/kit_trial.tcl > $(KIT_TRIAL)/frozen.log 2>&1 || (tail -20 $(KIT_TRIAL)/frozen.log; false)
 	KIT_TRIAL_DB=$(FLOW)/14_final.odb $(LAYOUT_SIDE) flow/kit_trial.tcl > $(KIT_TRIAL)/update.log 2>&1 || (tail -20 $(KIT_TRIAL)/update.log; false)
 	CLOCK_DEF=$(FLOW)/14_final.def CLOCK_SPEF=$(KIT_TRIAL)/update.spef CLOCK_CORNER=SS CLOCK_REPORT=$(KIT_TRIAL)/clock_update_SS.rpt $(CLOCK_REPORT) > $(KIT_TRIAL)/clock_update_SS.log 2>&1 || (tail -20 $(KIT_TRIAL)/clock_update_SS.log; false)
+
+# Final layout's connections: no signal net without wire, no supply pin off its net
+check-connections: $(FLOW)/14_final.odb scripts/check_connections.tcl
+	CONNECTIONS_DEF=$(FLOW)/14_final.def openroad -exit -no_splash scripts/check_connections.tcl > $(FLOW)/connections.log 2>&1 || (tail -20 $(FLOW)/connections.log; false)
+	@tail -3 $(FLOW)/connections.log
 
 # Flush of every scan chain of the final netlist at scan_clk
 scan-shift: $(FLOW)/14_final.odb

@@ -39,6 +39,7 @@ step xcheck scripts/xcheck
 # list, then the floorplan targets, early sign-off and equivalence
 step flow make final gds
 step route python3 scripts/check_route.py
+step connections make check-connections
 step scan-shift make scan-shift
 step figures make layout-figures
 step floorplan make check-floorplan

@@ -31,6 +31,7 @@ power_sources_current() {
 # Layout from the committed sources, then the project's own checks on it
 step flow make final gds
 step route python3 scripts/check_route.py
+step connections make check-connections
 step floorplan make check-floorplan
 step figures make layout-figures
 step power-sources power_sources_current
