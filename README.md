@@ -107,8 +107,9 @@ The test command, which CI runs on a clean clone, is
 It runs the model's self-test, checks that the generated cases are current,
 runs `signoff run signoff/remosaic.toml --only lock,design,bench,mutants`, the
 four-state reset check, the flow at full size to GDS, the router markers and
-final slack against signoff/pending, the scan shift simulation, the layout
-figures, the floorplan and scan check, `signoff run --early` on the placed
+final slack against signoff/pending, the final layout's connections (no
+unrouted signal net, no loose supply pin), the scan shift simulation, the
+layout figures, the floorplan and scan check, `signoff run --early` on the placed
 design and the equivalence check of the placed netlist against the RTL. It
 ends with a count of passed and failed steps.
 
@@ -118,12 +119,12 @@ The flow is driven by make, one database and DEF a stage under build/flow/:
     make place          # floorplan, power grid, scan, placement, repair
     make route          # clock tree, repair, global and detailed routing
     make final gds      # ECO, final views and GDS
-    make check-floorplan scan-shift layout-figures
+    make check-floorplan check-connections scan-shift layout-figures
     make kit-trial      # the kit update's wire model and cell bans on the final layout
     make signoff        # all of the above from the committed sources, then the whole sign-off run
 
 `make signoff` runs scripts/full_signoff.sh: the layout, the project's own
-checks (router markers and slack, floorplan and scan targets, layout figures,
+checks (router markers and slack, connections, floorplan and scan targets, layout figures,
 feed points of the drop run, four-state reset check, scan shift simulation,
 equivalence of the final netlist) and `signoff run signoff/remosaic.toml` with
 every check. A stage reruns only when the content of its inputs changes.
