@@ -13,3 +13,4 @@ final-k8-4,2026-12-24,bb152a2,final,11.6,0,12.5,5626,0,104102,107469,flow timing
 signoff-k8-4,2026-12-24,bb152a2,signoff,18.3,0,4.7,,0,104102,107469,whole sign-off run on final-k8-4 in both modes at SS TT FF: FAIL on electrical port_buffers (18 ports without a buffer) and 27 checks passing; IR 2.67%; coverage 99.6/99.1%; mutants 90/95%; power 237 mW; 86 min
 final-k8-5,2026-12-24,2ce823f,final,11.6,0,12.5,5626,0,104120,107471,ECO adds a buffer on the 18 ports that sign-off found unbuffered (core_rst_n s_axis_tvalid scan_out[15:0]); flow slack unchanged; insertion 356.5 ps skew 42.2 ps at SS; the same final DEF (md5) from a clean clone in CI, from build/flow and from a second folder; CI from a clean clone in 15 min 51 s
 signoff-k8-5-timing,2026-12-24,2ce823f,signoff slack electrical,18.3,,4.7,,,104120,107471,sign-off --only slack,electrical on final-k8-5: both pass (13 of 13 electrical items with the 18 port buffers; 36 of 36 slack items); grid passed in a partial run stopped before routing
+signoff-k8-5,2026-12-24,2ce823f,signoff,18.3,0,4.7,,0,104120,107471,whole sign-off run on final-k8-5 in both modes at SS TT FF: SIGNOFF PASS with 29 checks passing and record within 2% of runs/signoff.csv; IR 2.67%; coverage 99.6/99.1%; mutants 90/95% (4 survivors); 93 min

@@ -11,11 +11,12 @@ per sample.
 
 ![Layout of the remosaic level](doc/layout.png)
 
-The design is **not signed off**. The RTL is frozen, and the layout of run
-`final-k8-4` has been through one whole sign-off run in both modes at every
-corner (run `signoff-k8-4`). 27 checks passed and one item failed: 18 ports
-without a buffer, which the ECO stage now buffers (run `final-k8-5`).
-No whole run has been made on that layout yet.
+The frozen design is **signed off**: the whole sign-off run on the final
+layout of run `final-k8-5`, in both modes at SS, TT and FF, ended in
+`SIGNOFF PASS` with 29 checks passing (run `signoff-k8-5`). The SRAM views are
+typical-only abstracts, so timing through the macros, power and drop are
+estimates. The first whole run (`signoff-k8-4`) had failed on 18 unbuffered
+ports, which the ECO stage now buffers.
 
 ## RTL freeze
 
@@ -35,21 +36,21 @@ and the macros, and holds 65.1% in the final layout (run `final-k8-5`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup | 714 ps | +18.3 ps at SS, +73.0 at TT, +101.1 at FF | sign-off `signoff-k8-4` |
-| Hold | 0 ps | +4.7 ps (shift, FF), +12.1 ps (func, FF) | sign-off `signoff-k8-4` |
+| Core clock, setup | 714 ps | +18.3 ps at SS, +73.0 at TT, +101.1 at FF | sign-off `signoff-k8-5` |
+| Hold | 0 ps | +4.7 ps (shift, FF), +12.1 ps (func, FF) | sign-off `signoff-k8-5` |
 | Throughput | 1000 samples per kcycle | 1000 | bench `test=workload`, sign-off `bench` |
 | Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | bench, every run |
-| Cells | about 84,000 | 86,779 synthesized, 104,120 in the final layout without fill and taps | `signoff-k8-4`, `final-k8-5` |
+| Cells | about 84,000 | 86,779 synthesized, 104,120 in the final layout without fill and taps | `signoff-k8-5`, `final-k8-5` |
 | Starting utilization | 63% | 63.0% (65.1% final) | `place-k8`, `final-k8-4` |
 | Outline | 4:3 rectangle | see RTL freeze | `place-k8` |
-| Static IR drop | at most 3% per rail | 2.67% (16.8 mV) at bump feed points | sign-off `signoff-k8-4` |
-| Clock insertion | at most 380 ps | 356.5 ps at SS, 227.6 ps at FF (sign-off: 349.6 ps mean at SS) | `final-k8-5`, `signoff-k8-4` |
+| Static IR drop | at most 3% per rail | 2.67% (16.8 mV) at bump feed points | sign-off `signoff-k8-5` |
+| Clock insertion | at most 380 ps | 356.5 ps at SS, 227.6 ps at FF (sign-off: 349.6 ps mean at SS) | `final-k8-5`, `signoff-k8-5` |
 | Clock skew | at most 60 ps | 42.2 ps at SS, 30.1 ps at FF | `final-k8-5` |
-| Router markers | 0 | 0, and 0 in sign-off's routing check | `final-k8-5`, `signoff-k8-4` |
+| Router markers | 0 | 0, and 0 in sign-off's routing check | `final-k8-5`, `signoff-k8-5` |
 | SLVT share | at most 35% of instances | 25.3% | `final-k8-5` |
 | Scan chains | 16, every flop | 16 of 16 flush with their exact lengths | `final-k8-5` |
-| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors listed below | sign-off `signoff-k8-4` |
-| Coverage | 90% lines and branches | 99.6% of lines, 99.1% of branches | sign-off `signoff-k8-4` |
+| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors listed below | sign-off `signoff-k8-5` |
+| Coverage | 90% lines and branches | 99.6% of lines, 99.1% of branches | sign-off `signoff-k8-5` |
 
 Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of each in
 runs/. The flow's own slack figures before `final-k8-4` were timed without the
@@ -72,8 +73,6 @@ Closed:
 
 Open:
 
-- The last whole sign-off run failed on 18 unbuffered ports. The ECO stage
-  buffers them in run `final-k8-5`; the next whole run has to show it.
 - Setup slack at SS is +18.3 ps, under the 35 ps that the plan keeps for the
   kit update. The trial of the update (runs/kit_update_trial.rst) costs about
   21 ps of setup and 16 ps of insertion, and 2,015 xp33 cells of 14 functions
@@ -82,7 +81,7 @@ Open:
   the final netlist it gives no answer, because the tree builder's 256 copies
   of clock gates have no partner in the RTL. Sign-off's own `equiv` and `rtl`
   checks pass on the final netlist. Listed in signoff/pending.
-- Four mutants survive the bench (runs/signoff_k8_4.rst). Two change only
+- Four mutants survive the bench (runs/signoff_k8_4.rst), within the bars. Two change only
   `m_axis_tdata` while `m_axis_tvalid` is low, which the interface leaves open,
   one cannot show at a port, and one showed at no port in any run.
 - The global router counts 5,626 tracks of overflow against its reduced
