@@ -51,3 +51,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# Outline fixed at RTL freeze: die 474.34 x 355.59 um, core 4:3 at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 168600
+max = 168700
