@@ -546,6 +546,13 @@ utilization, the core is 165,100 um2. At 4:3 this gives a core of 470.0 x
 351.3 um and a die of 474.3 x 355.6 um (run ``place-k8`` in runs/). The
 outline is frozen at RTL freeze.
 
+The locked limits set ``cells = 168000``. That figure is a ceiling at twice
+the estimate, not the planned size: synthesis settings alone move the count by
+about half, and the ceiling leaves room for that. The planned size stays the
+estimate of about 84,000 cells, which the run table measures at each
+synthesis (86,779 synthesized cells in run ``signoff-k8-5``). No check fails
+under the ceiling.
+
 Kit update
 ----------
 
