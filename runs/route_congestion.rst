@@ -42,8 +42,62 @@ Tightest area                      130% (99, 266)  132% (404, 182)
 Markers after detailed route       50 (4 calls)    0 (1 call)
 =================================  ==============  ==============
 
-The global router now counts 5,626 tracks of overflow on 5,379 gcell edges against the reduced
-capacity (5,295 of them on M6), with no gcell edge short of free tracks. The detailed route took
-all of it without a marker, so this is not overflow against the real tracks, but it is a figure
-that the next placement should bring down. Moving the outer feature pairs' wrappers nearer their
-channels needs a floorplan change and was not tried.
+After its first call the global router counted 5,626 tracks of overflow on 5,379 gcell edges
+against the reduced capacity (5,295 of them on M6), with no gcell edge short of free tracks, and
+the detailed route took all of it without a marker. The next placement should still bring that
+figure down. Moving the outer feature pairs' wrappers nearer their channels needs a floorplan
+change and was not tried.
+
+Overflow at the real capacity
+-----------------------------
+
+The 5,626 tracks in the run table's overflow column are counted against the cut capacity, so
+they tell how far the router went into the tracks it was asked to leave free, not that any gcell
+edge ran out of real tracks.
+
+We counted the saved global route of ``final-k8-5`` against the real tracks with
+``scripts/route_overflow.tcl``, which runs in the layout tool (``LAYOUT_SIDE`` of the tools' make
+include, see ``tools/README.rst``). The global route of ``final-k8-5`` is that of ``final-k8-4``,
+because only the route and ECO stages changed between the two. The script has the router recount
+the usage of every gcell edge from the saved routes, first at the saved cut, where the recount
+must give back the saved grid at every edge, and then with no cut on M2 to M7. Nothing is
+rerouted, and the script fails if the guides change between the counts. It also fails where
+the database is missing or holds no global route, as it did on the clock tree stage's. The real capacity is the
+router's own figure of the tracks in each gcell edge less those that macros, supply straps and
+other obstructions take. "Wired" edges carry at least one global route, "over" ones have more
+usage than capacity, and "full" ones have no free track left.
+
+======  ===========  =========  ===========  =========  ===========  ===========
+Layer   Wired edges  Over cut   Tracks over  Over real  Tracks over  Full (real)
+======  ===========  =========  ===========  =========  ===========  ===========
+M2      79,563       0          0            0          0            2,632
+M3      130,665      0          0            0          0            492
+M4      152,485      273        282          0          0            1,674
+M5      253,067      33         35           0          0            1
+M6      242,373      4,691      4,906        0          0            3,419
+M7      276,298      0          0            0          0            1,331
+Total   1,134,451    4,997      5,223        0          0            9,549
+======  ===========  =========  ===========  =========  ===========  ===========
+
+No gcell edge exceeds its real capacity, so the overflow at the real capacity is 0 tracks on 0
+edges. The saved routes stand at 5,223 tracks on 4,997 edges over the cut, below the first call's
+5,626, because the repair step's incremental route moved some nets. That column equals the
+router's own final count, which also shows that the script finds overflow where there is some.
+
+.. image:: route_congestion_map.png
+   :width: 100%
+
+The map is drawn by ``python3 scripts/congestion_map.py build/overflow/congestion_grid.txt
+runs/route_congestion_map.png`` from the grid that the count writes. Each pixel is a 0.57 um gcell coloured by the fewest
+free tracks among its wired edges on all layers, and the macros are outlined. The left panel is
+at the cut capacity and the right one at the real capacity. At the cut, the raw macro columns
+(x = 68 to 102 and 373 to 406 um) are full from top to bottom and hold most of the overflow. At
+the real capacity, 9,209 gcells keep a full edge, more than half of them in or beside the same
+columns. The most crowded 50 um square is x = 100 to 150 um, y = 250 to 300 um, at the raw
+group's inner corner below the north feature row, where the shorts of ``route-k8-5`` were.
+
+These figures rest on the router's own capacity model. In a scratch session, OpenROAD's global
+router read the same layout with no cut and left fewer M5 tracks free of obstructions (about 3.8
+million against 5.2 million, summed over the gcell edges), so under its model the same routes
+would run over on M5. The clean
+detailed route remains the measure that counts.
