@@ -173,4 +173,7 @@ check-floorplan: $(FLOW)/8_place.odb
 # Equivalence of the synthesized and the last layout netlist with the RTL
 include tools/equivalence.mk
 
+# Hand-off views of the final layout
+include flow/views.mk
+
 FORCE:
