@@ -1,0 +1,240 @@
+Remosaic engine integration notes
+=================================
+
+The remosaic engine is handed to the top level as one hard block,
+``remosaic``, with a die of 474.336 x 355.590 um on ASAP7. It sits between the
+readout front end on the west and the CSI-2 link layer on the east, takes its
+clock, reset and scan pins at the middle of the south edge, and carries its own
+supply mesh up to M9. These notes give what the parent needs to place, route,
+time and supply it. The figures of the frozen block come from the final layout
+of run ``final-k8-5`` and from the views built from it, unless a row names
+another run.
+
+Views
+-----
+
+``make views`` builds the views of the frozen block into build/views, and
+``make views-eco`` builds those of the ECO'd block into build/views_eco. Both
+read the final layout only, so they never start the flow. Each build ends with
+a read-back of every view against the layout's DEF, and build/views/MANIFEST
+lists the files with their sizes and hashes. The views are built, never
+committed. The ECO'd block is taken from build/eco (``kit_eco.odb`` and the
+files beside it) with the rules in build/kit_update, and ``VIEW_ECO_LAYOUT``,
+``VIEW_ECO_STAGE`` and ``VIEW_ECO_RULES`` name other ones.
+
+=======================  =====================================================================
+File                     Content
+=======================  =====================================================================
+``remosaic.gds``         the flow's GDS, with the kit's cell layouts merged in
+``remosaic.lef``         abstract: outline, pins, and every used layer blocked over the outline
+``remosaic_MODE_C.lib``  timing model of mode ``func`` or ``shift`` at corner SS, TT or FF
+``remosaic.v``           the final netlist, fill and tap cells included
+``remosaic.spef``        parasitics of the routed block, and ``remosaic_C.spef`` for each corner
+``remosaic_MODE.sdc``    the block's constraints of mode ``func`` and ``shift``, as committed
+``remosaic_pins.csv``    pin order: pin, direction, edge, layer and position along the edge
+``remosaic_clock.csv``   clock insertion of each mode and corner, from the models
+=======================  =====================================================================
+
+The kit has one set of extraction rules for every corner, so there is one
+extraction and the three corner names point to the same SPEF. The ECO'd block
+is extracted with the kit update's rules, which carry 12% more coupling and
+fringe capacitance on M1 to M7.
+
+Each timing model is written in a session that holds only its own corner,
+because with several corners loaded every model gets the slow corner's clock to
+output. The models come from the block's constraints without
+``set_driving_cell``, since the model writer would count that driver's delay
+into every arc. The parent's own drivers then time the ports. The models keep
+the block's derates (5% on cells and wires, 10% on the SRAM macros), so the
+parent should not derate the block's cell again.
+
+The read-back (``scripts/check_views.tcl``) holds the abstract, the six
+models, the pin order, the clock table, the netlist's ports and the SPEF's
+ports to the DEF. It checks directions, edges, layers and positions, and in
+each model a setup and a hold arc on every timed input and a clock-to-output
+arc on every timed output. ``make views-selftest`` damages a copy of one view
+at a time (a model without a port, an input turned output, a lost hold arc, a
+pin on the wrong edge, an abstract pin on the wrong layer) and passes only when
+the read-back fails on each.
+
+Pins
+----
+
+Every signal pin sits on the die edge, on alternating layers, about 0.96 um
+from its neighbour. The full order with positions is in
+``remosaic_pins.csv``.
+
+=====================================================  ======  ==========  =================
+Pins                                                   Edge    Layers      Position (um)
+=====================================================  ======  ==========  =================
+``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,  west    M4 and M6   168.06 to 187.26
+``s_axis_tvalid``, ``s_axis_tready`` (21)
+``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,  east    M4 and M6   168.06 to 187.26
+``m_axis_tvalid``, ``m_axis_tready`` (21)
+``core_clk``, ``scan_clk``, ``core_rst_n``,            south   M5 and M7   219.90 to 254.46
+``scan_en``, ``scan_mode``, ``scan_in``,
+``scan_out`` (37)
+=====================================================  ======  ==========  =================
+
+Positions are measured along the edge from the die's lower left corner, so a
+west or east pin's position is its y and a south pin's is its x. The west and
+east pins face each other at the height of the logic band, where the input and
+output stages sit.
+
+Port budgets
+------------
+
+In mode ``func`` each functional input has 290 ps and each output 360 ps of the
+714 ps period, counted from the mean clock arrival at the block's rising-edge
+registers. The minimum delays are 0 ps, so data may change at that mean arrival
+and no earlier. For example, a front-end register clocked at the block's mean
+arrival has 290 ps for its clock to output and the wire to the west pins, and
+the block's input path gets the remaining 424 ps less its 21 ps of setup
+uncertainty.
+
+=================================================  ==========  ==========  ===========================================
+Ports                                              Input       Output      Against
+=================================================  ==========  ==========  ===========================================
+``s_axis`` inputs, ``m_axis_tready`` (func)        290 ps                  mean ``core_clk`` arrival
+``m_axis`` outputs, ``s_axis_tready`` (func)                   360 ps      mean ``core_clk`` arrival
+``scan_in``, ``scan_en``, ``scan_mode`` (func)     290 ps                  not timed (case analysis, false path)
+``scan_out`` (func)                                            360 ps      not timed (held at 0 by ``scan_mode``)
+stream and scan data ports (shift)                 3 ns        3 ns        mean ``scan_clk`` arrival
+``core_rst_n`` (both modes)                        714 ps max              from the pin, no hold check
+=================================================  ==========  ==========  ===========================================
+
+The budgets assume a ``BUFx2_ASAP7_75t_L`` driving every input and a 10 fF load
+on every output. A weaker driver or a larger load must be paid for out of the
+parent's share. Every input drives a buffer or inverter of its own inside the
+block and every output is driven by one, and the models give each output's
+largest load.
+
+Clock insertion
+---------------
+
+Both neighbours balance their trees to this block. The figure to balance to is
+the mean arrival at the rising-edge registers, since the port budgets count
+from it. The table gives it for an ideal edge at the pin, from the models'
+sessions on the frozen block, with the earliest and latest sink of every
+register and macro clock pin without derates.
+
+======  ==================  ==============  ==============  ===================
+Corner  Clock               Earliest sink   Latest sink     Mean, rising edge
+======  ==================  ==============  ==============  ===================
+SS      ``core_clk``        271.3 ps        326.1 ps        305.2 ps
+TT      ``core_clk``        213.2 ps        251.2 ps        233.0 ps
+FF      ``core_clk``        177.6 ps        208.3 ps        192.2 ps
+SS      ``scan_clk``        274.7 ps        330.0 ps        308.9 ps
+TT      ``scan_clk``        216.5 ps        254.7 ps        236.4 ps
+FF      ``scan_clk``        180.6 ps        210.7 ps        194.9 ps
+======  ==================  ==============  ==============  ===================
+
+The block's own clock report (``make final``) measures insertion with the
+constraints' ``BUFx2_ASAP7_75t_L`` driving ``core_clk``. That driver's delay
+lands on the first wire inside the pin, so its figures are about 37 ps larger
+at SS: 314.3 to 356.5 ps with a mean of 342.6 ps and 42.2 ps of skew at SS,
+and 197.5 to 227.6 ps with 30.1 ps of skew at FF. The limit of 380 ps from the
+pin is judged on those larger figures. The clock report covers SS and FF only,
+so the TT row comes from the model alone. The parent's timer adds its real
+driver's delay to the models' figures.
+
+Reset
+-----
+
+``core_rst_n`` is active low and asynchronous at the pin, and the parent needs
+no synchronizer of its own. Inside, a two-stage synchronizer and two fan-out
+stages apply it synchronously, so every unit leaves reset in the same cycle.
+The reset must stay low for at least 4 cycles of ``core_clk`` with the clock
+running. Within 3 cycles of the pin's fall ``s_axis_tready`` and
+``m_axis_tvalid`` go low, and they stay low until 5 cycles after the pin rises.
+A beat offered in that first cycle is taken. The path from the pin to the
+synchronizer is bounded at 714 ps, so the reset timing counted from the pin
+moves by at most one cycle. The interface specification (section
+Reset) gives the full behaviour.
+
+Scan
+----
+
+Every flop is scanned, in 16 chains of 1,416 or 1,417 flops (22,666 in all),
+stitched by location. One ``scan_clk`` pulse shifts every chain by one place,
+and a chain returns at ``scan_out`` after N pulses what went into ``scan_in``,
+uninverted.
+
+=================  =====================================================================
+Pin                Use
+=================  =====================================================================
+``scan_mode``      1 selects ``scan_clk`` at the clock root and enables ``scan_out``
+``scan_en``        1 shifts every chain and holds the SRAM enables off
+``scan_clk``       shift clock, 10 ns (100 MHz), asynchronous to ``core_clk``
+``scan_in[i]``     input of chain i
+``scan_out[i]``    output of chain i, 0 while ``scan_mode`` is low
+=================  =====================================================================
+
+In functional use the parent holds ``scan_mode`` and ``scan_en`` low. The block
+is signed off in two modes, ``func`` and ``shift``. A capture cycle at
+``scan_clk`` with ``scan_mode`` high and ``scan_en`` low is no mode of its own
+and has not been timed.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M9: 24 straps of each, 1.6 um wide, in pairs
+every 20 um across the width, each running the full height from y = 2.151 to
+353.439 um. The parent connects to them from above through V9, which the
+abstract leaves open.
+
+The block's static drop was judged with feed points that model the parent's
+bump grid (``signoff/power_sources.toml``, generated by
+``scripts/power_sources.py`` from the final layout's M9 straps). Each rail has a
+bump every 50 um in x and y with a 16 um pad, and the ``VSS`` grid is offset by
+half a pitch in both directions. A bump feeds the straps of its net under its
+pad, at the pad's centre line and at both edges, which gives 189 ``VDD`` and
+162 ``VSS`` points. On these points the drop is 2.67% (16.8 mV) at SS in run
+``signoff-k8-5``, against 3% per rail. The levels' drops add, so the parent's
+path from its bumps to the block's straps may drop at most 0.33% (about 2 mV).
+A different bump grid needs a new drop run of the block.
+
+Keep-outs
+---------
+
+The abstract blocks M1 to M9 and the threshold-voltage implant layers over the
+whole outline, so the parent places no cells, wires or fill over the block.
+Signal pins are reached from outside the edge on the pin's own layer.
+
+Frozen and ECO'd block
+----------------------
+
+The ECO'd block takes the late kit update on the frozen routed database. It
+keeps the outline, the macro placement and every pin, so the abstract and the
+pin order will not change. Its cells and timing will. The frozen column comes
+from run ``final-k8-5``, its setup slack from run ``signoff-k8-5``.
+
+====================================  ====================  =========================================
+Item                                  Frozen block          ECO'd block
+====================================  ====================  =========================================
+Outline, pins, macro placement        as above              the same
+xp33 cells                            28,673                none allowed
+SLVT flops                            0                     none allowed
+M1 to M7 wire capacitance             kit rules             12% more coupling and fringe capacitance
+Changed instances                                           not yet built
+Setup slack at SS                     +18.3 ps              not yet built
+Clock insertion at SS (clock report)  356.5 ps              not yet built
+Models, SPEF and insertion table      build/views           build/views_eco, not yet built
+====================================  ====================  =========================================
+
+The kit-update trial on an earlier final layout (run ``kit-trial-1``) cost
+about 21 ps of setup and 16 ps of insertion at SS, so the ECO'd block's models
+are expected to show slower arcs and a later clock than the frozen block's.
+The parent should balance to the ECO'd block's table once it is built.
+
+Typical-only SRAM models
+------------------------
+
+The 42 SRAM macros have one typical Liberty view, which stands in at every
+corner with a 10% derate. Every functional port is registered and no port
+path passes through a macro, so the models' port arcs do not rest on the SRAM
+views. The clock insertion figures do in part, because the macro clock pins
+are sinks of the tree and their load comes from the typical view. The block's
+internal timing through the macros, its power and the static drop (3.0 mW for
+each 256x256 macro and 1.8 mW for each 256x128 macro) are estimates for the
+same reason.
