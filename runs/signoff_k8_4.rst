@@ -59,7 +59,8 @@ lockstep over every bench run, from all-zero and all-one starts, and in probes o
 - Mutant 29 (slot 2's ``boundary_next`` not reset) misaligns slot 2's reads for line 0 and the
   first word of line 1, which no centre uses before the line's last boundary realigns them. No
   port showed it. A second reset of exactly the right length might carry a wrong feature to
-  ``m_axis_tdata`` while ``m_axis_tvalid`` is low. This is neither ruled out nor shown.
+  ``m_axis_tdata`` while ``m_axis_tvalid`` is low. This was left open here; the later record
+  mutant_29.rst traces why no port, ``m_axis_tdata`` with valid low included, can show it.
 - Mutants 15 and 95 (reset in the enables of the window's first stage and the candidate decode)
   change only ``m_axis_tdata`` while ``m_axis_tvalid`` is low, which the interface leaves open.
   The bench judges data on transfers only, so these two stay as listed weaknesses of the bench.
