@@ -11,7 +11,7 @@ export NETLIST = $(SYNTH)/remosaic.v
 export FLOW_OUT = $(FLOW)
 
 KEY = flow/key.sh
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(LAYOUT_OPTIONS)
 
 .PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture layout-figures kit-trial check-connections scan-shift power-sources signoff FORCE
 .DELETE_ON_ERROR:
@@ -87,7 +87,7 @@ $(FLOW)/reports/ir.log: $(FLOW)/ir.key $(FLOW)/8_place.odb
 
 # Clock tree and the repair behind it
 $(FLOW)/9_cts.key: $(FLOW)/8_place.key FORCE
-	@$(KEY) $@ $< $(FLOW_COMMON) flow/cts.tcl $(LAYOUT_OPTIONS)
+	@$(KEY) $@ $< $(FLOW_COMMON) flow/cts.tcl
 $(FLOW)/9_cts.odb: $(FLOW)/9_cts.key $(FLOW)/8_place.odb
 	$(LAYOUT) flow/cts.tcl > $(FLOW)/cts.log 2>&1 || (tail -20 $(FLOW)/cts.log; false)
 

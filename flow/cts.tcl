@@ -39,7 +39,13 @@ foreach port {core_clk scan_clk} {
 }
 set root_x [on_site [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]]
 set root_y [on_row [expr {$band_ly + [ord::microns_to_dbu $macro_halo_y]}]]
+# Every buffer of the tree, the root mux among them, is SLVT. LVT stages took 40 to 60 ps each at
+# SS, and with nine levels the insertion sat at 357 ps against the 380 ps cap, which the kit update
+# eats into. The tree has some 600 buffers, under 1% of the instances.
+set clock_vt SL
 set mux [$block findInst u_clock_mux.u_mux]
+set mux_master [[$mux getMaster] getName]
+$mux swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $mux_master _$clock_vt]]
 set select [$block findInst u_clock_mux.u_select_inv]
 $mux setLocation $root_x $root_y
 $select setLocation [expr {$root_x + [[$mux getMaster] getWidth]}] $root_y
@@ -68,7 +74,7 @@ foreach inst [$block getInsts] {
 # Trunk: a driver beside the mux and one at the centre of the band, on the upper layers
 set centre_x [on_site [expr {([$die xMin] + [$die xMax]) / 2}]]
 set centre_y [on_row [expr {($band_ly + $band_uy) / 2}]]
-set trunk_cell BUFx16f_ASAP7_75t_L
+set trunk_cell BUFx16f_ASAP7_75t_$clock_vt
 set trunk {}
 proc trunk_buffer {net name x y} {
     global block trunk_cell trunk
@@ -82,7 +88,7 @@ trunk_buffer $trunk_net clock_band $centre_x $centre_y
 
 # Each macro clock pin takes 25 fF, as much as a whole leaf cluster, so every macro gets a driver
 # of its own beside the pin, and the tree sees that driver as one more sink among the registers.
-set macro_driver BUFx6f_ASAP7_75t_L
+set macro_driver BUFx6f_ASAP7_75t_$clock_vt
 set band_margin [ord::microns_to_dbu $macro_halo_y]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -111,12 +117,11 @@ foreach inst [list $mux $select {*}$trunk] {
 # Upper clock nets (those that reach no register or macro) keep to M6 and M7
 set_routing_layers -signal $signal_layers -clock M6-M7
 
-# Tree from the band centre down to the leaf clusters, LVT buffers only; the tool's own bounds on
-# skew and slew and its gate copies come from the options file
-set clock_tree_options {}
-if {[info exists env(LAYOUT_OPTIONS)]} { source $env(LAYOUT_OPTIONS) }
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none {*}$clock_tree_options
+# Tree from the band centre down to the leaf clusters; the tool's own bounds on skew and slew
+# and its gate copies come from the options file
+set clock_buffers {}
+foreach size {4 6f 8 12 12f 16f 24} { lappend clock_buffers BUFx${size}_ASAP7_75t_$clock_vt }
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_$clock_vt -apply_ndr none {*}$clock_tree_options
 report_cts -out_file $out/reports/cts.rpt
 
 # The tree builder puts a repeater at the end of each long pin wire, right before the mux. The mux
@@ -130,6 +135,38 @@ foreach pin {A1 B1} {
         }
     }
 }
+
+# The outer feature pairs' channels open onto a raw column, so their clock drivers and launch
+# registers stand at the raw group's corner, some 60 um from the pins. The write data of those
+# macros then arrives late in its half cycle, while their reads have slack to spare, so their
+# clock is taken two buffer stages later. They are found by the driver that legalizing moved away.
+set delay_cell BUFx2_ASAP7_75t_$clock_vt
+set delayed 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set driver [$inst findITerm clk]
+    while {![string match clock_macro* [[$driver getInst] getName]]} {
+        set net [$driver getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] findITerm A] }
+        }
+        if {$driver eq ""} { error "clock tree: no macro driver above [$inst getName]" }
+    }
+    set source [[$driver getInst] getBBox]
+    set pin [[$inst findITerm clk] getBBox]
+    set distance [expr {abs([$source xMin] - [$pin xMin]) + abs([$source yMin] - [$pin yMin])}]
+    if {$distance < [ord::microns_to_dbu 20.0]} continue
+    set location [list [ord::dbu_to_microns [$source xMin]] [ord::dbu_to_microns [$source yMin]]]
+    set load "[[$driver getInst] getName]/A"
+    foreach stage {1 2} {
+        set buffer [get_full_name [insert_buffer -load_pins [list $load] -buffer_cell $delay_cell \
+            -buffer_name clock_macro_delay -net_name clock_macro_delay -location $location]]
+        set load "$buffer/A"
+    }
+    incr delayed
+}
+puts "clock tree: $delayed macros clocked two stages later"
 
 # Double width and spacing on the pin wires, the trunk, every level above the leaves, and the
 # macro clock pins, whose wires reach from the band into the pin channels

@@ -45,6 +45,10 @@ proc save_stage {name} {
     write_def $out/$name.def
 }
 
+# Options of the layout tool's own, where the flow runs on it
+set clock_tree_options {}
+if {[info exists env(LAYOUT_OPTIONS)]} { source $env(LAYOUT_OPTIONS) }
+
 proc load_stage {name} {
     global out flow_sdc
     read_db $out/$name.odb

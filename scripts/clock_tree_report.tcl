@@ -123,6 +123,58 @@ foreach row [lrange $sorted end-4 end] { lappend lines [format "  %6.1f ps  %s" 
 lappend lines "slowest edges"
 foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 4] { lappend lines [format "  %6.1f ps  %s" [lindex $row 2] [lindex $row 4]] }
 
+# Latency by stage along the path to the latest sink of each kind: the cells from the pin down,
+# each with its own delay and the wire delay in front of it
+proc stage_of {name master} {
+    if {[string match ICG* $master]} { return "clock gate" }
+    if {[string match u_clock_mux* $name]} { return "root mux" }
+    if {[regexp {^clock_(trunk|band)} $name]} { return trunk }
+    if {[string match clock_macro* $name]} { return "macro driver" }
+    return "tree buffer"
+}
+proc clock_path {pin} {
+    set chain {}
+    while 1 {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} break
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        set input [get_pins -of_objects $cell -filter "direction == input && name != SE && name != ENA && name != S"]
+        if {[string match AO22* $master]} { set input [get_pins -of_objects $cell -filter "name == A1"] }
+        set chain [linsert $chain 0 [list $pin $driver [lindex $input 0] [get_full_name $cell] $master]]
+        set pin [lindex $input 0]
+    }
+    return $chain
+}
+foreach kind {"rising flop" "falling flop" macro} {
+    set part [lsort -real -index 0 [lsearch -all -inline -index 3 $rows $kind]]
+    if {![llength $part]} continue
+    set sink [get_pins [lindex $part end 4]]
+    set edge [expr {$kind eq "falling flop" ? "fall" : "rise"}]
+    set totals [dict create "pin wire" 0.0 "root mux" 0.0 trunk 0.0 "tree buffer" 0.0 "clock gate" 0.0 "macro driver" 0.0 wires 0.0]
+    set previous [lindex [dict get $at_pin $edge] 1]
+    set first 1
+    foreach link [clock_path $sink] {
+        lassign $link load driver input name master
+        set at_input [lindex [arrivals $input $edge] 1]
+        set at_output [lindex [arrivals $driver $edge] 1]
+        if {$at_input eq "" || $at_output eq ""} { error "clock report: no arrival along the path to [get_full_name $sink]" }
+        set wire [expr {$first ? "pin wire" : "wires"}]
+        dict set totals $wire [expr {[dict get $totals $wire] + $at_input - $previous}]
+        set stage [stage_of $name $master]
+        dict set totals $stage [expr {[dict get $totals $stage] + $at_output - $at_input}]
+        set previous $at_output
+        set first 0
+    }
+    set at_sink [lindex [arrivals $sink $edge] 1]
+    dict set totals wires [expr {[dict get $totals wires] + $at_sink - $previous}]
+    set parts {}
+    dict for {stage value} $totals { lappend parts [format "%s %.1f" $stage $value] }
+    lappend lines [format "latest %s by stage (late, ps): %s" $kind [join $parts ", "]]
+}
+
 set insertion [lindex $sorted end 0]
 set skew [expr {$insertion - [lindex $sorted 0 0]}]
 set misses {}
