@@ -13,7 +13,7 @@ export FLOW_OUT = $(FLOW)
 KEY = flow/key.sh
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(LAYOUT_OPTIONS)
 
-.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture layout-figures kit-trial check-connections scan-shift power-sources signoff FORCE
+.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture layout-figures route-overflow kit-trial check-connections scan-shift power-sources signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH)/remosaic.v
@@ -140,6 +140,15 @@ layout-figures: $(FLOW)/14_final.odb scripts/layout_figures.tcl
 	FIGURES_DEF=$(FLOW)/14_final.def FIGURES_REPORT=$(FLOW)/reports/layout_figures.rpt openroad -exit -no_splash scripts/layout_figures.tcl > $(FLOW)/layout_figures.log 2>&1 || (tail -20 $(FLOW)/layout_figures.log; false)
 	@tail -3 $(FLOW)/reports/layout_figures.rpt
 
+# Global-route overflow of the saved routes at the cut and at the real track capacity, and the
+# congestion map of the route record
+OVERFLOW = build/overflow
+route-overflow: $(FLOW)/11_groute.odb scripts/route_overflow.tcl scripts/congestion_map.py
+	mkdir -p $(OVERFLOW)
+	OVERFLOW_DB=$(FLOW)/11_groute.odb OVERFLOW_OUT=$(OVERFLOW) $(LAYOUT_SIDE) scripts/route_overflow.tcl > $(OVERFLOW)/route_overflow.log 2>&1 || (tail -20 $(OVERFLOW)/route_overflow.log; false)
+	python3 scripts/congestion_map.py $(OVERFLOW)/congestion_grid.txt runs/route_congestion_map.png
+	@tail -3 $(OVERFLOW)/route_overflow.rpt
+
 # Trial of the kit update on the final layout: frozen and updated wire models, cell bans
 KIT_TRIAL = build/kit_trial
 kit-trial: $(FLOW)/14_final.odb flow/kit_trial.tcl scripts/clock_tree_report.tcl
@@ -175,5 +184,8 @@ include tools/equivalence.mk
 
 # Hand-off views of the final layout
 include flow/views.mk
+
+# Late kit update and its ECO on the frozen layout
+include flow/kit_update.mk
 
 FORCE:

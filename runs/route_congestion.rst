@@ -101,3 +101,15 @@ router read the same layout with no cut and left fewer M5 tracks free of obstruc
 million against 5.2 million, summed over the gcell edges), so under its model the same routes
 would run over on M5. The clean
 detailed route remains the measure that counts.
+
+The frozen layout was built again with the changes of frozen_closure.rst (run ``final-k8-6``,
+SLVT clock tree and the outer feature macros clocked later). Its saved global route counts the
+same way: 0 edges over the real capacity, and 6,142 tracks on 5,887 edges over the cut, 5,749
+of them on M6 (``make route-overflow``; the map above stays that of ``final-k8-5``)::
+
+    Layer       Wired   Over cut     Tracks  Over real     Tracks  Full real
+    M4         152738        331        335          0          0       1647
+    M5         253607         56         58          0          0          0
+    M6         245636       5500       5749          0          0       3909
+    Total     1140486       5887       6142          0          0       9763
+
