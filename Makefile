@@ -173,7 +173,7 @@ power-sources: $(FLOW)/14_final.odb scripts/power_sources.py
 # Whole sign-off: the layout from the committed sources, the project's own checks and every
 # check of the sign-off command
 signoff:
-	scripts/full_signoff.sh
+	scripts/full_signoff.sh $(SIGNOFF_ARGS)
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW)/8_place.odb

@@ -44,7 +44,7 @@ step scan-shift make scan-shift
 step figures make layout-figures
 step floorplan make check-floorplan
 step signoff-early signoff_partial --early build/flow/8_place.def
-step equivalence make equivalence LAST_DB=build/flow/8_place.odb
+step equivalence make equivalence LAST_DB=build/flow/14_final.odb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
