@@ -169,20 +169,27 @@ def main():
             return scalar_net(found[0]["pins"].get(cells[found[0]["master"]]["inputs"][0], []))
         return None
 
-    # Buffers and pairs of inverters pass a net on unchanged
+    # A net's source is the first net up the chain of buffers and inverters, with the number of
+    # inversions on the way: buffers pass it on, each inverter flips it, so a single inverter
+    # behind a buffer equals the same inverter alone
     def source(net):
+        if net is None:
+            return None
         seen = set()
-        while net is not None:
+        inverted = 0
+        while True:
             if net in seen:
                 sys.exit("loop of buffers at net " + net)
             seen.add(net)
             through_buffer = single_driver(net, "buffer")
-            inverted = single_driver(net, "inverter")
-            through_pair = single_driver(inverted, "inverter") if inverted is not None else None
-            if through_buffer is None and through_pair is None:
-                return net
-            net = through_buffer if through_buffer is not None else through_pair
-        return None
+            through_inverter = single_driver(net, "inverter")
+            if through_buffer is not None:
+                net = through_buffer
+            elif through_inverter is not None:
+                net = through_inverter
+                inverted ^= 1
+            else:
+                return (net, inverted)
 
     def inputs_of(instance):
         return {pin: scalar_net(instance["pins"].get(pin, [])) for pin in cells[instance["master"]]["inputs"]}
@@ -281,7 +288,7 @@ def main():
     with open(output_path, "w") as handle:
         handle.write("".join(reversed(pieces)))
 
-    print("joined: %d (same master %d, other size %d; inputs on the same nets %d, through buffers or inverter pairs %d)"
+    print("joined: %d (same master %d, other size %d; inputs on the same nets %d, through buffers and inverters %d)"
           % (len(joins), same_master, len(joins) - same_master, same_nets, len(joins) - same_nets))
     print("loads moved: %d" % loads)
     print("gates that share their sources with others, told apart by name: %d" % by_name)
