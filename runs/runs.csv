@@ -14,3 +14,8 @@ signoff-k8-4,2026-12-24,bb152a2,signoff,18.3,0,4.7,,0,104102,107469,whole sign-o
 final-k8-5,2026-12-24,2ce823f,final,11.6,0,12.5,5626,0,104120,107471,ECO adds a buffer on the 18 ports that sign-off found unbuffered (core_rst_n s_axis_tvalid scan_out[15:0]); flow slack unchanged; insertion 356.5 ps skew 42.2 ps at SS; the same final DEF (md5) from a clean clone in CI, from build/flow and from a second folder; CI from a clean clone in 15 min 51 s
 signoff-k8-5-timing,2026-12-24,2ce823f,signoff slack electrical,18.3,,4.7,,,104120,107471,sign-off --only slack,electrical on final-k8-5: both pass (13 of 13 electrical items with the 18 port buffers; 36 of 36 slack items); grid passed in a partial run stopped before routing
 signoff-k8-5,2026-12-24,2ce823f,signoff,18.3,0,4.7,,0,104120,107471,whole sign-off run on final-k8-5 in both modes at SS TT FF: SIGNOFF PASS with 29 checks passing and record within 2% of runs/signoff.csv; IR 2.67%; coverage 99.6/99.1%; mutants 90/95% (4 survivors); 93 min
+fx1,2026-12-24,e02aae6+,final,6.8,0,12.1,,0,,,trial: SLVT clock tree and repair priced at 20% area for 1% of period; placement repair fell from +29.1 to -11.8 ps; insertion 311.3 ps skew 38.4 ps at SS; 219.6/50.4 ps at FF (frozen_closure.rst); working tree on e02aae6 with uncommitted flow changes, later d5d9df7 and b2dfaa4
+fx2,2026-12-24,e02aae6+,final,12.6,0,12.5,,0,,,trial: SLVT clock tree alone; insertion 293.1 ps skew 27.7 ps at SS; outer feature macro clock slew 101.7 ps at SS over a jogging 64 um wire
+fx3,2026-12-24,e02aae6+,final,34.9,0,12.1,,0,,,trial: fx2 with the eight outer feature macros clocked two BUFx2 stages later and their clock wires on M6-M7; one macro clock wire detoured to 201 um: insertion 356.7 ps skew 89.5 ps at SS (clock script fails); 7 threads
+fx4,2026-12-24,e02aae6+,final,35.1,0,12.7,,0,,,trial: fx3 with the repairs at high effort; insertion 314.7 ps skew 42.5 ps at SS; 7 threads; final DEF identical to final-k8-6; sign-off --only slack electrical clocks passed: setup +43.8 ps at SS func; hold +12.3 func FF and +3.5 shift FF
+final-k8-6,2026-12-24,16d8506,final,35.1,0,12.7,0,0,108255,107812,SLVT clock tree and outer macros clocked later (frozen_closure.rst); insertion 314.7 ps skew 42.5 ps at SS and 211.4/36.2 ps at FF; SLVT 24.72%; 29673 xp33; global route 0 edges over real capacity (6142 tracks over the cut); detailed route clean in one call; the same final DEF (md5) from a clean clone; final netlist proved equal to the RTL (651 gate copies joined)
