@@ -557,8 +557,208 @@ Kit update
 ----------
 
 The late kit release bans the xp33 drive of every cell and every SLVT flop and
-raises the unit wire capacitance of M1 to M7 by 12%. It is applied as an ECO
-on the frozen routed database. Flops and clock buffers are LVT, SLVT logic is
-used only where timing needs it (at most 35% of instances), and the frozen
-design keeps at least 35 ps of setup slack at the slow corner and 60 ps of
-insertion headroom (DR-5).
+raises the unit wire capacitance of M1 to M7 by 12%. We apply it at build time
+from the installed kit, and then as an ECO on the frozen final database. Flops
+are LVT, SLVT logic is used only where timing needs it (at most 35% of
+instances), and the frozen design keeps at least 35 ps of setup slack at the
+slow corner and 60 ps of insertion headroom (DR-5). ``make kit-update`` writes
+the kit's part under ``build/kit_update``, and ``make kit-eco`` runs the ECO
+into ``build/eco``.
+
+Banned cells
+~~~~~~~~~~~~
+
+The banned list is read from the Liberty of every library the flow loads
+(INVBUF, SIMPLE, AO, OA and SEQ, in LVT and SLVT, at SS and FF), so a cell
+that a later kit adds is caught as well. A cell is banned when its drive
+suffix is xp33, or when it is an SLVT cell that holds state. A cell holds
+state when its Liberty has an ``ff``, ``latch`` or ``statetable`` group or
+marks it as an integrated clock gate. We take the safe reading of "SLVT
+flip-flops" here, so SLVT latches and clock gates are banned too. The
+installed kit gives 93 banned cells: 60 xp33 cells (30 functions in two
+flavors) and 33 SLVT sequential cells. The frozen design has no cell of the
+second kind, since the flow bars SLVT sequential cells from synthesis on.
+
+Twelve of the xp33 functions have a legal drive. Such a cell takes the weakest
+legal drive of the same Liberty function and pins in its own Vt (OAI22xp33
+becomes OAI22xp5, NAND3xp33 becomes NAND3x1), and a banned SLVT sequential
+cell takes its LVT twin. The other 18 functions exist only in xp33, one more
+than the architecture counted. Each is rebuilt from legal cells of its own Vt:
+a cell of the same function under another pin order, or a pair. A pair is
+either the complement and an inverter, or a split F = H(g(S), R) in which an
+inner cell computes g, or its complement, over a subset S of the inputs and
+the outer cell computes H from the other inputs and the inner output. The
+script evaluates every candidate over all input values against the banned
+cell's Liberty function and stops if one differs. It keeps one plan for each
+set of inputs that reach the outer cell directly (180 plans in all). The
+smallest plans are these.
+
+===============  ============================================  =========
+Function (xp33)  Smallest legal replacement                    Area, um2
+===============  ============================================  =========
+A2O1A1I          AO21x1 (A1, A2, B) into NAND2xp5 with C       0.146
+AOI32            AND3x1 (A1 to A3) into AOI21xp5               0.160
+OAI32            OR3x1 (A1 to A3) into OAI21xp5                0.160
+AOI311           AND2x2 (A1, A2) into AOI211xp5                0.175
+OAI311           OR2x2 (A1, A2) into OAI211xp5                 0.175
+AOI321           AND3x1 (A1 to A3) into AOI211xp5              0.175
+OAI321           OR3x1 (A1 to A3) into OAI211xp5               0.175
+AOI222           AND2x2 (A1, A2) into AOI221xp5                0.190
+OAI222           OR2x2 (A1, A2) into OAI221xp5                 0.190
+OAI322           OR3x1 (A1 to A3) into OAI221xp5               0.190
+AOI33, OAI33     AO33x2 or OA33x2 and INVx1                    0.190
+AOI331, OAI331   AO331x1 or OA331x1 and INVx1                  0.190
+AOI332, OAI332   AO332x1 or OA332x1 and INVx1                  0.204
+AOI333, OAI333   AO333x1 or OA333x1 and INVx1                  0.219
+===============  ============================================  =========
+
+For example, OAI322 is NOT((A1+A2+A3)(B1+B2)(C1+C2)). Its smallest plan puts
+A1 to A3 on an OR3x1, whose output drives input C of an OAI221xp5 that takes
+the B and C pairs. A plan with the OR3 on another group would leave A1 to A3
+the direct way. The ECO picks the plan for each instance after the swaps. Where
+the banned cell's output has under 60 ps of setup slack on the updated wires,
+it takes the plan with the best worst input, counting 20 ps more for each
+input that passes the inner cell. Elsewhere it takes the smallest plan. No
+two-cell split gives A1 or A2 of A2O1A1I a direct way.
+
+Updated wire model
+~~~~~~~~~~~~~~~~~~
+
+The script copies the kit's extraction rules with the coupling and fringe
+columns of every M1 to M7 table scaled by 1.12 (2,005 rows). The resistance
+tables, the resistance column, the vias and the M8 and M9 tables stay as they
+are (933 rows). The layer values that repair uses for new wires are scaled the
+same way, M1 to M7 and the signal and clock averages, in a file that the ECO
+sources after the flow's setup. On the frozen layout of run ``final-k8-5`` the
+summed extracted wire capacitance is 452.4 pF with the kit's rules and
+506.7 pF with the updated ones (114,838 nets, 1.120 times as much).
+
+The ECO
+~~~~~~~
+
+The ECO runs on the frozen ``14_final.odb`` in three stages. Each stage times
+on extracted wires that it reads back from SPEF, with the SDC read after them
+so that the port budgets see the extracted clock.
+
+=====================  ====================================================
+Stage                  Work
+=====================  ====================================================
+Banned cells           fillers removed, swaps, remap plans chosen, remaps,
+                       legalisation of the changed cells, incremental route
+Repair                 up to three rounds of slew, load, setup and hold
+                       repair on the flow's constraints, each legalised,
+                       routed and extracted again
+Shift hold and final   hold repair on the shift mode's constraints, fill,
+                       supply connections, database, DEF, netlist, SPEF
+=====================  ====================================================
+
+The banned list is set as don't-use before any repair. Repair neither moves
+cells nor rebuilds logic, so the clock tree and the frozen logic stay, and the
+outline, macros and pins are never touched. Around each legalisation every
+unchanged cell is locked, so only new and changed cells move. Each net whose
+pins changed or moved loses its wire and is routed again. For a swap that
+keeps the pin shapes, such as INVxp67 for INVxp33, the wires stay. The flow's
+constraints leave ``scan_in`` false, so the hold of the scan inputs into their
+first flops is repaired in the last stage on the shift mode's own constraints.
+
+A routing call that leaves markers is followed by one more. Before it, every
+cell that stands against an instance named by a marker is moved one site off
+it, and the nets that the markers name lose their wires. A swap to a wider
+drive can put a cell against a flop whose pin access then breaks an
+end-of-line rule on M2, and no further call mends that alone. The last stage
+fails if the final route leaves a marker.
+
+``make kit-eco-figures`` compares the frozen and the ECO'd DEF and fails on a
+banned instance left, or on a changed outline, pin, macro or clock tree cell
+or net. ``make kit-eco-clock`` and ``make kit-eco-scan-shift`` run the clock
+report and the scan flush on the ECO'd layout, and ``make kit-eco-gds`` merges
+its GDS.
+
+Results
+~~~~~~~
+
+These figures are from run ``kit-eco-k8-5``, the ECO on run ``final-k8-5``.
+Setup is at SS and hold at FF, from the router's timer on extracted wires. The
+column after the swaps and remaps is timed on the flow's constraints, which
+are those of ``func`` with ``scan_en`` free. The SRAM views are typical-only,
+so the timing figures are estimates.
+
+============================  ===========  ==========  ===========  ===========
+Figure                        Frozen       Frozen,     After        ECO'd
+                                           updated     swaps and
+                                           wires       remaps
+============================  ===========  ==========  ===========  ===========
+Setup WNS, ``func``, ps       +11.6        +0.3        -35.8        +0.7
+Hold WNS, ``func``, ps        +12.5        +12.6       +9.3         +11.6
+Hold WNS, ``shift``, ps       -2.4         +0.2        not timed    +11.6
+Insertion at SS, ps           356.5        372.2       not timed    373.1
+Skew at SS, ps                42.2         44.1        not timed    43.7
+Insertion and skew at FF, ps  227.6, 30.1  not timed   not timed    238.8, 32.2
+Banned instances              28,673       28,673      0            0
+Router markers                0            0           0            0
+SLVT share                    25.26%       25.26%      not counted  25.43%
+Utilization                   65.09%       65.09%      not counted  65.30%
+============================  ===========  ==========  ===========  ===========
+
+The ECO changed these instances, 31,885 in all, and left 16 of 16 scan chains
+flushing.
+
+==================================================  ========
+Change                                              Count
+==================================================  ========
+Swapped to the next drive                           26,600
+of those sized again by repair                      29
+Remapped, the outer cell keeping the name           2,073
+Inner cells of the remaps                           2,073
+Resized by repair (47 only to the other Vt)         402
+Hold buffers added                                  730
+Removed                                             0
+Moved (mostly swaps to a wider cell)                3,190
+==================================================  ========
+
+Seven cells end with their frozen master but moved by one or two sites,
+because a repair round changed them and they were legalised with the changed
+cells. The clock tree's 1,403 cells and 1,404 nets, the 42 macros and the 81
+pins are unchanged.
+
+On ``final-k8-5`` the update alone costs 11.3 ps of setup at the worst path and
+15.7 ps of insertion at SS. The remaps cost a further 36 ps before repair, on the
+similarity, softmax and feature paths where two or three remapped cells stand
+in series, and repair wins it back by sizing. The ECO meets setup there with
+0.7 ps, short of the few ps we aim for. Its worst ends are the
+feature unit's ``pair_west_q[1][18]``, whose path holds two A2O1A1I remaps
+entered on A inputs, and the write data of slot 0's first feature macro,
+which had only 0.3 ps on the frozen layout with the updated wires. The hold
+of ``shift`` at FF reads -2.4 ps on the frozen layout in the router's timer,
+where sign-off reads +4.7 ps.
+
+The same stages on the rebuilt frozen layout of run ``final-k8-6`` (run
+``kit-eco-k8-6``) give these figures. There the first route left 9 markers,
+where three OAI31xp67 cells stood against scan flops. They were moved a site
+and the second call routed clean.
+
+============================  ===========  ==========  ===========  ===========
+Figure                        Frozen       Frozen,     After        ECO'd
+                                           updated     swaps and
+                                           wires       remaps
+============================  ===========  ==========  ===========  ===========
+Setup WNS, ``func``, ps       +35.1        +9.2        -6.9         +10.1
+Hold WNS, ``func``, ps        +12.7        +12.8       +11.8        +12.8
+Hold WNS, ``shift``, ps       not timed    -0.0        not timed    +12.8
+Insertion at SS, ps           314.7        not timed   not timed    326.4
+Skew at SS, ps                42.5         not timed   not timed    43.8
+Insertion and skew at FF, ps  211.4, 36.2  not timed   not timed    218.6, 37.2
+Banned instances              29,673       29,673      0            0
+Router markers                0            0           0            0
+SLVT share                    24.72%       24.72%      not counted  24.88%
+Utilization                   65.30%       65.30%      not counted  65.50%
+============================  ===========  ==========  ===========  ===========
+
+It changed 32,321 instances: 27,662 swapped, 2,011 remapped with as many inner
+cells, 46 resized, 589 hold buffers added and 4,253 moved, with the clock
+tree, macros and pins unchanged, and 16 of 16 scan chains flush. The summed wire capacitance of that frozen
+layout goes from 450.9 pF to 505.1 pF under the updated rules.
+
+On ``final-k8-6`` the update alone costs 25.9 ps of setup and the remaps 16.1 ps
+more before repair. The ECO ends with 10.1 ps, inside the 35 ps that the frozen
+design keeps. Sign-off has not been run on either ECO'd layout.
