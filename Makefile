@@ -186,6 +186,6 @@ include tools/equivalence.mk
 include flow/views.mk
 
 # Late kit update and its ECO on the frozen layout
--include flow/kit_update.mk
+include flow/kit_update.mk
 
 FORCE:
