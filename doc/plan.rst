@@ -451,24 +451,24 @@ Shift command
 
 Frame control drives these registered signals in cycle T.
 
-==================  =====  ==================================================================
-Signal              Bits   Meaning
-==================  =====  ==================================================================
-``shift_valid``     1      a shift is made in this cycle
-``shift_self``      1      a self-shift (no new column)
-``shift_hold``      2      for a self-shift, the number of new-line columns to keep (0 to 2)
-``shift_sample``    10     the new sample (0 for pad and virtual samples)
-``shift_col``       13     column c of the new sample
-``shift_row_first`` 1      the new sample is in line 0 (north taps take the sample's own line)
-``shift_plane``     2      input plane q of the new sample
-``shift_slot``      3      r mod 6, the slot that line r is written into
-``token_valid``     1      the shift emits a centre
-``token_row_mask``  7      bit dy+3 set when line R + dy is inside the frame
-``token_col_mask``  7      bit dx+3 set when column C + dx is inside the frame
-``token_phase``     4      phase of the centre
-``token_first``     1      the centre is (0, 0) of the frame
-``token_last``      1      the centre is in column W-1
-==================  =====  ==================================================================
+=====================  =====  ==================================================================
+Signal                 Bits   Meaning
+=====================  =====  ==================================================================
+``shift_valid``        1      a shift is made in this cycle
+``shift_self``         1      a self-shift (no new column)
+``shift_hold``         2      for a self-shift, the number of new-line columns to keep (0 to 2)
+``shift_sample``       10     the new sample (0 for pad and virtual samples)
+``shift_col``          13     column c of the new sample
+``shift_row_first``    1      the new sample is in line 0 (north taps take the sample's own line)
+``shift_plane``        2      input plane q of the new sample
+``shift_slot``         3      r mod 6, the slot that line r is written into
+``token_valid``        1      the shift emits a centre
+``token_row_mask``     7      bit dy+3 set when line R + dy is inside the frame
+``token_col_mask``     7      bit dx+3 set when column C + dx is inside the frame
+``token_phase``        4      phase of the centre
+``token_first``        1      the centre is (0, 0) of the frame
+``token_last``         1      the centre is in column W-1
+=====================  =====  ==================================================================
 
 A raw slot shows the entry of its line at column ``shift_col`` in the cycle of
 an input shift, so that the feature unit can take its north taps in cycle T.
