@@ -154,11 +154,11 @@ more than one line time plus the flush.
 Case                                        Outcome                                                               Counter
 ==========================================  ====================================================================  =======================
 sample beat while idle, without the flag    dropped                                                               dropped sample beats
-``s_axis_tlast`` before sample W-1          the line is padded with zero samples to W samples, with              short lines
+``s_axis_tlast`` before sample W-1          the line is padded with zero samples to W samples, with               short lines
                                             ``s_axis_tready`` low meanwhile
-no ``s_axis_tlast`` on sample W-1           the line ends there, and the following sample beats are dropped up   long lines (once),
-                                            to and including one with ``s_axis_tlast``                           dropped sample beats
-start of frame while a frame is active      the current line, if started, is padded, the drain is completed and  frames ended early
+no ``s_axis_tlast`` on sample W-1           the line ends there, and the following sample beats are dropped up    long lines (once),
+                                            to and including one with ``s_axis_tlast``                            dropped sample beats
+start of frame while a frame is active      the current line, if started, is padded, the drain is completed and   frames ended early
                                             the frame ends after the output line in progress
 configuration beat while a frame is active  as for a start of frame, then the packet is accepted                  frames ended early
 header without 0xC in bits 15:12            the packet is dropped up to its last beat and answered with status    rejected packets

@@ -35,22 +35,22 @@ counts, area and the SLVT share from ``scripts/layout_figures.tcl``.
 Results
 -------
 
-===========================  =========  ============  ===========  ===========
-Figure                       Frozen     Update wires  xp33 swap    Repair
-===========================  =========  ============  ===========  ===========
-Setup WNS at SS, ps          -37.7      -58.6         -58.6        -14.8
-Setup TNS, ps                -479.8     -1,358.6      -1,360.9     -274.3
-Failing ends at SS           29         82            87           48
-Ends under 35 ps at SS       377        701           not counted  not counted
-Hold WNS at FF, ps           +6.2       +6.6          +6.6         +9.4
-Insertion at SS, ps          350.8      366.8         366.8        not measured
-Skew at SS, ps               34.3       36.1          36.1         not measured
-Insertion at FF, ps          223.2      233.6         not measured not measured
-xp33 instances               29,324     29,324        2,015        2,015
-SLVT flops                   0          0             0            0
-SLVT share                   17.86%     17.86%        17.86%       19.28%
-Cell area with macros, um2   107,328    107,328       107,467      107,645
-===========================  =========  ============  ===========  ===========
+===========================  =========  ============  ============  ===========
+Figure                       Frozen     Update wires  xp33 swap     Repair
+===========================  =========  ============  ============  ===========
+Setup WNS at SS, ps          -37.7      -58.6         -58.6         -14.8
+Setup TNS, ps                -479.8     -1,358.6      -1,360.9      -274.3
+Failing ends at SS           29         82            87            48
+Ends under 35 ps at SS       377        701           not counted   not counted
+Hold WNS at FF, ps           +6.2       +6.6          +6.6          +9.4
+Insertion at SS, ps          350.8      366.8         366.8         not measured
+Skew at SS, ps               34.3       36.1          36.1          not measured
+Insertion at FF, ps          223.2      233.6         not measured  not measured
+xp33 instances               29,324     29,324        2,015         2,015
+SLVT flops                   0          0             0             0
+SLVT share                   17.86%     17.86%        17.86%        19.28%
+Cell area with macros, um2   107,328    107,328       107,467       107,645
+===========================  =========  ============  ============  ===========
 
 The wire update alone costs 20.9 ps of WNS, nearly triples the TNS and adds 16.0 ps of insertion
 at SS (10.4 ps at FF) and 1.8 ps of skew. The swap costs nothing at the worst path, because no

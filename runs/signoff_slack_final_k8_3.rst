@@ -28,13 +28,13 @@ falling-edge flop, so the path has half a period, and its inverter (``INVx1``) d
 up the pin channel with 424 ps of slew, over the 320 ps limit of the Liberty. The macro's clock
 arrives 48 ps before the launch flop's, which the half-cycle path cannot spare.
 
-=======================  ===============  ===================  ==========
+=======================  ===============  ====================  ==========
 Figure (final-k8-3)      Flow, as run     Flow, SPEF read back  Sign-off
-=======================  ===============  ===================  ==========
-Setup WNS at SS, ps      +79.1            -37.7                -24.1
-Hold WNS at FF, ps       -21.1            +6.2                 +6.1
-Slew misses at SS        0                not counted          9
-=======================  ===============  ===================  ==========
+=======================  ===============  ====================  ==========
+Setup WNS at SS, ps      +79.1            -37.7                 -24.1
+Hold WNS at FF, ps       -21.1            +6.2                  +6.1
+Slew misses at SS        0                not counted           9
+=======================  ===============  ====================  ==========
 
 Fix
 ---
