@@ -43,5 +43,26 @@ step equivalence make equivalence LAST_DB=build/flow/14_final.odb
 signoff run signoff/remosaic.toml "$@" 2>&1 | tee build/full/signoff.log | tail -n 40
 verdict=$(tail -n 1 build/full/signoff.log)
 
-echo "own checks: $passed passed, $failed failed; sign-off: $verdict"
-[ "$failed" -eq 0 ] && case $verdict in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) true ;; *) false ;; esac
+# The kit-update ECO on the frozen final layout, the own checks on the ECO'd layout, and the
+# hand-off views of both blocks
+eco_connections() {
+    CONNECTIONS_DEF=build/eco/kit_eco.def openroad -exit -no_splash scripts/check_connections.tcl
+}
+step kit-eco make kit-update kit-eco kit-eco-gds
+step eco-figures make kit-eco-figures
+step eco-clock make kit-eco-clock
+step eco-connections eco_connections
+step eco-scan-shift make kit-eco-scan-shift
+step eco-equivalence make equivalence LAST_DB=build/eco/kit_eco.odb EQ_DIR=build/eqcheck_eco
+step views make views
+step views-eco make views-eco
+
+# Every check of the sign-off command on the ECO'd block, against the frozen one
+signoff run signoff/remosaic_eco.toml "$@" 2>&1 | tee build/full/signoff_eco.log | tail -n 40
+verdict_eco=$(tail -n 1 build/full/signoff_eco.log)
+
+echo "own checks: $passed passed, $failed failed; sign-off: $verdict; ECO sign-off: $verdict_eco"
+signed() {
+    case $1 in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) true ;; *) false ;; esac
+}
+[ "$failed" -eq 0 ] && signed "$verdict" && signed "$verdict_eco"
