@@ -46,5 +46,9 @@ step floorplan make check-floorplan
 step signoff-early signoff_partial --early build/flow/8_place.def
 step equivalence make equivalence LAST_DB=build/flow/14_final.odb
 
+# Kit-update ECO on the final layout, with its banned and changed instance counts
+step kit-eco make kit-update kit-eco
+step eco-figures make kit-eco-figures
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
