@@ -2,16 +2,16 @@ name,figure,value
 remosaic,bench_cycles,91174
 remosaic,bench_latency_cycles,28
 remosaic,bench_samples_per_kcycle,1000
-remosaic,cell_area_um2,15004
+remosaic,cell_area_um2,15347
 remosaic,core_area_um2,85406.6
 remosaic,die_area_um2,168669
 remosaic,excepted_endpoints,20
 remosaic,exceptions,9
-remosaic,hold_slack_ns,0.004661
+remosaic,hold_slack_ns,0.00345
 remosaic,max_delays_ns,0.714
 remosaic,period_ns,0.714
-remosaic,power_mw,237.004
-remosaic,setup_slack_ns,0.018336
+remosaic,power_mw,237.529
+remosaic,setup_slack_ns,0.043815
 remosaic,synth_cells,86779
-remosaic,timed_endpoints,109592
-remosaic,wire_length_um,2.3004e+06
+remosaic,timed_endpoints,109570
+remosaic,wire_length_um,2.29796e+06
