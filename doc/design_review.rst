@@ -60,6 +60,9 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
      - Trial of the update on the first routed database, run ``kit-trial-1``
        in runs/: 12% more wire capacitance costs 21 ps of setup and 16 ps of
        insertion at SS, and 2,015 xp33 instances of 14 functions need a remap.
+       The frozen layout then kept +43.8 ps (run ``signoff-k8-6``), and the
+       ECO of run ``kit-eco-k8-6`` left 0 banned instances with +10.1 ps of
+       setup and 326.4 ps of insertion at SS on the updated wires.
    * - DR-6
      - serious
      - An own trunk with many clock gates left gated branches unbalanced,
@@ -67,7 +70,7 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
      - Gates at one level at the leaf clusters, every gated net listed to the
        tree builder with a bounded skew, insertion and skew measured per tap.
      - Insertion and skew script after the tree and on the final layout. Run
-       ``final-k8-4``: 356.5 ps and 42.3 ps at SS, 227.6 ps and 30.1 ps at FF.
+       ``final-k8-6``: 314.7 ps and 42.5 ps at SS, 211.4 ps and 36.2 ps at FF.
    * - DR-7
      - serious
      - Sparse M5 to M7 straps over a band of about 1.5 W/mm2 exceed the 3%
@@ -76,7 +79,7 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
        the workload's power with feed points that model the parent's bumps.
      - Early drop estimate at placement (0.69%), then the sign-off drop check
        on the workload's power with feed points under a 50 um bump grid: 2.67%
-       (16.8 mV) in run ``signoff-k8-4``.
+       (16.8 mV) in run ``signoff-k8-6``.
    * - DR-8
      - serious
      - A 64 x 16 frame with three line times of blanking: the flush needs
@@ -124,7 +127,7 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
      - Reset bounded as an asynchronous input, ``scan_en`` left free in the
        flow's constraints, no chain ending on the synchronizer's first stage.
      - ``signoff run --early`` in CI. Hold in mode ``shift`` at SS, TT and FF
-       in the whole sign-off run on ``final-k8-4`` (slack check passed).
+       in the whole sign-off run ``signoff-k8-6`` (+3.5 ps at FF).
    * - DR-14
      - minor
      - An early start of frame after line 3 would force padding of up to
@@ -159,6 +162,6 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
      - Falling-edge flops first in every chain (nearest ``scan_in``) and
        rising-edge flops last.
      - Scan shift simulation (``make scan-shift``) with each chain's exact
-       length and its own unload stream. All 16 chains pass on run
-       ``final-k8-4``; on the netlist of ``final-k8-3``, which had no inverter
+       length and its own unload stream. All 16 chains pass on runs
+       ``final-k8-6`` and ``kit-eco-k8-6``; on the netlist of ``final-k8-3``, which had no inverter
        at the end of odd chains, the ten odd chains failed as inverted.
