@@ -7,7 +7,7 @@ readout front end on the west and the CSI-2 link layer on the east, takes its
 clock, reset and scan pins at the middle of the south edge, and carries its own
 supply mesh up to M9. These notes give what the parent needs to place, route,
 time and supply it. The figures of the frozen block come from the final layout
-of run ``final-k8-5`` and from the views built from it, unless a row names
+of run ``final-k8-6`` and from the views built from it, unless a row names
 another run.
 
 Views
@@ -114,29 +114,32 @@ Clock insertion
 
 Both neighbours balance their trees to this block. The figure to balance to is
 the mean arrival at the rising-edge registers, since the port budgets count
-from it. The table gives it for an ideal edge at the pin, from the models'
-sessions on the frozen block, with the earliest and latest sink of every
-register and macro clock pin without derates.
+from it. The table gives it for an ideal edge at the pin, from the models' sessions on
+the frozen block (run ``final-k8-6``) and on the ECO'd block (run
+``kit-eco-k8-6``), with the earliest and latest sink of every register and
+macro clock pin without derates.
 
-======  ==================  ==============  ==============  ===================
-Corner  Clock               Earliest sink   Latest sink     Mean, rising edge
-======  ==================  ==============  ==============  ===================
-SS      ``core_clk``        271.3 ps        326.1 ps        305.2 ps
-TT      ``core_clk``        213.2 ps        251.2 ps        233.0 ps
-FF      ``core_clk``        177.6 ps        208.3 ps        192.2 ps
-SS      ``scan_clk``        274.7 ps        330.0 ps        308.9 ps
-TT      ``scan_clk``        216.5 ps        254.7 ps        236.4 ps
-FF      ``scan_clk``        180.6 ps        210.7 ps        194.9 ps
-======  ==================  ==============  ==============  ===================
+======  ==============  =========================================  =========================================
+Corner  Clock           Frozen: earliest / latest / mean rising    ECO'd: earliest / latest / mean rising
+======  ==============  =========================================  =========================================
+SS      ``core_clk``    228.3 / 283.5 / 253.2 ps                   235.2 / 291.5 / 261.0 ps
+TT      ``core_clk``    180.6 / 228.4 / 199.8 ps                   186.4 / 235.0 / 205.9 ps
+FF      ``core_clk``    155.3 / 199.1 / 171.6 ps                   160.3 / 204.8 / 176.8 ps
+SS      ``scan_clk``    226.6 / 281.0 / 251.1 ps                   233.4 / 288.9 / 258.9 ps
+TT      ``scan_clk``    179.1 / 226.3 / 197.9 ps                   184.8 / 232.7 / 203.9 ps
+FF      ``scan_clk``    153.8 / 197.0 / 169.8 ps                   158.8 / 202.6 / 174.9 ps
+======  ==============  =========================================  =========================================
 
 The block's own clock report (``make final``) measures insertion with the
 constraints' ``BUFx2_ASAP7_75t_L`` driving ``core_clk``. That driver's delay
-lands on the first wire inside the pin, so its figures are about 37 ps larger
-at SS: 314.3 to 356.5 ps with a mean of 342.6 ps and 42.2 ps of skew at SS,
-and 197.5 to 227.6 ps with 30.1 ps of skew at FF. The limit of 380 ps from the
-pin is judged on those larger figures. The clock report covers SS and FF only,
-so the TT row comes from the model alone. The parent's timer adds its real
-driver's delay to the models' figures.
+lands on the first wire inside the pin, so its figures are about 30 to 37 ps
+larger at SS: 272.2 to 314.7 ps with 42.5 ps of skew at SS, and 175.2 to
+211.4 ps with 36.2 ps of skew at FF, on the frozen block, and 282.5 to
+326.4 ps (skew 43.8 ps) at SS and 181.4 to 218.6 ps (skew 37.2 ps) at FF on
+the ECO'd block. The limit of 380 ps from the pin is judged on those larger
+figures. The clock report covers SS and FF only, so the TT row comes from the
+model alone. The parent's timer adds its real driver's delay to the models'
+figures.
 
 Reset
 -----
@@ -190,7 +193,7 @@ bump every 50 um in x and y with a 16 um pad, and the ``VSS`` grid is offset by
 half a pitch in both directions. A bump feeds the straps of its net under its
 pad, at the pad's centre line and at both edges, which gives 189 ``VDD`` and
 162 ``VSS`` points. On these points the drop is 2.67% (16.8 mV) at SS in run
-``signoff-k8-5``, against 3% per rail. The levels' drops add, so the parent's
+``signoff-k8-6``, against 3% per rail. The levels' drops add, so the parent's
 path from its bumps to the block's straps may drop at most 0.33% (about 2 mV).
 A different bump grid needs a new drop run of the block.
 
@@ -205,27 +208,27 @@ Frozen and ECO'd block
 ----------------------
 
 The ECO'd block takes the late kit update on the frozen routed database. It
-keeps the outline, the macro placement and every pin, so the abstract and the
-pin order will not change. Its cells and timing will. The frozen column comes
-from run ``final-k8-5``, its setup slack from run ``signoff-k8-5``.
+keeps the outline, the macro placement, the clock tree and every pin, so the
+abstract and the pin order are the same files. Its cells and timing are not.
+The frozen column comes from runs ``final-k8-6`` and ``signoff-k8-6``, the
+ECO'd one from run ``kit-eco-k8-6`` and the flow's timer on the updated wires.
 
 ====================================  ====================  =========================================
 Item                                  Frozen block          ECO'd block
 ====================================  ====================  =========================================
-Outline, pins, macro placement        as above              the same
-xp33 cells                            28,673                none allowed
-SLVT flops                            0                     none allowed
-M1 to M7 wire capacitance             kit rules             12% more coupling and fringe capacitance
-Changed instances                                           not yet built
-Setup slack at SS                     +18.3 ps              not yet built
-Clock insertion at SS (clock report)  356.5 ps              not yet built
-Models, SPEF and insertion table      build/views           build/views_eco, not yet built
+Outline, pins, macro placement        as above              the same (sign-off's frozen check)
+xp33 cells                            29,673                0
+SLVT flops                            0                     0
+M1 to M7 wire capacitance             450.9 pF              505.1 pF (12% more coupling and fringe)
+Changed instances                                           32,321 (27,662 swapped, 2,011 remapped)
+Setup slack at SS                     +43.8 ps (sign-off)   +10.1 ps (flow)
+Hold slack at FF                      +3.5 ps (sign-off)    +12.8 ps (flow)
+Clock insertion at SS (clock report)  314.7 ps              326.4 ps
+Models, SPEF and insertion table      build/views           build/views_eco
 ====================================  ====================  =========================================
 
-The kit-update trial on an earlier final layout (run ``kit-trial-1``) cost
-about 21 ps of setup and 16 ps of insertion at SS, so the ECO'd block's models
-are expected to show slower arcs and a later clock than the frozen block's.
-The parent should balance to the ECO'd block's table once it is built.
+The parent should balance its tree to the ECO'd block's table when it takes
+that block, since its clock arrives some 8 ps later at SS.
 
 Typical-only SRAM models
 ------------------------
