@@ -83,3 +83,32 @@ back first::
 
 Sign-off's ``frozen`` check on ``kit-eco-k8-6`` against ``final-k8-6`` passed (5 of 5 items:
 outline, pins, pin order, ports and clock tree).
+
+Sign-off
+--------
+
+``signoff run signoff/remosaic_eco.toml -D layout=build/eco_k8_6 -D frozen=build/fz --record``
+(run ``signoff-eco-k8-6``, 82 min, both modes at SS, TT and FF, with the update's extraction
+rules at every corner) ended in ``SIGNOFF PASS remosaic-eco: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record``. It judged the layout of ``kit-eco-k8-6``, and the
+frozen layout ``fz`` is the same DEF as ``final-k8-6``. Its notes are those of the frozen
+block's run (signoff_k8_6.rst), and each corner notes that it takes the project's own rules
+file as given.
+
+=================================  ==================  ==================
+Figure                             signoff-k8-6        signoff-eco-k8-6
+=================================  ==================  ==================
+Setup, func SS / TT / FF (ps)      +43.8/+77.1/+94.9   +12.4/+63.0/+81.2
+Hold at FF (worst mode)            +3.5 ps             +12.5 ps
+Clock arrival, mean at SS          296.1 ps            307.3 ps
+Clock skew / slew                  36.2 / 53.5 ps      38.2 / 55.0 ps
+Wire capacitance at SS             426.2 pF            473.3 pF
+Static drop                        2.67%               2.68% (16.9 mV)
+Power at SS                        237.5 mW            239.1 mW
+Placed cells                       108,255             110,855
+=================================  ==================  ==================
+
+Sign-off's frozen figures count the swaps and remaps among resized cells: 2,600 added, 0
+removed, 29,719 resized, 4,253 moved and 46,379 nets rerouted, against the frozen layout.
+``--record`` wrote the ECO'd block's figures into runs/signoff.csv under ``remosaic-eco``.
+

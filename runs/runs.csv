@@ -22,3 +22,4 @@ final-k8-6,2026-12-24,16d8506,final,35.1,0,12.7,0,0,108255,107812,SLVT clock tre
 kit-eco-k8-5,2026-12-24,8a3d687,kit-eco,0.7,0,11.6,,0,,,kit-update ECO on final-k8-5 with the updated wires (M1-M7 capacitance x1.12): 0 banned instances left; 31885 instances changed (26600 swapped 2073 remapped 402 resized 730 added 3190 moved); insertion 373.1 ps skew 43.7 ps at SS (kit_eco.rst)
 kit-eco-k8-6,2026-12-24,8a3d687,kit-eco,10.1,0,12.8,,0,110855,,kit-update ECO on final-k8-6 with the updated wires: 0 banned instances left; 32321 instances changed (27662 swapped 2011 remapped 46 resized 589 added 0 removed 4253 moved); insertion 326.4 ps skew 43.8 ps at SS and 218.6/37.2 ps at FF; SLVT 24.88%; 16 of 16 scan chains flush; final netlist proved equal to the RTL; sign-off frozen check passed
 signoff-k8-6,2026-12-24,16d8506,signoff,43.8,0,3.5,,0,108255,107812,make signoff from a clean clone (105 min): flow to GDS and 9 of 9 own checks passing (final netlist proved equal to the RTL) then the whole sign-off run in both modes at SS TT FF: SIGNOFF PASS with 28 checks passing; hold +12.3 func FF; clock arrival 296.1 ps mean skew 36.2 ps slew 53.5 ps; IR 2.67%; power 237.5 mW; coverage 99.6/99.1%; mutants 90/95% (4 survivors); record renewed (signoff_k8_6.rst)
+signoff-eco-k8-6,2026-12-24,daf3fd3,signoff,12.4,0,12.5,,0,110855,,whole sign-off run of signoff/remosaic_eco.toml on kit-eco-k8-6 against final-k8-6 with the updated extraction rules at SS TT FF: SIGNOFF PASS with 29 checks passing (frozen: outline pins pin order ports clock tree kept); clock arrival 307.3 ps mean skew 38.2 ps slew 55.0 ps; IR 2.68%; power 239.1 mW; 82 min; record written under remosaic-eco (kit_eco.rst)

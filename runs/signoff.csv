@@ -15,3 +15,19 @@ remosaic,setup_slack_ns,0.043815
 remosaic,synth_cells,86779
 remosaic,timed_endpoints,109570
 remosaic,wire_length_um,2.29796e+06
+remosaic-eco,bench_cycles,91174
+remosaic-eco,bench_latency_cycles,28
+remosaic-eco,bench_samples_per_kcycle,1000
+remosaic-eco,cell_area_um2,15673.5
+remosaic-eco,core_area_um2,85406.6
+remosaic-eco,die_area_um2,168669
+remosaic-eco,excepted_endpoints,20
+remosaic-eco,exceptions,9
+remosaic-eco,hold_slack_ns,0.012472
+remosaic-eco,max_delays_ns,0.714
+remosaic-eco,period_ns,0.714
+remosaic-eco,power_mw,239.148
+remosaic-eco,setup_slack_ns,0.012439
+remosaic-eco,synth_cells,86779
+remosaic-eco,timed_endpoints,109570
+remosaic-eco,wire_length_um,2.28252e+06
