@@ -211,7 +211,7 @@ The ECO'd block takes the late kit update on the frozen routed database. It
 keeps the outline, the macro placement, the clock tree and every pin, so the
 abstract and the pin order are the same files. Its cells and timing are not.
 The frozen column comes from runs ``final-k8-6`` and ``signoff-k8-6``, the
-ECO'd one from run ``kit-eco-k8-6`` and the flow's timer on the updated wires.
+ECO'd one from runs ``kit-eco-k8-6`` and ``signoff-eco-k8-6`` on the updated wires.
 
 ====================================  ====================  =========================================
 Item                                  Frozen block          ECO'd block
@@ -221,8 +221,8 @@ xp33 cells                            29,673                0
 SLVT flops                            0                     0
 M1 to M7 wire capacitance             450.9 pF              505.1 pF (12% more coupling and fringe)
 Changed instances                                           32,321 (27,662 swapped, 2,011 remapped)
-Setup slack at SS                     +43.8 ps (sign-off)   +10.1 ps (flow)
-Hold slack at FF                      +3.5 ps (sign-off)    +12.8 ps (flow)
+Setup slack at SS                     +43.8 ps (sign-off)   +12.4 ps (sign-off)
+Hold slack at FF                      +3.5 ps (sign-off)    +12.5 ps (sign-off)
 Clock insertion at SS (clock report)  314.7 ps              326.4 ps
 Models, SPEF and insertion table      build/views           build/views_eco
 ====================================  ====================  =========================================

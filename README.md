@@ -11,18 +11,27 @@ per sample.
 
 ![Layout of the remosaic level](doc/layout.png)
 
-The frozen design is **signed off**: the whole sign-off run on the final
-layout of run `final-k8-5`, in both modes at SS, TT and FF, ended in
-`SIGNOFF PASS` with 29 checks passing (run `signoff-k8-5`). The SRAM views are
-typical-only abstracts, so timing through the macros, power and drop are
-estimates. The first whole run (`signoff-k8-4`) had failed on 18 unbuffered
-ports, which the ECO stage now buffers.
+The frozen design is **signed off**: `make signoff` on a clean clone of
+commit 16d8506 rebuilt it from synthesis to GDS (run `final-k8-6`), passed
+all nine of the project's own checks, and the whole sign-off run in both
+modes at SS, TT and FF ended in `SIGNOFF PASS` with 28 checks passing (run
+`signoff-k8-6`, runs/signoff_k8_6.rst). The SRAM views are typical-only
+abstracts, so timing through the macros, power and drop are estimates.
+
+The late kit update is applied by ECO on that database (run `kit-eco-k8-6`,
+runs/kit_eco.rst): 0 banned instances remain and 32,321 instances changed.
+The ECO'd block is **signed off** too: the whole run of its own
+configuration, signoff/remosaic_eco.toml, with the update's extraction rules
+at every corner and the frozen outline, pins, pin order, ports and clock tree,
+ended in `SIGNOFF PASS` with 29 checks passing (run `signoff-eco-k8-6`).
+Release 1.0 has not been made yet (see Status).
 
 ## RTL freeze
 
 The RTL was frozen at commit 37e1a76 (the output FIFO's read past its last
 entry), and rtl/ has not changed since. A later RTL change needs a reason
-from a report, a review or a failing test. The outline is fixed with it:
+from a report, a review or a failing test. The outline is fixed with it and is
+a locked goal:
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
@@ -30,31 +39,58 @@ from a report, a review or a failing test. The outline is fixed with it:
 | Core | 470.02 um | 351.27 um | 165,102.5 um2 |
 
 The core is a 4:3 rectangle sized for 63% utilization of the synthesized cells
-and the macros, and holds 65.1% in the final layout (run `final-k8-5`).
+and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
+| Target | Limit | Frozen block | ECO'd block |
 |---|---|---|---|
-| Core clock, setup | 714 ps | +18.3 ps at SS, +73.0 at TT, +101.1 at FF | sign-off `signoff-k8-5` |
-| Hold | 0 ps | +4.7 ps (shift, FF), +12.1 ps (func, FF) | sign-off `signoff-k8-5` |
-| Throughput | 1000 samples per kcycle | 1000 | bench `test=workload`, sign-off `bench` |
-| Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | bench, every run |
-| Cells | about 84,000 | 86,779 synthesized, 104,120 in the final layout without fill and taps | `signoff-k8-5`, `final-k8-5` |
-| Starting utilization | 63% | 63.0% (65.1% final) | `place-k8`, `final-k8-4` |
-| Outline | 4:3 rectangle | see RTL freeze | `place-k8` |
-| Static IR drop | at most 3% per rail | 2.67% (16.8 mV) at bump feed points | sign-off `signoff-k8-5` |
-| Clock insertion | at most 380 ps | 356.5 ps at SS, 227.6 ps at FF (sign-off: 349.6 ps mean at SS) | `final-k8-5`, `signoff-k8-5` |
-| Clock skew | at most 60 ps | 42.2 ps at SS, 30.1 ps at FF | `final-k8-5` |
-| Router markers | 0 | 0, and 0 in sign-off's routing check | `final-k8-5`, `signoff-k8-5` |
-| SLVT share | at most 35% of instances | 25.3% | `final-k8-5` |
-| Scan chains | 16, every flop | 16 of 16 flush with their exact lengths | `final-k8-5` |
-| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors listed below | sign-off `signoff-k8-5` |
-| Coverage | 90% lines and branches | 99.6% of lines, 99.1% of branches | sign-off `signoff-k8-5` |
+| Core clock, setup at SS | 714 ps | +43.8 ps (+77.1 TT, +94.9 FF), `signoff-k8-6` | +12.4 ps (+63.0 TT, +81.2 FF), `signoff-eco-k8-6` |
+| Hold at FF | 0 ps | +3.5 ps (shift), +12.3 ps (func), `signoff-k8-6` | +12.5 ps (both modes), `signoff-eco-k8-6` |
+| Throughput | 1000 samples per kcycle | 1000, bench `test=workload` | the same netlist function (proved equal) |
+| Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | the same |
+| Clock insertion (clock script) | at most 380 ps | 314.7 ps at SS, 211.4 ps at FF, `final-k8-6` | 326.4 ps at SS, 218.6 ps at FF, `kit-eco-k8-6` |
+| Clock skew (clock script) | at most 60 ps | 42.5 ps at SS, 36.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF |
+| Static IR drop | at most 3% per rail | 2.67% (16.8 mV), `signoff-k8-6` | 2.68% (16.9 mV), `signoff-eco-k8-6` |
+| SLVT share | at most 35% | 24.72% | 24.88% |
+| Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0, `kit-eco-k8-6` |
+| Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 |
+| Scan chains | 16, every flop | 16 of 16 flush | 16 of 16 flush |
+| Equivalence with the RTL | proved | final netlist, exit 0 (651 gate copies joined) | final netlist, exit 0 |
+| Cells | about 84,000 | 86,779 synthesized, 108,255 placed | 110,855 placed |
+| Starting utilization | 63% | 63.0% (65.3% final) | 65.5% |
+| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors | the same bench |
+| Coverage | 90% lines and branches | 99.6% and 99.1% | the same bench |
 
 Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of each in
-runs/. The flow's own slack figures before `final-k8-4` were timed without the
-extracted wires and are not comparable (runs/signoff_slack_final_k8_3.rst).
+runs/. The closure of the frozen block (setup margin and insertion) is in
+runs/frozen_closure.rst, the ECO in runs/kit_eco.rst.
+
+The ECO changed 32,321 of 113,531 instances (fillers left out), by
+`make kit-eco-figures`: 27,662 swapped to the next legal drive, 2,011
+remapped to two legal cells each, 46 resized, 589 hold buffers added, none
+removed and 4,253 moved. Pins, macros and the clock tree did not change.
+
+## Hand-off views
+
+`make views` builds the frozen block's views into build/views, and
+`make views-eco` the ECO'd block's into build/views_eco, each with a read-back
+against its DEF (13 checks). They are built, never committed, and
+build/views/MANIFEST lists them with their sizes. For the blocks above:
+
+| View | Files | Size |
+|---|---|---|
+| GDS | remosaic.gds | 309 MB |
+| LEF abstract | remosaic.lef | 15 kB |
+| Liberty, func and shift at SS, TT, FF | remosaic_MODE_CORNER.lib | 125 to 197 kB each |
+| Netlist | remosaic.v | 73 MB |
+| SPEF (one set of rules serves every corner) | remosaic_SS/TT/FF.spef | 296 MB |
+| SDC by mode | remosaic_func.sdc, remosaic_shift.sdc | 3 kB, 2 kB |
+| Pin order | remosaic_pins.csv | 3 kB |
+
+[doc/integration.rst](doc/integration.rst) gives the top-level owner the
+pins, port budgets, clock insertion at SS, TT and FF, reset and scan use,
+supplies and feed points, keep-outs, and what differs between the two blocks.
 
 ## Status
 
@@ -66,36 +102,38 @@ Closed:
 - Bit-exact reference model (model/) and generated test cases (tests/cases/).
 - Full RTL at K = 8, one module per file (rtl/), frozen.
 - Self-checking testbench with 12 runs, a four-state reset check
-  (scripts/xcheck) and a scan shift simulation of the final netlist
+  (scripts/xcheck) and a scan shift simulation of the final netlists
   (scripts/scan_shift).
 - The flow from synthesis through scan, clock tree, routing, ECO, fill and
-  GDS, at full size in CI.
+  GDS, and the kit-update ECO, at full size in CI.
+- The final netlists of both blocks are proved equal to the RTL in CI and in
+  make signoff. The tree builder's clock-gate copies are joined back to their
+  gates first (scripts/join_gate_copies.py), and the proof then runs on that
+  netlist.
+- signoff/pending is empty.
 
 Open:
 
-- Setup slack at SS is +18.3 ps, under the 35 ps that the plan keeps for the
-  kit update. The trial of the update (runs/kit_update_trial.rst) costs about
-  21 ps of setup and 16 ps of insertion, and 2,015 xp33 cells of 14 functions
-  with no other drive need a remap. The kit update itself has not started.
-- The equivalence check proves the synthesized and the placed netlist, but on
-  the final netlist it gives no answer, because the tree builder's 256 copies
-  of clock gates have no partner in the RTL. Sign-off's own `equiv` and `rtl`
-  checks pass on the final netlist. Listed in signoff/pending.
-- Four mutants survive the bench (runs/signoff_k8_4.rst), within the bars. Two change only
-  `m_axis_tdata` while `m_axis_tvalid` is low, which the interface leaves open,
-  one cannot show at a port, and one showed at no port in any run.
-- The global router counts 5,626 tracks of overflow against its reduced
-  capacity on M4 to M6, with no gcell edge short of tracks; the detailed route
-  is clean (runs/route_congestion.rst).
+- Release 1.0: `make signoff` with the ECO and the views included has not
+  run end to end from a clean clone, and `signoff run --release` has not been
+  run on either configuration. The two blocks were signed off by the runs
+  above, the frozen one by `make signoff` of commit 16d8506 and the ECO'd one
+  by a whole run on the ECO of that layout in the working folder.
+- `signoff run --release` has not been run on either block, and `make
+  signoff` has not yet run with the ECO and the views included (they were
+  added after the clean-clone run).
+- Four mutants survive the bench, within the bars (runs/signoff_k8_4.rst,
+  runs/mutant_29.rst). Two change only `m_axis_tdata` while `m_axis_tvalid` is
+  low, which the interface leaves open, and two cannot reach a port.
+- The clock wires of the eight outer feature macros run 64 um over a raw
+  group's corner, and their route depends on congestion there
+  (runs/frozen_closure.rst). Hold in the shift mode at FF is +3.5 ps.
+- The global router runs with cut capacity on M4 to M6. At the real capacity
+  no gcell edge is over (runs/route_congestion.rst).
 - The plan's clock H-tree asks for double width and spacing. The kit's rules
   make double width illegal, so the tree uses double spacing only. The
-  constraints set no clock-path slew limit, so no own slew script is run;
-  sign-off's `clocks` check measured 46.9 ps against its 60 ps.
-- `make signoff` has not been run end to end. Its parts were run one by one:
-  the flow, the own checks and the whole sign-off command.
-- The locked limits give a planned cell count of 168,000, twice the
-  requirements' estimate of about 84,000. It is listed in signoff/pending, and
-  the project holds itself to the estimate.
+  constraints set no clock-path slew limit; sign-off measured 53.5 ps against
+  its 60 ps.
 
 ## Building and testing
 
@@ -108,9 +146,10 @@ runs `signoff run signoff/remosaic.toml --only lock,design,bench,mutants`, the
 four-state reset check, the flow at full size to GDS, the router markers and
 final slack against signoff/pending, the final layout's connections (no
 unrouted signal net, no loose supply pin), the scan shift simulation, the
-layout figures, the floorplan and scan check, `signoff run --early` on the placed
-design and the equivalence check of the placed netlist against the RTL. It
-ends with a count of passed and failed steps.
+layout figures, the floorplan and scan check, `signoff run --early` on the
+placed design, the equivalence check of the final netlist against the RTL,
+and the kit-update ECO with its banned and changed instance counts. It ends
+with a count of passed and failed steps, in about 26 minutes.
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
@@ -118,21 +157,29 @@ The flow is driven by make, one database and DEF a stage under build/flow/:
     make place          # floorplan, power grid, scan, placement, repair
     make route          # clock tree, repair, global and detailed routing
     make final gds      # ECO, final views and GDS
-    make check-floorplan check-connections scan-shift layout-figures
-    make kit-trial      # the kit update's wire model and cell bans on the final layout
-    make signoff        # all of the above from the committed sources, then the whole sign-off run
+    make check-floorplan check-connections scan-shift layout-figures route-overflow
+    make equivalence    # the last layout netlist against the RTL
+    make kit-update     # the update's banned cells and wire rules, from the installed kit
+    make kit-eco kit-eco-gds kit-eco-figures kit-eco-clock kit-eco-scan-shift
+    make views views-eco  # hand-off views of the frozen and the ECO'd block
+    make signoff        # all of the above from the committed sources, and both whole sign-off runs
 
 `make signoff` runs scripts/full_signoff.sh: the layout, the project's own
-checks (router markers and slack, connections, floorplan and scan targets, layout figures,
-feed points of the drop run, four-state reset check, scan shift simulation,
-equivalence of the final netlist) and `signoff run signoff/remosaic.toml` with
-every check. A stage reruns only when the content of its inputs changes.
-build/ is meant to be a link to a cache folder outside the checkout.
+checks (router markers and slack, connections, floorplan and scan targets,
+layout figures, feed points of the drop run, four-state reset check, scan
+shift simulation, equivalence of the final netlist),
+`signoff run signoff/remosaic.toml`, then the ECO and its own checks, the
+views of both blocks and `signoff run signoff/remosaic_eco.toml`.
+`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv. A stage reruns
+only when the content of its inputs changes. build/ is meant to be a link to a
+cache folder outside the checkout.
 
 ## Tools
 
 - `signoff`, the machine's sign-off command, configured in
-  signoff/remosaic.toml with the locked limits in
+  signoff/remosaic.toml for the frozen block and signoff/remosaic_eco.toml
+  for the ECO'd block (the update's extraction rules and a frozen table), with
+  the locked limits in
   signoff/remosaic.limits.toml and the drop run's feed points in
   signoff/power_sources.toml (generated by scripts/power_sources.py).
 - The synthesis, layout, simulation and equivalence tools named in
