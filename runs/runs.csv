@@ -11,10 +11,10 @@ signoff-slack-k8-3,2026-12-24,80d4ab8,signoff slack,-24.1,,6.1,,,,,sign-off --on
 route-k8-5,2026-12-24,ce82ca7,route,,,,0,50,,107383,output FIFO read fix and scan-chain inverters; 50 markers (42 shorts) left after 4 detailed-route calls at the raw groups' inner corners below the north feature row; rip-up of marker nets and the router's mending did not clear them (route_congestion.rst)
 final-k8-4,2026-12-24,bb152a2,final,11.6,0,12.5,5626,0,104102,107469,flow timing on extracted wires read back from SPEF (not comparable with the rows before); global route with M4 0.15 and M5-M6 0.3 capacity cuts counts 5626 tracks over the cut capacity and no edge short of tracks; detailed route clean in one call; insertion 356.5 ps skew 42.3 ps at SS and 227.6 ps skew 30.1 ps at FF; SLVT 25.26%; 16 of 16 scan chains flush; global route to GDS in 7 min 10 s
 signoff-k8-4,2026-12-24,bb152a2,signoff,18.3,0,4.7,,0,104102,107469,whole sign-off run on final-k8-4 in both modes at SS TT FF: FAIL on electrical port_buffers (18 ports without a buffer) and 27 checks passing; IR 2.67%; coverage 99.6/99.1%; mutants 90/95%; power 237 mW; 86 min
-final-k8-5,2026-12-24,2ce823f,final,11.6,0,12.5,5626,0,104120,107471,ECO adds a buffer on the 18 ports that sign-off found unbuffered (core_rst_n s_axis_tvalid scan_out[15:0]); flow slack unchanged; insertion 356.5 ps skew 42.2 ps at SS; the same final DEF (md5) from a clean clone in CI, from build/flow and from a second folder; CI from a clean clone in 15 min 51 s
-signoff-k8-5-timing,2026-12-24,2ce823f,signoff slack electrical,18.3,,4.7,,,104120,107471,sign-off --only slack,electrical on final-k8-5: both pass (13 of 13 electrical items with the 18 port buffers; 36 of 36 slack items); grid passed in a partial run stopped before routing
+final-k8-5,2026-12-24,2ce823f,final,11.6,0,12.5,5626,0,104120,107471,"ECO adds a buffer on the 18 ports that sign-off found unbuffered (core_rst_n s_axis_tvalid scan_out[15:0]); flow slack unchanged; insertion 356.5 ps skew 42.2 ps at SS; the same final DEF (md5) from a clean clone in CI, from build/flow and from a second folder; CI from a clean clone in 15 min 51 s"
+signoff-k8-5-timing,2026-12-24,2ce823f,signoff slack electrical,18.3,,4.7,,,104120,107471,"sign-off --only slack,electrical on final-k8-5: both pass (13 of 13 electrical items with the 18 port buffers; 36 of 36 slack items); grid passed in a partial run stopped before routing"
 signoff-k8-5,2026-12-24,2ce823f,signoff,18.3,0,4.7,,0,104120,107471,whole sign-off run on final-k8-5 in both modes at SS TT FF: SIGNOFF PASS with 29 checks passing and record within 2% of runs/signoff.csv; IR 2.67%; coverage 99.6/99.1%; mutants 90/95% (4 survivors); 93 min
-fx1,2026-12-24,e02aae6+,final,6.8,0,12.1,,0,,,trial: SLVT clock tree and repair priced at 20% area for 1% of period; placement repair fell from +29.1 to -11.8 ps; insertion 311.3 ps skew 38.4 ps at SS; 219.6/50.4 ps at FF (frozen_closure.rst); working tree on e02aae6 with uncommitted flow changes, later d5d9df7 and b2dfaa4
+fx1,2026-12-24,e02aae6+,final,6.8,0,12.1,,0,,,"trial: SLVT clock tree and repair priced at 20% area for 1% of period; placement repair fell from +29.1 to -11.8 ps; insertion 311.3 ps skew 38.4 ps at SS; 219.6/50.4 ps at FF (frozen_closure.rst); working tree on e02aae6 with uncommitted flow changes, later d5d9df7 and b2dfaa4"
 fx2,2026-12-24,e02aae6+,final,12.6,0,12.5,,0,,,trial: SLVT clock tree alone; insertion 293.1 ps skew 27.7 ps at SS; outer feature macro clock slew 101.7 ps at SS over a jogging 64 um wire
 fx3,2026-12-24,e02aae6+,final,34.9,0,12.1,,0,,,trial: fx2 with the eight outer feature macros clocked two BUFx2 stages later and their clock wires on M6-M7; one macro clock wire detoured to 201 um: insertion 356.7 ps skew 89.5 ps at SS (clock script fails); 7 threads
 fx4,2026-12-24,e02aae6+,final,35.1,0,12.7,,0,,,trial: fx3 with the repairs at high effort; insertion 314.7 ps skew 42.5 ps at SS; 7 threads; final DEF identical to final-k8-6; sign-off --only slack electrical clocks passed: setup +43.8 ps at SS func; hold +12.3 func FF and +3.5 shift FF
@@ -23,3 +23,5 @@ kit-eco-k8-5,2026-12-24,8a3d687,kit-eco,0.7,0,11.6,,0,,,kit-update ECO on final-
 kit-eco-k8-6,2026-12-24,8a3d687,kit-eco,10.1,0,12.8,,0,110855,,kit-update ECO on final-k8-6 with the updated wires: 0 banned instances left; 32321 instances changed (27662 swapped 2011 remapped 46 resized 589 added 0 removed 4253 moved); insertion 326.4 ps skew 43.8 ps at SS and 218.6/37.2 ps at FF; SLVT 24.88%; 16 of 16 scan chains flush; final netlist proved equal to the RTL; sign-off frozen check passed
 signoff-k8-6,2026-12-24,16d8506,signoff,43.8,0,3.5,,0,108255,107812,make signoff from a clean clone (105 min): flow to GDS and 9 of 9 own checks passing (final netlist proved equal to the RTL) then the whole sign-off run in both modes at SS TT FF: SIGNOFF PASS with 28 checks passing; hold +12.3 func FF; clock arrival 296.1 ps mean skew 36.2 ps slew 53.5 ps; IR 2.67%; power 237.5 mW; coverage 99.6/99.1%; mutants 90/95% (4 survivors); record renewed (signoff_k8_6.rst)
 signoff-eco-k8-6,2026-12-24,daf3fd3,signoff,12.4,0,12.5,,0,110855,,whole sign-off run of signoff/remosaic_eco.toml on kit-eco-k8-6 against final-k8-6 with the updated extraction rules at SS TT FF: SIGNOFF PASS with 29 checks passing (frozen: outline pins pin order ports clock tree kept); clock arrival 307.3 ps mean skew 38.2 ps slew 55.0 ps; IR 2.68%; power 239.1 mW; 82 min; record written under remosaic-eco (kit_eco.rst)
+release-1.0,2026-12-25,b57a8eb,signoff,43.8,0,3.5,,0,108255,,make signoff SIGNOFF_ARGS=--release from a clean clone (3 h 19 min for both blocks): frozen layout rebuilt to GDS (same DEF as final-k8-6) and the whole sign-off run under the release bars: SIGNOFF PASS with 29 checks passing and nothing open; record check 18 of 18 figures within 2% of signoff-k8-6; hold +12.3 func FF; clock arrival 296.1 ps mean skew 36.2 ps; IR 2.67%; power 237.5 mW (release_1_0.rst)
+release-1.0-eco,2026-12-25,b57a8eb,signoff,12.4,0,12.5,,0,110855,,same make call: kit-update ECO on the frozen layout (0 banned; 32321 changed) with 17 of 17 own checks passing over both blocks and the views of both built and read back; then the whole sign-off run of signoff/remosaic_eco.toml under the release bars: SIGNOFF PASS with 30 checks passing (frozen: 0 changes); record check 18 of 18 within 2% of signoff-eco-k8-6; clock arrival 307.3 ps mean skew 38.2 ps; IR 2.68%; power 239.1 mW (release_1_0.rst)
