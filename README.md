@@ -11,20 +11,24 @@ per sample.
 
 ![Layout of the remosaic level](doc/layout.png)
 
-The frozen design is **signed off**: `make signoff` on a clean clone of
-commit 16d8506 rebuilt it from synthesis to GDS (run `final-k8-6`), passed
-all nine of the project's own checks, and the whole sign-off run in both
-modes at SS, TT and FF ended in `SIGNOFF PASS` with 28 checks passing (run
-`signoff-k8-6`, runs/signoff_k8_6.rst). The SRAM views are typical-only
-abstracts, so timing through the macros, power and drop are estimates.
+Release 1.0 is made from commit b57a8eb, and every figure below comes from
+it unless a row names another run. `make signoff SIGNOFF_ARGS=--release` on a
+clean clone of that commit rebuilt the frozen block from synthesis to GDS,
+applied the late kit update to it by ECO, ran the project's 17 own checks on
+both blocks, built and read back the hand-off views of both, and ran both whole
+sign-off runs under the release bars, in 3 h 19 min (run `release-1.0`,
+runs/release_1_0.rst):
 
-The late kit update is applied by ECO on that database (run `kit-eco-k8-6`,
-runs/kit_eco.rst): 0 banned instances remain and 32,321 instances changed.
-The ECO'd block is **signed off** too: the whole run of its own
-configuration, signoff/remosaic_eco.toml, with the update's extraction rules
-at every corner and the frozen outline, pins, pin order, ports and clock tree,
-ended in `SIGNOFF PASS` with 29 checks passing (run `signoff-eco-k8-6`).
-Release 1.0 has not been made yet (see Status).
+- the frozen block, signoff/remosaic.toml: `SIGNOFF PASS`, 29 checks passing,
+  in both modes at SS, TT and FF;
+- the ECO'd block, signoff/remosaic_eco.toml, with the update's extraction
+  rules at every corner and the frozen outline, pins, pin order, ports and
+  clock tree held: `SIGNOFF PASS`, 30 checks passing.
+
+Both blocks are **signed off**, nothing is open in signoff/pending, and the
+figures of both runs lie within 2% of those recorded in runs/signoff.csv. The
+SRAM views are typical-only abstracts, so timing through the macros, power
+and drop are estimates.
 
 ## RTL freeze
 
@@ -43,17 +47,17 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 
 ## Targets and results
 
-| Target | Limit | Frozen block | ECO'd block |
+| Target | Limit | Frozen block, `release-1.0` | ECO'd block, `release-1.0` |
 |---|---|---|---|
-| Core clock, setup at SS | 714 ps | +43.8 ps (+77.1 TT, +94.9 FF), `signoff-k8-6` | +12.4 ps (+63.0 TT, +81.2 FF), `signoff-eco-k8-6` |
-| Hold at FF | 0 ps | +3.5 ps (shift), +12.3 ps (func), `signoff-k8-6` | +12.5 ps (both modes), `signoff-eco-k8-6` |
-| Throughput | 1000 samples per kcycle | 1000, bench `test=workload` | the same netlist function (proved equal) |
+| Core clock, setup at SS | 714 ps | +43.8 ps (+77.1 TT, +94.9 FF) | +12.4 ps (+63.0 TT, +81.2 FF) |
+| Hold at FF | 0 ps | +3.5 ps (shift), +12.3 ps (func) | +12.5 ps (both modes) |
+| Throughput | 1000 samples per kcycle | 1000, bench `test=workload` | 1000, the same bench (netlist proved equal) |
 | Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | the same |
-| Clock insertion (clock script) | at most 380 ps | 314.7 ps at SS, 211.4 ps at FF, `final-k8-6` | 326.4 ps at SS, 218.6 ps at FF, `kit-eco-k8-6` |
+| Clock insertion (clock script) | at most 380 ps | 314.7 ps at SS, 211.4 ps at FF | 326.4 ps at SS, 218.6 ps at FF |
 | Clock skew (clock script) | at most 60 ps | 42.5 ps at SS, 36.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF |
-| Static IR drop | at most 3% per rail | 2.67% (16.8 mV), `signoff-k8-6` | 2.68% (16.9 mV), `signoff-eco-k8-6` |
+| Static IR drop | at most 3% per rail | 2.67% (16.8 mV) | 2.68% (16.9 mV) |
 | SLVT share | at most 35% | 24.72% | 24.88% |
-| Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0, `kit-eco-k8-6` |
+| Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0 |
 | Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 |
 | Scan chains | 16, every flop | 16 of 16 flush | 16 of 16 flush |
 | Equivalence with the RTL | proved | final netlist, exit 0 (651 gate copies joined) | final netlist, exit 0 |
@@ -62,9 +66,13 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 | Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors | the same bench |
 | Coverage | 90% lines and branches | 99.6% and 99.1% | the same bench |
 
-Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of each in
-runs/. The closure of the frozen block (setup margin and insertion) is in
-runs/frozen_closure.rst, the ECO in runs/kit_eco.rst.
+Sign-off figures come from the two release runs, clock insertion and skew
+from the project's clock script in the same make call, and bench figures from
+sign-off's bench check. The release's layouts are the same as those of
+`final-k8-6` (the same final DEF) and `kit-eco-k8-6` (the same counts and
+figures). Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of
+each in runs/. The closure of the frozen block (setup margin and insertion) is
+in runs/frozen_closure.rst, the ECO in runs/kit_eco.rst.
 
 The ECO changed 32,321 of 113,531 instances (fillers left out), by
 `make kit-eco-figures`: 27,662 swapped to the next legal drive, 2,011
@@ -76,7 +84,8 @@ removed and 4,253 moved. Pins, macros and the clock tree did not change.
 `make views` builds the frozen block's views into build/views, and
 `make views-eco` the ECO'd block's into build/views_eco, each with a read-back
 against its DEF (13 checks). They are built, never committed, and
-build/views/MANIFEST lists them with their sizes. For the blocks above:
+build/views/MANIFEST lists them with their sizes. The frozen block's, from
+`release-1.0` (the ECO'd block's are in runs/release_1_0.rst):
 
 | View | Files | Size |
 |---|---|---|
@@ -111,23 +120,19 @@ Closed:
   gates first (scripts/join_gate_copies.py), and the proof then runs on that
   netlist.
 - signoff/pending is empty.
+- Release 1.0: `make signoff` with `--release` on both configurations, from
+  a clean clone (runs/release_1_0.rst).
 
 Open:
 
-- Release 1.0: `make signoff` with the ECO and the views included has not
-  run end to end from a clean clone, and `signoff run --release` has not been
-  run on either configuration. The two blocks were signed off by the runs
-  above, the frozen one by `make signoff` of commit 16d8506 and the ECO'd one
-  by a whole run on the ECO of that layout in the working folder.
-- `signoff run --release` has not been run on either block, and `make
-  signoff` has not yet run with the ECO and the views included (they were
-  added after the clean-clone run).
 - Four mutants survive the bench, within the bars (runs/signoff_k8_4.rst,
   runs/mutant_29.rst). Two change only `m_axis_tdata` while `m_axis_tvalid` is
   low, which the interface leaves open, and two cannot reach a port.
 - The clock wires of the eight outer feature macros run 64 um over a raw
   group's corner, and their route depends on congestion there
-  (runs/frozen_closure.rst). Hold in the shift mode at FF is +3.5 ps.
+  (runs/frozen_closure.rst).
+- Hold in the shift mode at FF is +3.5 ps in the frozen block, from
+  `scan_in[10]` to its first flop.
 - The global router runs with cut capacity on M4 to M6. At the real capacity
   no gcell edge is over (runs/route_congestion.rst).
 - The plan's clock H-tree asks for double width and spacing. The kit's rules
@@ -170,7 +175,9 @@ layout figures, feed points of the drop run, four-state reset check, scan
 shift simulation, equivalence of the final netlist),
 `signoff run signoff/remosaic.toml`, then the ECO and its own checks, the
 views of both blocks and `signoff run signoff/remosaic_eco.toml`.
-`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv. A stage reruns
+`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv, and
+`make signoff SIGNOFF_ARGS=--release` applies the release bars to both runs,
+as release 1.0 did. A stage reruns
 only when the content of its inputs changes. build/ is meant to be a link to a
 cache folder outside the checkout.
 
