@@ -13,7 +13,7 @@ export FLOW_OUT = $(FLOW)
 KEY = flow/key.sh
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl constraints/func.sdc constraints/flow.sdc $(LAYOUT_OPTIONS)
 
-.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture layout-figures route-overflow kit-trial check-connections scan-shift power-sources signoff FORCE
+.PHONY: synth units floorplan place ir check-floorplan cts clock-report route eco final gds layout-picture layout-figures route-overflow kit-trial check-connections scan-shift power-sources macro-models macro-models-selftest signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH)/remosaic.v
@@ -169,6 +169,24 @@ scan-shift: $(FLOW)/14_final.odb
 # Feed points of the sign-off drop run, from the final layout's M9 straps
 power-sources: $(FLOW)/14_final.odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(FLOW)/14_final.def signoff/power_sources.toml
+
+# Sign-off models of the SRAM macros: the kit's views without their placeholder power, so that
+# each macro counts with the specification's power alone (macro_mw); written from the installed
+# kit on every call, since that takes well under a second
+MACRO_MODELS = build/macro_models
+MACRO_NAMES = fakeram7_256x256 fakeram_256x128
+macro-models: $(foreach name,$(MACRO_NAMES),$(MACRO_MODELS)/$(name).lib)
+$(MACRO_MODELS)/%.lib: scripts/macro_models.py FORCE
+	mkdir -p $(MACRO_MODELS)
+	python3 scripts/macro_models.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+# The model writer must refuse a view that is cut short and one that has no power to remove
+macro-models-selftest: macro-models
+	mkdir -p $(MACRO_MODELS)/test
+	head -c 9000 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib > $(MACRO_MODELS)/test/cut.lib
+	! python3 scripts/macro_models.py $(MACRO_MODELS)/test/cut.lib $(MACRO_MODELS)/test/out.lib
+	! python3 scripts/macro_models.py $(MACRO_MODELS)/fakeram_256x128.lib $(MACRO_MODELS)/test/out.lib
+	@echo "macro models: both damaged inputs refused"
 
 # Whole sign-off: the layout from the committed sources, the project's own checks and every
 # check of the sign-off command

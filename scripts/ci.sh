@@ -31,6 +31,9 @@ signoff_partial() {
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
 
+# The SRAM macros' sign-off models, which the sign-off configurations name
+step macro-models make macro-models macro-models-selftest
+
 # Design, bench and mutants on the RTL
 step signoff-rtl signoff_partial --only lock,design,bench,mutants --out build/ci/signoff_rtl
 step xcheck scripts/xcheck

@@ -20,14 +20,18 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Own macro models, because the kit's OR a write into the old word
+# Own simulation models, because the kit's OR a write into the old word. The Liberty models are
+# the kit's timing without its placeholder power (make macro-models), so that each macro's power
+# is the specification's figure alone, given as macro_mw.
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/sram/fakeram_256x128.v"]
+lib = { slow = "build/macro_models/fakeram_256x128.lib", typical = "build/macro_models/fakeram_256x128.lib", fast = "build/macro_models/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/sram/fakeram7_256x256.v"]
+lib = { slow = "build/macro_models/fakeram7_256x256.lib", typical = "build/macro_models/fakeram7_256x256.lib", fast = "build/macro_models/fakeram7_256x256.lib" }
 
 # Reset pin into its synchronizer
 [[crossing]]
