@@ -14,24 +14,49 @@ VIEW_ECO_RULES ?= build/kit_update/rcx_patterns_update.rules
 VIEWS_ECO ?= build/views_eco
 VIEWS_TEST ?= build/views_test
 
+# The kit's sequential views with the clock gates' test-mode condition dropped (scripts/icg_models.py),
+# written from the installed kit into build/ for every view session and read-back
+ICG_DIR = build/icg_models
+ICG_LIBS = $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,$(ICG_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(ICG_DIR)/%.lib: scripts/icg_models.py
+	mkdir -p $(ICG_DIR)
+	python3 scripts/icg_models.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+.PHONY: icg-models icg-models-selftest
+icg-models: $(ICG_LIBS)
+# The copier must refuse a view without clock gates and one whose condition is already gone
+icg-models-selftest: icg-models
+	mkdir -p $(ICG_DIR)/test
+	! python3 scripts/icg_models.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(ICG_DIR)/test/out.lib
+	! python3 scripts/icg_models.py $(ICG_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(ICG_DIR)/test/out.lib
+	@echo "icg models: both damaged inputs refused"
+
 VIEW_DB = $(VIEW_LAYOUT)/$(VIEW_STAGE).odb
 VIEW_DEF = $(VIEW_LAYOUT)/$(VIEW_STAGE).def
 VIEW_NETLIST = $(VIEW_LAYOUT)/$(VIEW_STAGE).v
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),remosaic_$(mode)_$(corner).lib))
-VIEW_FILES = remosaic.gds remosaic.lef $(VIEW_LIBS) remosaic.v remosaic.spef \
-	$(foreach corner,$(VIEW_CORNERS),remosaic_$(corner).spef) remosaic_func.sdc remosaic_shift.sdc remosaic_pins.csv \
-	remosaic_clock.csv
+VIEW_SDCS = $(VIEW_LIBS:.lib=.sdc)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),remosaic_$(corner).spef)
+VIEW_FILES = remosaic.gds remosaic.lef $(VIEW_LIBS) remosaic.v remosaic.spef $(VIEW_SPEFS) $(VIEW_SDCS) \
+	remosaic_pins.csv remosaic_clock.csv
 CHECK_VIEWS = openroad -exit -no_init -no_splash scripts/check_views.tcl
+# A plain static timer, with none of the sign-off command's scripts
+PLAIN_TIMER = sta -no_init -no_splash -exit
+# The reference and the block's own slack are taken in the timer that sign-off uses
+SDC_TIMER = openroad -exit -no_splash -threads 2
 
-.PHONY: views views-eco views-selftest
+.PHONY: views views-eco views-selftest views-eco-selftest
 
 views: $(VIEWS)/MANIFEST
 
+VIEW_ECO_VARIABLES = VIEW_LAYOUT=$(VIEW_ECO_LAYOUT) VIEW_STAGE=$(VIEW_ECO_STAGE) VIEW_GDS=$(VIEW_ECO_GDS) \
+	VIEW_RULES=$(VIEW_ECO_RULES) VIEWS=$(VIEWS_ECO) VIEWS_TEST=$(VIEWS_ECO)_test
 views-eco:
-	$(MAKE) views VIEW_LAYOUT=$(VIEW_ECO_LAYOUT) VIEW_STAGE=$(VIEW_ECO_STAGE) VIEW_GDS=$(VIEW_ECO_GDS) \
-		VIEW_RULES=$(VIEW_ECO_RULES) VIEWS=$(VIEWS_ECO)
+	$(MAKE) views $(VIEW_ECO_VARIABLES)
+views-eco-selftest:
+	$(MAKE) views-selftest $(VIEW_ECO_VARIABLES)
 
 # The layout's files are keyed by content and never made from here, so a view build cannot
 # start the flow in the layout's folder.
@@ -42,7 +67,7 @@ $(VIEWS)/layout.key: FORCE
 	@$(KEY) $@ $(VIEW_DB) $(VIEW_RULES) scripts/views_layout.tcl
 $(VIEWS)/copies.key: FORCE
 	@$(VIEW_PRESENT)
-	@$(KEY) $@ $(VIEW_GDS) $(VIEW_NETLIST) constraints/func.sdc constraints/shift.sdc
+	@$(KEY) $@ $(VIEW_GDS) $(VIEW_NETLIST)
 
 # Parasitics, abstract and pin order in one session
 $(VIEWS)/remosaic.spef $(VIEWS)/remosaic.lef $(VIEWS)/remosaic_pins.csv &: $(VIEWS)/layout.key
@@ -55,7 +80,7 @@ $(VIEWS)/remosaic_%.spef: $(VIEWS)/remosaic.spef
 	ln -sf remosaic.spef $@
 
 # Timing models, one session for each mode and corner
-$(VIEWS)/remosaic_%.lib: $(VIEWS)/remosaic.spef scripts/views_model.tcl
+$(VIEWS)/remosaic_%.lib: $(VIEWS)/remosaic.spef scripts/views_model.tcl $(ICG_LIBS)
 	VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEWS)/remosaic.spef VIEW_MODE=$(word 1,$(subst _, ,$*)) \
 		VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEWS=$(VIEWS) $(LAYOUT_VIEWS) scripts/views_model.tcl \
 		> $(VIEWS)/logs/model_$*.log 2>&1 || (tail -20 $(VIEWS)/logs/model_$*.log; false)
@@ -64,14 +89,31 @@ $(VIEWS)/remosaic_clock.csv: $(addprefix $(VIEWS)/,$(VIEW_LIBS))
 	{ echo "mode,corner,clock,earliest_ps,latest_ps,mean_rising_ps"; \
 	  for library in $(basename $(VIEW_LIBS)); do cat $(VIEWS)/work/clock_$${library#remosaic_}.csv; done; } > $@
 
-$(VIEWS)/remosaic.gds $(VIEWS)/remosaic.v $(VIEWS)/remosaic_func.sdc $(VIEWS)/remosaic_shift.sdc &: $(VIEWS)/copies.key
+$(VIEWS)/remosaic.gds $(VIEWS)/remosaic.v &: $(VIEWS)/copies.key
 	cp $(VIEW_GDS) $(VIEWS)/remosaic.gds
 	cp $(VIEW_NETLIST) $(VIEWS)/remosaic.v
-	cp constraints/func.sdc $(VIEWS)/remosaic_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/remosaic_shift.sdc
+
+# Hand-off constraints, one session for each mode and corner as sign-off times them: the port
+# budgets' reference resolved for this layout, so that the parent's tools need no script of ours,
+# and the worst port slacks of the block's own constraints beside them
+$(VIEWS)/remosaic_%.sdc $(VIEWS)/work/slack_own_%.txt: $(VIEWS)/remosaic.spef scripts/views_sdc.tcl scripts/port_slack.tcl \
+		constraints/func.sdc constraints/shift.sdc $(ICG_LIBS)
+	mkdir -p $(VIEWS)/work
+	VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEWS)/remosaic.spef VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+		VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEWS=$(VIEWS) $(SDC_TIMER) scripts/views_sdc.tcl \
+		> $(VIEWS)/logs/sdc_$*.log 2>&1 || (tail -20 $(VIEWS)/logs/sdc_$*.log; false)
+	@grep "^views: remosaic_" $(VIEWS)/logs/sdc_$*.log
+
+# Worst port slacks from each hand-off SDC in a plain timer on the views alone
+VIEW_SLACKS = $(foreach kind,own handoff,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),work/slack_$(kind)_$(mode)_$(corner).txt)))
+$(VIEWS)/work/slack_handoff_%.txt: $(VIEWS)/remosaic_%.sdc $(VIEWS)/remosaic.v $(addprefix $(VIEWS)/,$(VIEW_SPEFS)) \
+		scripts/views_sdc_slack.tcl scripts/port_slack.tcl $(ICG_LIBS)
+	SLACK_VIEWS=$(VIEWS) SLACK_MODE=$(word 1,$(subst _, ,$*)) SLACK_CORNER=$(word 2,$(subst _, ,$*)) \
+		SLACK_OUT=$@ $(PLAIN_TIMER) scripts/views_sdc_slack.tcl \
+		> $(VIEWS)/logs/slack_handoff_$*.log 2>&1 || (tail -20 $(VIEWS)/logs/slack_handoff_$*.log; false)
 
 # Read-back of every view against the layout's DEF
-$(VIEWS)/check.rpt: $(addprefix $(VIEWS)/,$(VIEW_FILES)) scripts/check_views.tcl
+$(VIEWS)/check.rpt: $(addprefix $(VIEWS)/,$(VIEW_FILES) $(VIEW_SLACKS)) scripts/check_views.tcl
 	CHECK_VIEWS=$(VIEWS) CHECK_DEF=$(VIEW_DEF) CHECK_REPORT=$@ $(CHECK_VIEWS) > $(VIEWS)/logs/check.log 2>&1 \
 		|| (grep -E "^(MISS|FAIL|Error)" $(VIEWS)/logs/check.log | head -20; false)
 	@tail -1 $@

@@ -15,6 +15,10 @@ case_folder() {
     for file in "$views"/remosaic*; do
         ln -s "$(realpath "$file")" "$folder/$(basename "$file")"
     done
+    mkdir -p "$folder/work"
+    for file in "$views"/work/slack_*.txt; do
+        ln -s "$(realpath "$file")" "$folder/work/$(basename "$file")"
+    done
 }
 
 damage() {
@@ -77,6 +81,22 @@ damage remosaic.lef
 awk '/^  PIN s_axis_tvalid$/ { move = 1 } move && /LAYER M[0-9]/ { sub(/LAYER M[0-9]/, "LAYER M3"); move = 0 } { print }' \
     "$views/remosaic.lef" > "$folder/remosaic.lef"
 run_case lef_layer "abstract: s_axis_tvalid has no shape"
+
+# Hand-off SDC that sources the sign-off script again
+case_folder sdc_source
+damage remosaic_shift_TT.sdc
+{ echo "source /opt/signoff/sdc.tcl"; cat "$views/remosaic_shift_TT.sdc"; } > "$folder/remosaic_shift_TT.sdc"
+run_case sdc_source "remosaic_shift_TT.sdc sources a file at line 1"
+
+# Hand-off SDC with every input budget 40 ps late, timed again in a plain timer
+case_folder sdc_budget
+damage remosaic_func_SS.sdc
+awk '/set_input_delay .* -max 290 / { sub(/-max 290 /, "-max 330 ") } { print }' \
+    "$views/remosaic_func_SS.sdc" > "$folder/remosaic_func_SS.sdc"
+rm "$folder/work/slack_handoff_func_SS.txt"
+SLACK_VIEWS=$folder SLACK_MODE=func SLACK_CORNER=SS SLACK_OUT=$folder/work/slack_handoff_func_SS.txt \
+    sta -no_init -no_splash -exit scripts/views_sdc_slack.tcl > "$folder/slack.log" 2>&1
+run_case sdc_budget "remosaic_func_SS.sdc: setup_from_inputs"
 
 [ "$status" -eq 0 ] && echo "PASS views self-test" || echo "FAIL views self-test"
 exit $status

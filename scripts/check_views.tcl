@@ -34,9 +34,9 @@ proc finish {} {
     exit [expr {$::misses ? 1 : 0}]
 }
 
-set files [list $def remosaic.lef remosaic_pins.csv remosaic_clock.csv remosaic.v remosaic.spef remosaic.gds remosaic_func.sdc remosaic_shift.sdc]
+set files [list $def remosaic.lef remosaic_pins.csv remosaic_clock.csv remosaic.v remosaic.spef remosaic.gds]
 foreach corner $corners { lappend files remosaic_$corner.spef }
-foreach library $libraries { lappend files $library.lib }
+foreach library $libraries { lappend files $library.lib $library.sdc }
 foreach file $files {
     set path [expr {$file eq $def ? $def : "$views/$file"}]
     if {![file isfile $path] || [file size $path] == 0} { miss "no file $path, or an empty one" }
@@ -476,18 +476,75 @@ foreach corner $corners {
 }
 if {$misses == $spef_misses} { note "PASS parasitics: design remosaic with the layout's [dict size $spef_ports] ports, one file for SS, TT and FF" }
 
-# Constraints by mode
+# Constraints by mode and corner
+# Each hand-off SDC stands alone: no source line, no path of this machine, nothing of the sign-off
+# command's script. A plain timer session on the views' netlist and parasitics (views_sdc_slack.tcl)
+# gets each mode's worst port slack at each corner within 1 ps of the block's own constraints on the
+# layout (views_sdc.tcl), and the figures compared must come from the SDC in this folder.
+set sdc_limit_ps 1.0
+proc slack_file {file} {
+    if {![file isfile $file]} { return {} }
+    set stream [open $file]
+    set figures {}
+    while {[gets $stream line] >= 0} {
+        if {[llength $line] != 2} { close $stream; return [list unread $line] }
+        dict set figures {*}$line
+    }
+    close $stream
+    return $figures
+}
 foreach mode $modes {
-    set stream [open constraints/$mode.sdc]
-    set committed [read $stream]
-    close $stream
-    set stream [open $views/remosaic_$mode.sdc]
-    set copy [read $stream]
-    close $stream
-    if {$copy ne $committed} {
-        miss "constraints: remosaic_$mode.sdc differs from the committed constraints of mode $mode"
-    } else {
-        note "PASS constraints: remosaic_$mode.sdc as committed"
+    set constraint_misses $misses
+    set gaps {}
+    foreach corner $corners {
+        set name remosaic_${mode}_$corner.sdc
+        set sdc $views/$name
+        set stream [open $sdc]
+        set text [read $stream]
+        close $stream
+        set number 0
+        foreach line [split $text \n] {
+            incr number
+            set code [string trim [lindex [split $line #] 0]]
+            if {$code eq ""} continue
+            if {[regexp {^source\M} $code]} { miss "constraints: $name sources a file at line $number" }
+            if {[regexp {(^|[\s\{\"])/[A-Za-z]} $code]} { miss "constraints: $name names a path of this machine at line $number" }
+            if {[regexp {\m(at_mean_arrival|mean_clock_arrival|clock_tree_built|clock_arrival)\M} $code]} {
+                miss "constraints: $name needs the sign-off script at line $number"
+            }
+        }
+        if {![regexp -- {-reference_pin} $text]} { miss "constraints: $name names no reference pin for its port budgets" }
+        set own [slack_file $views/work/slack_own_${mode}_$corner.txt]
+        set handoff [slack_file $views/work/slack_handoff_${mode}_$corner.txt]
+        if {![dict size $own] || [dict exists $own unread]} {
+            miss "constraints: no readable slack of the block's own constraints, $mode at $corner"
+            continue
+        }
+        if {![dict size $handoff] || [dict exists $handoff unread]} {
+            miss "constraints: no readable slack of $name"
+            continue
+        }
+        if {![dict exists $handoff sdc] || [dict get $handoff sdc] ne [lindex [exec sha256sum $sdc] 0]} {
+            miss "constraints: the slack of $name was read from another SDC"
+        }
+        foreach figure {setup_from_inputs hold_from_inputs setup_to_outputs hold_to_outputs} {
+            if {![dict exists $own $figure] || ![dict exists $handoff $figure]
+                || ![string is double -strict [dict get $own $figure]] || ![string is double -strict [dict get $handoff $figure]]} {
+                miss "constraints: $mode at $corner has no figure $figure"
+                continue
+            }
+            set gap [expr {[dict get $handoff $figure] - [dict get $own $figure]}]
+            if {abs($gap) > $sdc_limit_ps} {
+                miss [format "constraints: %s: %s %.3f ps, the block's constraints %.3f ps" \
+                    $name $figure [dict get $handoff $figure] [dict get $own $figure]]
+            } else {
+                lappend gaps [expr {abs($gap)}]
+            }
+        }
+    }
+    if {$misses == $constraint_misses} {
+        note [format "PASS constraints: remosaic_%s_SS/TT/FF.sdc stand alone, and their worst port slacks lie within %.3f ps of the block's constraints" \
+            $mode [tcl::mathfunc::max {*}$gaps]]
     }
 }
 

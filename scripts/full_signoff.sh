@@ -39,12 +39,8 @@ step xcheck scripts/xcheck
 step scan-shift make scan-shift
 step equivalence make equivalence LAST_DB=build/flow/14_final.odb
 
-# Every check of the sign-off command, in both modes and at every corner
-signoff run signoff/remosaic.toml "$@" 2>&1 | tee build/full/signoff.log | tail -n 40
-verdict=$(tail -n 1 build/full/signoff.log)
-
 # The kit-update ECO on the frozen final layout, the own checks on the ECO'd layout, and the
-# hand-off views of both blocks
+# hand-off views of both blocks with their read-back and its self-test
 eco_connections() {
     CONNECTIONS_DEF=build/eco/kit_eco.def openroad -exit -no_splash scripts/check_connections.tcl
 }
@@ -54,11 +50,25 @@ step eco-clock make kit-eco-clock
 step eco-connections eco_connections
 step eco-scan-shift make kit-eco-scan-shift
 step eco-equivalence make equivalence LAST_DB=build/eco/kit_eco.odb EQ_DIR=build/eqcheck_eco
-step views make views
-step views-eco make views-eco
+step views make -j 4 views
+step views-eco make -j 4 views-eco
+step views-selftest make views-selftest
+step views-eco-selftest make views-eco-selftest
 
-# Every check of the sign-off command on the ECO'd block, against the frozen one
-signoff run signoff/remosaic_eco.toml "$@" 2>&1 | tee build/full/signoff_eco.log | tail -n 40
+# The SRAM macros' sign-off models, with the specification's power alone
+step macro-models make macro-models macro-models-selftest
+
+# Every check of the sign-off command on both blocks, in both modes and at every corner; the ECO'd
+# block is judged against the frozen one. The two runs share no folder and go side by side.
+signoff run signoff/remosaic.toml "$@" > build/full/signoff.log 2>&1 &
+frozen_run=$!
+signoff run signoff/remosaic_eco.toml "$@" > build/full/signoff_eco.log 2>&1 &
+eco_run=$!
+wait $frozen_run
+wait $eco_run
+tail -n 40 build/full/signoff.log
+tail -n 40 build/full/signoff_eco.log
+verdict=$(tail -n 1 build/full/signoff.log)
 verdict_eco=$(tail -n 1 build/full/signoff_eco.log)
 
 echo "own checks: $passed passed, $failed failed; sign-off: $verdict; ECO sign-off: $verdict_eco"
