@@ -25,3 +25,5 @@ signoff-k8-6,2026-12-24,16d8506,signoff,43.8,0,3.5,,0,108255,107812,make signoff
 signoff-eco-k8-6,2026-12-24,daf3fd3,signoff,12.4,0,12.5,,0,110855,,whole sign-off run of signoff/remosaic_eco.toml on kit-eco-k8-6 against final-k8-6 with the updated extraction rules at SS TT FF: SIGNOFF PASS with 29 checks passing (frozen: outline pins pin order ports clock tree kept); clock arrival 307.3 ps mean skew 38.2 ps slew 55.0 ps; IR 2.68%; power 239.1 mW; 82 min; record written under remosaic-eco (kit_eco.rst)
 release-1.0,2026-12-25,b57a8eb,signoff,43.8,0,3.5,,0,108255,,make signoff SIGNOFF_ARGS=--release from a clean clone (3 h 19 min for both blocks): frozen layout rebuilt to GDS (same DEF as final-k8-6) and the whole sign-off run under the release bars: SIGNOFF PASS with 29 checks passing and nothing open; record check 18 of 18 figures within 2% of signoff-k8-6; hold +12.3 func FF; clock arrival 296.1 ps mean skew 36.2 ps; IR 2.67%; power 237.5 mW (release_1_0.rst)
 release-1.0-eco,2026-12-25,b57a8eb,signoff,12.4,0,12.5,,0,110855,,same make call: kit-update ECO on the frozen layout (0 banned; 32321 changed) with 17 of 17 own checks passing over both blocks and the views of both built and read back; then the whole sign-off run of signoff/remosaic_eco.toml under the release bars: SIGNOFF PASS with 30 checks passing (frozen: 0 changes); record check 18 of 18 within 2% of signoff-eco-k8-6; clock arrival 307.3 ps mean skew 38.2 ps; IR 2.68%; power 239.1 mW (release_1_0.rst)
+record-1.0.1,2026-12-25,1d1806a,signoff,43.8,0,3.5,,0,108255,,"signoff run signoff/remosaic.toml --record on the frozen layout (same DEF as final-k8-6) with the SRAM macros' power counted once (kit views without their placeholder power): SIGNOFF PASS with 28 checks passing; power 142.2 mW (macros 105.5) for 237.5; IR VDD 1.07% VSS 1.42% (8.9 mV) for 2.15/2.67%; setup and hold unchanged at every mode and corner; power_mw renewed in runs/signoff.csv (macro_power.rst)"
+record-eco-1.0.1,2026-12-25,1d1806a,signoff,12.4,0,12.5,,0,110855,,"signoff run signoff/remosaic_eco.toml --record on the kit-eco output of the same layout beside record-1.0.1: SIGNOFF PASS with 29 checks passing (frozen: 0 changes); power 143.8 mW (macros 105.6) for 239.1; IR VDD 1.07% VSS 1.42% (9.0 mV) for 2.15/2.68%; setup and hold unchanged; power_mw renewed (macro_power.rst)"

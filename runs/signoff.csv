@@ -10,7 +10,7 @@ remosaic,exceptions,9
 remosaic,hold_slack_ns,0.00345
 remosaic,max_delays_ns,0.714
 remosaic,period_ns,0.714
-remosaic,power_mw,237.529
+remosaic,power_mw,142.162
 remosaic,setup_slack_ns,0.043815
 remosaic,synth_cells,86779
 remosaic,timed_endpoints,109570
@@ -26,7 +26,7 @@ remosaic-eco,exceptions,9
 remosaic-eco,hold_slack_ns,0.012472
 remosaic-eco,max_delays_ns,0.714
 remosaic-eco,period_ns,0.714
-remosaic-eco,power_mw,239.148
+remosaic-eco,power_mw,143.781
 remosaic-eco,setup_slack_ns,0.012439
 remosaic-eco,synth_cells,86779
 remosaic-eco,timed_endpoints,109570
