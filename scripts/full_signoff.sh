@@ -59,13 +59,11 @@ step views-eco-selftest make views-eco-selftest
 step macro-models make macro-models macro-models-selftest
 
 # Every check of the sign-off command on both blocks, in both modes and at every corner; the ECO'd
-# block is judged against the frozen one. The two runs share no folder and go side by side.
-signoff run signoff/remosaic.toml "$@" > build/full/signoff.log 2>&1 &
-frozen_run=$!
-signoff run signoff/remosaic_eco.toml "$@" > build/full/signoff_eco.log 2>&1 &
-eco_run=$!
-wait $frozen_run
-wait $eco_run
+# block is judged against the frozen one. The runs go one after the other: side by side, the
+# kernel stopped the ECO'd block's run for want of memory near its routing check, its process then
+# holding 17.4 GB (runs/release_1_0_1.rst).
+signoff run signoff/remosaic.toml "$@" > build/full/signoff.log 2>&1
+signoff run signoff/remosaic_eco.toml "$@" > build/full/signoff_eco.log 2>&1
 tail -n 40 build/full/signoff.log
 tail -n 40 build/full/signoff_eco.log
 verdict=$(tail -n 1 build/full/signoff.log)
