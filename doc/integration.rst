@@ -36,7 +36,13 @@ File                     Content
 =======================  =====================================================================
 
 The kit has one set of extraction rules for every corner, so there is one
-extraction and the three corner names point to the same SPEF. The ECO'd block
+extraction and the three corner names point to the same SPEF. The SPEF is the
+layout tool's extraction. Sign-off extracts the same layout with the same rules
+anew, and on its parasitics the mean clock arrival is about 6 ps (2%) later:
+296.1 ps against 290.3 ps on the views, for the frozen block in mode ``func`` at
+SS. The clock figures of the models and of the table below are taken on the
+views' SPEF. Port slacks on the views differ from sign-off's by up to 4.5 ps
+(runs/release_1_0_1.rst). The cause has not been found. The ECO'd block
 is extracted with the kit update's rules, which carry 12% more coupling and
 fringe capacitance on M1 to M7.
 

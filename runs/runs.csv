@@ -27,3 +27,5 @@ release-1.0,2026-12-25,b57a8eb,signoff,43.8,0,3.5,,0,108255,,make signoff SIGNOF
 release-1.0-eco,2026-12-25,b57a8eb,signoff,12.4,0,12.5,,0,110855,,same make call: kit-update ECO on the frozen layout (0 banned; 32321 changed) with 17 of 17 own checks passing over both blocks and the views of both built and read back; then the whole sign-off run of signoff/remosaic_eco.toml under the release bars: SIGNOFF PASS with 30 checks passing (frozen: 0 changes); record check 18 of 18 within 2% of signoff-eco-k8-6; clock arrival 307.3 ps mean skew 38.2 ps; IR 2.68%; power 239.1 mW (release_1_0.rst)
 record-1.0.1,2026-12-25,1d1806a,signoff,43.8,0,3.5,,0,108255,,"signoff run signoff/remosaic.toml --record on the frozen layout (same DEF as final-k8-6) with the SRAM macros' power counted once (kit views without their placeholder power): SIGNOFF PASS with 28 checks passing; power 142.2 mW (macros 105.5) for 237.5; IR VDD 1.07% VSS 1.42% (8.9 mV) for 2.15/2.67%; setup and hold unchanged at every mode and corner; power_mw renewed in runs/signoff.csv (macro_power.rst)"
 record-eco-1.0.1,2026-12-25,1d1806a,signoff,12.4,0,12.5,,0,110855,,"signoff run signoff/remosaic_eco.toml --record on the kit-eco output of the same layout beside record-1.0.1: SIGNOFF PASS with 29 checks passing (frozen: 0 changes); power 143.8 mW (macros 105.6) for 239.1; IR VDD 1.07% VSS 1.42% (9.0 mV) for 2.15/2.68%; setup and hold unchanged; power_mw renewed (macro_power.rst)"
+release-1.0.1-a1,2026-12-25,cdfa957,signoff,43.8,0,3.5,,0,108255,,"make signoff SIGNOFF_ARGS=--release from a clean clone (7541 s, exit 2): 20 of 20 own checks passing (views of both blocks with the self-standing SDC read back within 0.000 ps, both self-tests); frozen block SIGNOFF PASS with 29 checks under the release bars, record 18 of 18 within 2% of record-1.0.1; power 142.2 mW; IR 1.42% (release_1_0_1.rst)"
+release-1.0.1-a1-eco,2026-12-25,cdfa957,signoff,,,,,,110855,,"same make call: the ECO'd block's whole sign-off run beside the frozen one was stopped by the kernel for want of memory after 27 checks passed (last ir and macros; routing goals record and verdict not reached); no release; make signoff runs the two runs one after the other again (release_1_0_1.rst)"

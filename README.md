@@ -30,6 +30,19 @@ figures of both runs lie within 2% of those recorded in runs/signoff.csv. The
 SRAM views are typical-only abstracts, so timing through the macros, power
 and drop are estimates.
 
+Release 1.0.1 is under way and not yet made. It changes no layout, netlist or
+GDS. It counts each SRAM macro's power once, as the specification's figure,
+where release 1.0 added the kit's placeholder power to it (runs/macro_power.rst),
+writes a hand-off SDC that stands alone, and gives both blocks' power in the
+integration notes. The record was renewed by two whole sign-off runs on the
+built layouts, `record-1.0.1` and `record-eco-1.0.1`, which both passed. The
+power and drop rows below come from them. A first `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of cdfa957 passed all 20 own
+checks and the frozen block's run (`SIGNOFF PASS`, 29 checks). The ECO'd
+block's run beside it was stopped by the kernel for want of memory, so that
+attempt is no release (runs/release_1_0_1.rst). make signoff now runs the two
+sign-off runs one after the other again.
+
 ## RTL freeze
 
 The RTL was frozen at commit 37e1a76 (the output FIFO's read past its last
@@ -55,7 +68,8 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 | Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | the same |
 | Clock insertion (clock script) | at most 380 ps | 314.7 ps at SS, 211.4 ps at FF | 326.4 ps at SS, 218.6 ps at FF |
 | Clock skew (clock script) | at most 60 ps | 42.5 ps at SS, 36.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF |
-| Static IR drop | at most 3% per rail | 2.67% (16.8 mV) | 2.68% (16.9 mV) |
+| Static IR drop (`record-1.0.1`, `record-eco-1.0.1`) | at most 3% per rail | 1.42% (8.9 mV) on VSS, 1.07% on VDD | 1.42% (9.0 mV) on VSS, 1.07% on VDD |
+| Power at SS, workload (the same runs) | no limit | 142.2 mW (SRAM macros 105.5 mW) | 143.8 mW (SRAM macros 105.6 mW) |
 | SLVT share | at most 35% | 24.72% | 24.88% |
 | Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0 |
 | Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 |
@@ -83,9 +97,12 @@ removed and 4,253 moved. Pins, macros and the clock tree did not change.
 
 `make views` builds the frozen block's views into build/views, and
 `make views-eco` the ECO'd block's into build/views_eco, each with a read-back
-against its DEF (13 checks). They are built, never committed, and
-build/views/MANIFEST lists them with their sizes. The frozen block's, from
-`release-1.0` (the ECO'd block's are in runs/release_1_0.rst):
+against its DEF (13 checks), and `make views-selftest views-eco-selftest`
+damages one view at a time and passes only when the read-back fails on each.
+They are built, never committed, and build/views/MANIFEST lists them with
+their sizes. The frozen block's, from `release-1.0`, with the SDC from
+`release-1.0.1-a1` (the ECO'd block's are in runs/release_1_0.rst and
+runs/release_1_0_1.rst):
 
 | View | Files | Size |
 |---|---|---|
@@ -94,12 +111,20 @@ build/views/MANIFEST lists them with their sizes. The frozen block's, from
 | Liberty, func and shift at SS, TT, FF | remosaic_MODE_CORNER.lib | 125 to 197 kB each |
 | Netlist | remosaic.v | 73 MB |
 | SPEF (one set of rules serves every corner) | remosaic_SS/TT/FF.spef | 296 MB |
-| SDC by mode | remosaic_func.sdc, remosaic_shift.sdc | 3 kB, 2 kB |
+| SDC by mode and corner, standing alone | remosaic_MODE_CORNER.sdc | 2.6 to 4.3 kB each |
 | Pin order | remosaic_pins.csv | 3 kB |
+
+The hand-off SDC of each mode and corner names the register clock pin that
+the port budgets count from in this layout, in place of the sign-off script
+that measures it, and sources nothing (scripts/views_sdc.tcl). The read-back
+loads the views' netlist, SPEF and SDC in a plain OpenSTA session and holds
+each mode's worst port slacks at each corner to those of the block's own
+constraints on the same views. They agree to the last digit in both blocks.
 
 [doc/integration.rst](doc/integration.rst) gives the top-level owner the
 pins, port budgets, clock insertion at SS, TT and FF, reset and scan use,
-supplies and feed points, keep-outs, and what differs between the two blocks.
+supplies and feed points with the parent's drop allowance, the blocks' power
+and rail currents, keep-outs, and what differs between the two blocks.
 
 ## Status
 
@@ -131,8 +156,27 @@ Open:
 - The clock wires of the eight outer feature macros run 64 um over a raw
   group's corner, and their route depends on congestion there
   (runs/frozen_closure.rst).
-- Hold in the shift mode at FF is +3.5 ps in the frozen block, from
-  `scan_in[10]` to its first flop.
+- Release 1.0.1: one `make signoff SIGNOFF_ARGS=--release` from a clean
+  clone in which both blocks pass (runs/release_1_0_1.rst).
+- Hold in the shift mode at FF is +3.45 ps in the frozen block, from
+  `scan_in[10]` to the scan input of a register behind a clock gate
+  (`u_window.g_column[2].column_entries[212]`).
+- The views' SPEF is the layout tool's extraction, and sign-off extracts
+  anew from the same layout and rules. On the views' SPEF the mean clock
+  arrival comes out about 6 ps (2%) earlier than in sign-off's runs (290.3 ps
+  for 296.1 ps, frozen, func at SS). The worst port slacks on the views
+  therefore differ from sign-off's by up to 4.5 ps. The ECO'd block's input
+  setup at SS is +8.0 ps on the views for +12.4 ps in sign-off, and the frozen
+  block's shift hold at FF is +1.4 ps for +3.45 ps. With sign-off's own SPEF,
+  the same session gives sign-off's reference register and its +3.45 ps. The
+  read-back compares the hand-off SDC with the block's constraints on the
+  views' SPEF, so it does not show this difference. The cause has not been
+  found.
+- Mode `shift` holds the clock gates' test enable at 1, and the kit's ICG
+  model then passes no clock in a plain timer. The views are written and
+  read back with a build-time copy of the kit's sequential Liberty without
+  that condition (scripts/icg_models.py). A parent that times mode `shift`
+  needs the same change (doc/integration.rst, Views).
 - The global router runs with cut capacity on M4 to M6. At the real capacity
   no gcell edge is over (runs/route_congestion.rst).
 - The plan's clock H-tree asks for double width and spacing. The kit's rules
@@ -147,7 +191,8 @@ The test command, which CI runs on a clean clone, is
     scripts/ci.sh
 
 It runs the model's self-test, checks that the generated cases are current,
-runs `signoff run signoff/remosaic.toml --only lock,design,bench,mutants`, the
+writes the SRAM macros' sign-off models and checks that the writer refuses
+damaged views, runs `signoff run signoff/remosaic.toml --only lock,design,bench,mutants`, the
 four-state reset check, the flow at full size to GDS, the router markers and
 final slack against signoff/pending, the final layout's connections (no
 unrouted signal net, no loose supply pin), the scan shift simulation, the
@@ -172,9 +217,10 @@ The flow is driven by make, one database and DEF a stage under build/flow/:
 `make signoff` runs scripts/full_signoff.sh: the layout, the project's own
 checks (router markers and slack, connections, floorplan and scan targets,
 layout figures, feed points of the drop run, four-state reset check, scan
-shift simulation, equivalence of the final netlist),
-`signoff run signoff/remosaic.toml`, then the ECO and its own checks, the
-views of both blocks and `signoff run signoff/remosaic_eco.toml`.
+shift simulation, equivalence of the final netlist), then the ECO and its own
+checks, the views of both blocks with their read-back and its self-test, the
+SRAM macros' sign-off models, and last `signoff run signoff/remosaic.toml`
+and `signoff run signoff/remosaic_eco.toml`, one after the other.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv, and
 `make signoff SIGNOFF_ARGS=--release` applies the release bars to both runs,
 as release 1.0 did. A stage reruns
@@ -185,8 +231,11 @@ cache folder outside the checkout.
 
 - `signoff`, the machine's sign-off command, configured in
   signoff/remosaic.toml for the frozen block and signoff/remosaic_eco.toml
-  for the ECO'd block (the update's extraction rules and a frozen table), with
-  the locked limits in
+  for the ECO'd block (the update's extraction rules and a frozen table). Both
+  read the SRAM macros' timing from copies of the kit's views without their
+  placeholder power, which `make macro-models` writes into build/
+  (scripts/macro_models.py), so that each macro's power is the specification's
+  `macro_mw` alone. The locked limits are in
   signoff/remosaic.limits.toml and the drop run's feed points in
   signoff/power_sources.toml (generated by scripts/power_sources.py).
 - The synthesis, layout, simulation and equivalence tools named in
