@@ -85,6 +85,7 @@ Address                Name               Field  Reset       Meaning
 0x001                  ``HEIGHT``         13:0   6144        H, limited to 8..16383
 0x002                  ``FEATURE_SHIFT``  3:0    0           feature shift F
 0x003                  ``SCORE_SHIFT``    3:0    0           score shift G
+0x004                  ``MODE``           0      0           ``BYPASS``: 1 passes the input mosaic through (release 1.1)
 0x010 + 16q + 4i + t   ``WEIGHT``         7:0    0           signed weight of plane q, feature i, tap t
 0x060 + d              ``EXP``            7:0    0           exponent table entry d (0 to 15)
 0x100 + 32p + k        ``OFFSET``         6:0    0           offset entry k of phase p: enable (6), dy+3 (5:3), dx+3 (2:0)
@@ -93,6 +94,23 @@ Address                Name               Field  Reset       Meaning
 The planes q are 0 = R, 1 = Gr, 2 = Gb and 3 = B, and the taps t are 0 =
 sample, 1 = west, 2 = north and 3 = north-west. For example the packet
 0xC060, 0x00FF, 0x00B4 writes 255 to exponent entry 0 and 180 to entry 1.
+
+Bypass mode (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame that starts with ``BYPASS`` set runs in bypass mode. Output sample
+(r, c) is then input sample (r, c) in bits 9:0, with bits 15:10 zero, and the
+weights, offsets, exponent table and shifts do not affect it. A pad sample of
+a repaired short line comes out as 0. Everything else is as in the normal
+mode: the geometry, the flags, the repairs of malformed input, the counters,
+the status packets, flow control, reset and the credits. Each output sample
+leaves in the cycle in which it would leave in the normal mode, so latency and
+line timing at ``m_axis`` are the same. Bypass serves bring-up and
+characterisation of the sensor and a fallback of the camera that needs no
+learned weights.
+
+The release 1.0 engine has no ``MODE`` register. It ignores a write to 0x004
+and always runs in the normal mode.
 
 Status packet
 -------------
@@ -103,7 +121,8 @@ cleared only by reset.
 ====  ==========================================================================
 Beat  Content
 ====  ==========================================================================
-0     0x5000, plus 1 for a frame end or 2 for an accepted configuration packet, plus 4 if the frame ended early
+0     0x5000, plus 1 for a frame end or 2 for an accepted configuration packet, plus 4 if the frame ended early,
+      plus 0x0800 if ``BYPASS`` was set (release 1.1)
 1     K
 2     frames ended since reset
 3     output lines of the last frame that ended (0 before the first)
@@ -118,6 +137,12 @@ One status packet is sent after every frame and one after every accepted
 configuration packet, including one with a bad header. A status packet
 carries the counters as they were in the cycle in which it was requested, so
 beats dropped while it waits or is sent count in the next one.
+
+Bit 11 of beat 0 is also taken in the cycle of the request. A frame's status
+packet therefore shows the mode in which that frame ran. The status packet
+that answers a configuration packet shows ``BYPASS`` after the packet's
+writes, which is the mode of the next frame, and a rejected packet shows it
+unchanged.
 
 Frames and configuration
 ------------------------
@@ -141,6 +166,11 @@ configuration beat and an active frame         The frame ends early (below), the
 configuration beat and the flush               The beat waits with ``s_axis_tready`` low until the engine is idle.
 start of frame and an active frame             The frame ends early (below), then the beat starts the next frame.
 start of frame and the flush                   The beat waits until the engine is idle, then starts the frame.
+``MODE`` write and an active frame (1.1)       The configuration beat ends the frame early, as above. The ended frame, its
+                                               samples and its status packet keep the old mode, and the write applies from
+                                               the next frame.
+``MODE`` write and the flush (1.1)             The beat waits until the engine is idle. The frame finishes in its own mode,
+                                               and its status packet shows that mode.
 reset and any transfer                         See Reset. A packet or frame cut by reset is lost and no status is sent for it.
 =============================================  ==============================================================================
 
@@ -178,6 +208,6 @@ running, resets the engine. There is one reset and one functional clock.
 Within 3 cycles of the pin's fall ``s_axis_tready`` and ``m_axis_tvalid`` go
 low, and they stay low until 5 cycles after the pin rises. A beat offered in
 that first cycle is taken normally. After reset the configuration holds its
-reset values, the counters are 0 and the engine is idle. Samples and packets
+reset values (``BYPASS`` 0 in release 1.1), the counters are 0 and the engine is idle. Samples and packets
 in flight when the reset came are lost, and a status packet that was being
 sent stops at once.

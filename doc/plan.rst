@@ -204,6 +204,28 @@ Every weight, offset entry, exponent entry and shift is 0 after reset, so
 every candidate is invalid, S is 0 and the engine passes the centre sample
 through. W is 8192 and H is 6144.
 
+Bypass mode (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the ``MODE`` register with its ``BYPASS`` bit (interface
+specification, Registers). With ``BYPASS`` set, y is the centre sample x of
+entry (3, 3) for every centre, as if S were 0, whatever the weights, offsets
+and exponent table hold. Output sample (r, c) is then input sample (r, c),
+and a pad sample gives 0. Nothing else in the pipeline changes. The feature
+unit, the similarity array and the softmax still run on the configured tables,
+and only the fallback select at the last aggregation stage discards their
+result, so every sample leaves in the same cycle as in the normal mode.
+
+The fallback flag is ORed with ``BYPASS`` where the aggregation first
+registers it. ``BYPASS`` is written only while the engine is idle, and the
+engine is idle only once every sample of the last frame has left ``m_axis``,
+so every sample of a frame passes that register under the frame's own mode.
+The status snapshot takes ``BYPASS`` with the
+counters and sends it in bit 11 of beat 0. Both new registers are reset,
+scanned and clocked with their neighbours: ``MODE`` from the free-running
+clock with a load enable, because one bit does not warrant a clock gate, and
+the snapshot bit from the snapshot's gated clock.
+
 Windows, shifts and frames
 --------------------------
 
