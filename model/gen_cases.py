@@ -103,12 +103,18 @@ def realistic_setup(rng, width, height, candidates=CANDIDATES):
 
 
 def setup_packet(stream, setup):
-    """One packet from WIDTH up to the last offset entry, the unmapped gaps written 0."""
+    """One packet from WIDTH up to the last offset entry, the unmapped gaps written 0.
+
+    A setup with a "mode" writes it to MODE, and one with a mode of None leaves
+    MODE alone by sending two packets around it."""
     values = [0] * 0x300
     values[0x000] = setup["width"]
     values[0x001] = setup["height"]
     values[0x002] = setup["feature_shift"]
     values[0x003] = setup["score_shift"]
+    mode = setup.get("mode", 0)
+    if mode is not None:
+        values[0x004] = mode
     for index, weight in enumerate(setup["weights"]):
         values[0x010 + index] = weight & 0xFFFF
     for index, entry in enumerate(setup["exponents"]):
@@ -116,7 +122,11 @@ def setup_packet(stream, setup):
     for number, entries in enumerate(setup["offsets"]):
         for k, entry in enumerate(entries):
             values[0x100 + 32 * number + k] = entry
-    stream.packet(0x000, values)
+    if mode is None:
+        stream.packet(0x000, values[:0x004])
+        stream.packet(0x010, values[0x010:])
+    else:
+        stream.packet(0x000, values)
 
 
 # Images
@@ -141,6 +151,11 @@ def scene(rng, width, height, noise=24):
 
 def noise_image(rng, width, height):
     return [[rng.randrange(1024) for _ in range(width)] for _ in range(height)]
+
+
+def with_junk(rng, image):
+    """Random bits 15:10 on every sample, which the engine must ignore."""
+    return [[sample | (rng.randrange(64) << 10) for sample in line] for line in image]
 
 
 # Cases
@@ -537,6 +552,239 @@ def case_random():
     return stream
 
 
+# Bypass cases of release 1.1
+
+def case_bypass_full(mode=1):
+    rng = random.Random(1101)
+    width, height = 8192, 8
+    stream = Stream()
+    setup = realistic_setup(rng, width, height)
+    setup["mode"] = mode
+    setup_packet(stream, setup)
+    stream.idle(32)
+    stream.frame(scene(rng, width, height))
+    stream.idle(blanking(width))
+    return stream
+
+
+def case_bypass_small_w(mode=1):
+    rng = random.Random(1102)
+    width, height = 96, 8
+    stream = Stream()
+    setup = realistic_setup(rng, width, height)
+    setup["mode"] = mode
+    setup_packet(stream, setup)
+    stream.idle(32)
+    stream.frame(scene(rng, width, height))
+    stream.idle(blanking(width))
+    stream.frame(with_junk(rng, noise_image(rng, width, height)))
+    stream.idle(blanking(width))
+    return stream
+
+
+def case_bypass_stall(mode=1):
+    rng = random.Random(1103)
+    width, height = 128, 10
+    stream = Stream()
+    setup = realistic_setup(rng, width, height)
+    setup["mode"] = mode
+    setup_packet(stream, setup)
+    stream.idle(32)
+    stream.frame(scene(rng, width, height))
+    stream.idle(blanking(width))
+    stream.frame(with_junk(rng, noise_image(rng, width, height)))
+    stream.idle(blanking(width))
+    return stream
+
+
+def case_bypass_malformed():
+    rng = random.Random(1104)
+    width, height = 96, 8
+    stream = Stream()
+    setup = realistic_setup(rng, width, height)
+    setup["mode"] = 1
+    setup_packet(stream, setup)
+    stream.idle(STATUS_GAP)
+
+    def image():
+        return with_junk(rng, scene(rng, width, height))
+
+    # samples while idle
+    stream.line([0xFC0B, 22, 33])
+    stream.beat(44)
+    stream.idle(STATUS_GAP)
+
+    # short lines at columns 30, 0 and W-2, long lines with and without a tlast after them
+    lines = image()
+    stream.line(lines[0][:31], start=True)
+    stream.line(lines[1])
+    stream.line(lines[2][:1])
+    stream.line(lines[3], last=False)
+    stream.line([rng.randrange(0x10000) for _ in range(5)])
+    stream.line(lines[4])
+    stream.line(lines[5][:width - 1])
+    stream.line(lines[6])
+    stream.line(lines[7], last=False)
+    stream.idle(blanking(width) + STATUS_GAP)
+
+    # the discard goes on while idle and ends with a tlast
+    stream.line([rng.randrange(1024) for _ in range(3)])
+    stream.idle(STATUS_GAP)
+
+    # start of frame in line 4 column 50, at the boundary before line 5 and in line 2 column 10
+    def frame_lines(count, start=True):
+        lines = image()
+        for row in range(count):
+            stream.line(lines[row], start=(start and row == 0))
+        return lines
+
+    lines = frame_lines(4)
+    stream.line(lines[4][:50], last=False)
+    frame_lines(5)
+    lines = frame_lines(2)
+    stream.line(lines[2][:10], last=False)
+
+    # configuration packet in line 6 column 20, which leaves MODE alone
+    lines = frame_lines(6)
+    stream.line(lines[6][:20], last=False)
+    stream.packet(0x003, [7])
+    stream.idle(32)
+
+    # short last line, so the flush follows the padding
+    lines = frame_lines(7)
+    stream.line(lines[7][:61])
+    stream.idle(blanking(width) + width)
+
+    # start of frame during the flush
+    frame_lines(8)
+    stream.idle(40)
+    frame_lines(8)
+    stream.idle(blanking(width))
+    return stream
+
+
+def case_bypass_modes():
+    rng = random.Random(1105)
+    width, height = 100, 8
+    stream = Stream()
+    setup = realistic_setup(rng, width, height)
+    setup_packet(stream, setup)
+    stream.idle(32)
+
+    def image():
+        return with_junk(rng, scene(rng, width, height))
+
+    def frame_lines(count):
+        lines = image()
+        for row in range(count):
+            stream.line(lines[row], start=(row == 0))
+        return lines
+
+    # normal, then bypass
+    stream.frame(image())
+    stream.idle(blanking(width))
+    stream.packet(0x004, [1])
+    stream.idle(STATUS_GAP)
+    stream.frame(image())
+
+    # MODE written back to 0 during the flush: the frame finishes in bypass
+    stream.idle(20)
+    stream.packet(0x004, [0])
+    stream.idle(blanking(width))
+
+    # MODE set in a packet during line 5 of a normal frame, which ends early in the normal mode
+    lines = frame_lines(5)
+    stream.line(lines[5][:20], last=False)
+    stream.packet(0x004, [0xA5A5])
+    stream.idle(32)
+
+    # a bypass frame ended early by a start of frame, and the next one in bypass as well
+    lines = frame_lines(6)
+    stream.line(lines[6][:30], last=False)
+    stream.frame(image())
+    stream.idle(blanking(width))
+
+    # MODE cleared with a packet from SCORE_SHIFT, and rejected packets that would set it
+    stream.packet(0x003, [9, 0xFFFE])
+    stream.idle(STATUS_GAP)
+    stream.packet(0x004, [1], header=0x5004)
+    stream.idle(STATUS_GAP)
+
+    # MODE set in an open packet that the next start of frame closes
+    stream.packet(0x004, [0x0003], last=False)
+    stream.idle(STATUS_GAP)
+    stream.frame(image())
+    stream.idle(blanking(width))
+
+    # a rejected packet while in bypass, then a normal frame with MODE set during its flush
+    stream.packet(0x004, [0], header=0x0004)
+    stream.idle(STATUS_GAP)
+    stream.packet(0x004, [0x8000])
+    stream.idle(STATUS_GAP)
+    stream.frame(image())
+    stream.idle(30)
+    stream.packet(0x004, [0x0001])
+    stream.idle(blanking(width))
+    stream.frame(image())
+    stream.idle(blanking(width))
+
+    # back-to-back packets, the last one wins
+    stream.packet(0x004, [0])
+    stream.packet(0x004, [1])
+    stream.packet(0x004, [0])
+    stream.idle(STATUS_GAP)
+    stream.frame(image())
+    stream.idle(blanking(width))
+    return stream
+
+
+def case_bypass_reset():
+    rng = random.Random(1106)
+    width, height = 96, 8
+    stream = Stream()
+    setup = realistic_setup(rng, width, height)
+    bypass_setup = dict(setup, mode=1)
+    kept_setup = dict(setup, mode=None)
+
+    # mid-line in bypass, then the setup without MODE from the first cycle after release
+    setup_packet(stream, bypass_setup)
+    stream.idle(32)
+    lines = scene(rng, width, height)
+    for row in range(5):
+        stream.line(lines[row], start=(row == 0))
+    stream.line(lines[5][:40], last=False)
+    stream.reset()
+    setup_packet(stream, kept_setup)
+    stream.idle(32)
+    stream.frame(scene(rng, width, height))
+    stream.idle(blanking(width))
+
+    # during the flush of a bypass frame
+    stream.packet(0x004, [1])
+    stream.idle(STATUS_GAP)
+    stream.frame(scene(rng, width, height))
+    stream.idle(width)
+    stream.reset()
+
+    # during the status packet of a bypass frame
+    stream.packet(0x000, [width, height, 0, 0, 1])
+    stream.idle(STATUS_GAP)
+    stream.frame(scene(rng, width, height))
+    stream.idle(3 * width + 36)
+    stream.reset()
+
+    # in a packet that has set MODE
+    stream.packet(0x000, [width, height, 0, 0, 1, 0, 0], last=False)
+    stream.reset()
+
+    # traffic after the last reset runs in the normal mode
+    setup_packet(stream, kept_setup)
+    stream.idle(32)
+    stream.frame(scene(rng, width, height))
+    stream.idle(blanking(width))
+    return stream
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -548,10 +796,19 @@ CASES = {
     "edges": case_edges,
     "pause": case_pause,
     "random": case_random,
+    "bypass_full": case_bypass_full,
+    "bypass_small_w": case_bypass_small_w,
+    "bypass_stall": case_bypass_stall,
+    "bypass_malformed": case_bypass_malformed,
+    "bypass_modes": case_bypass_modes,
+    "bypass_reset": case_bypass_reset,
 }
 
 # cases allowed to break the minimum vertical blanking
-SHORT_BLANKING = {"malformed_frames"}
+SHORT_BLANKING = {"malformed_frames", "bypass_malformed", "bypass_modes"}
+
+# bypass cases whose twin in the normal mode must give mostly other samples
+CONTRAST = {"bypass_full", "bypass_small_w", "bypass_stall"}
 
 
 # Stream rules
@@ -598,7 +855,25 @@ def build(name):
     stream.end()
     engine = model.run(stream.words, CANDIDATES)
     check_stream(name, stream.words, engine)
+    if name in CONTRAST:
+        check_contrast(name, engine)
     return stream.words, engine
+
+
+def sample_values(engine):
+    return [word & 0x3FF for word, reference in engine.outputs
+            if reference.kind != model.Reference.RESET and not word & (1 << 18)]
+
+
+def check_contrast(name, engine):
+    twin = CASES[name](mode=0)
+    twin.end()
+    normal = sample_values(model.run(twin.words, CANDIDATES))
+    bypass = sample_values(engine)
+    differ = sum(a != b for a, b in zip(normal, bypass))
+    if len(normal) != len(bypass) or 2 * differ < len(bypass):
+        raise ValueError("%s: only %d of %d samples differ from the normal mode" % (name, differ, len(bypass)))
+    print("%-17s %d of %d samples differ from the normal mode" % (name, differ, len(bypass)))
 
 
 def summary(name, words, engine):

@@ -8,6 +8,7 @@ COUNTER_MAX = 0xFFFF
 STATUS_FRAME = 1
 STATUS_PACKET = 2
 STATUS_EARLY = 4
+STATUS_BYPASS = 0x0800
 
 WORD_BEAT = 0x0
 WORD_IDLE = 0x1
@@ -100,6 +101,7 @@ class Configuration:
         self.height = 6144
         self.feature_shift = 0
         self.score_shift = 0
+        self.bypass = 0
         self.weights = [[[0] * 4 for _ in range(4)] for _ in range(4)]
         self.exponents = [0] * 16
         self.offsets = [[0] * self.candidates for _ in range(16)]
@@ -116,6 +118,8 @@ class Configuration:
             self.feature_shift = value & 0xF
         elif address == 0x003:
             self.score_shift = value & 0xF
+        elif address == 0x004:
+            self.bypass = value & 1
         elif 0x010 <= address < 0x050:
             index = address - 0x010
             self.weights[index >> 4][(index >> 2) & 3][index & 3] = signed8(value)
@@ -138,6 +142,7 @@ class Configuration:
         copy.height = self.height
         copy.feature_shift = self.feature_shift
         copy.score_shift = self.score_shift
+        copy.bypass = self.bypass
         copy.weights = [[list(taps) for taps in plane] for plane in self.weights]
         copy.exponents = list(self.exponents)
         copy.offsets = [list(entries) for entries in self.offsets]
@@ -220,6 +225,8 @@ class Frame:
 
     def centre(self, row, column):
         config = self.config
+        if config.bypass:
+            return self.samples[row][column]
         candidates = []
         for offset in self.offsets[phase(row, column)]:
             if offset is None:
@@ -283,6 +290,9 @@ class Engine:
         self.outputs.append((word, frame.reference(row, column)))
 
     def emit_status(self, kind):
+        # BYPASS is written only while idle, so at a frame end it is still the frame's own mode
+        if self.config.bypass:
+            kind |= STATUS_BYPASS
         beats = [0x5000 | kind, self.candidates, self.frames_ended, self.last_lines, self.short_lines,
                  self.long_lines, self.dropped, self.early_ends, self.rejected]
         for number, data in enumerate(beats):

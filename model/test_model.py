@@ -110,6 +110,16 @@ class Configuration(unittest.TestCase):
         self.assertFalse(config.write(0x050, 1))
         self.assertFalse(config.write(0x300, 1))
 
+    def test_mode_register(self):
+        config = model.Configuration(16)
+        self.assertEqual(config.bypass, 0)
+        for value, bypass in ((0x0001, 1), (0xFFFE, 0), (0x8003, 1), (0x0010, 0), (0xD7AF, 1)):
+            self.assertTrue(config.write(0x004, value))
+            self.assertEqual(config.bypass, bypass, value)
+        self.assertEqual(config.frozen().bypass, 1)
+        config.reset()
+        self.assertEqual(config.bypass, 0)
+
 
 def direct_frame(image, config):
     """Every output of a frame computed straight from the whole image."""
@@ -295,6 +305,105 @@ class Stream(unittest.TestCase):
         engine = run(words + boundary)
         self.assertEqual(len(samples_of(engine)), 2 * WIDTH)
         self.assertEqual(status_of(engine)[-9 + 3] & 0xFFFF, 2)
+
+
+class Bypass(unittest.TestCase):
+
+    # Phase 0 takes only its own sample with e = 200, so the normal mode gives
+    # x - 1 there for x above 512 (see the aggregation example) and x elsewhere.
+    SETUP = packet(0x000, [WIDTH, 8]) + packet(0x060, [200]) + packet(0x100, [offset_entry(0, 0)])
+
+    def image(self):
+        return [[700 + (row * WIDTH + column) % 300 for column in range(WIDTH)] for row in range(8)]
+
+    def test_output_is_input(self):
+        image = self.image()
+        normal = run(self.SETUP + frame_words(image))
+        bypass = run(self.SETUP + packet(0x004, [1]) + frame_words(image))
+        normal_samples = [word for word, _ in samples_of(normal)]
+        bypass_samples = [word for word, _ in samples_of(bypass)]
+
+        # (4, 8) is phase 0: 700 + (4 * 96 + 8) % 300 = 792 gives 791 in the normal mode
+        self.assertEqual(normal_samples[4 * WIDTH + 8] & 0x3FF, 791)
+        self.assertEqual(bypass_samples[4 * WIDTH + 8] & 0x3FF, 792)
+
+        # phase 0 is every fourth column of lines 0 and 4, and only there do the modes differ
+        self.assertEqual(sum(a != b for a, b in zip(normal_samples, bypass_samples)), 2 * WIDTH // 4)
+
+        flags = [word & ~0x3FF for word in normal_samples]
+        self.assertEqual([word & ~0x3FF for word in bypass_samples], flags)
+        self.assertEqual([word & 0x3FF for word in bypass_samples], [x for line in image for x in line])
+
+        # the same latency references, two beats later for the MODE packet
+        for (_, moved), (_, reference) in zip(samples_of(bypass), samples_of(normal)):
+            self.assertEqual((moved.kind, moved.index, moved.shift), (reference.kind, reference.index + 2, reference.shift))
+
+    def test_status_bit(self):
+        # G = 5, and MODE takes bit 0 of 0xFFFF
+        image = self.image()
+        engine = run(self.SETUP + packet(0x003, [5, 0xFFFF]) + frame_words(image))
+        status = [word & 0xFFFF for word in status_of(engine)]
+        self.assertEqual(status[0::9], [0x5002, 0x5002, 0x5002, 0x5802, 0x5801])
+        self.assertEqual(status[-9:], [0x5801, 16, 1, 8, 0, 0, 0, 0, 0])
+        self.assertEqual([word & 0x3FF for word, _ in samples_of(engine)], [x for line in image for x in line])
+
+    def test_pad_samples_are_zero(self):
+        # line 4 ends after 40 samples and is padded with zeros
+        image = [[1000 - column for column in range(WIDTH)] for _ in range(8)]
+        stream = frame_words(image)
+        cut = 4 * WIDTH + 39
+        stream[cut] |= 1 << 16
+        del stream[cut + 1:5 * WIDTH]
+        engine = run(self.SETUP + packet(0x004, [1]) + stream)
+        outputs = [word & 0x3FF for word, _ in samples_of(engine)]
+        self.assertEqual(outputs[4 * WIDTH:5 * WIDTH], list(range(1000, 960, -1)) + [0] * (WIDTH - 40))
+        self.assertEqual(outputs[5 * WIDTH:6 * WIDTH], image[5])
+        self.assertEqual([word & 0xFFFF for word in status_of(engine)[-9:]], [0x5801, 16, 1, 8, 1, 0, 0, 0, 0])
+
+    def test_mode_changes_between_frames(self):
+        image = self.image()
+        frame = frame_words(image)
+        words = list(self.SETUP)
+
+        # a write in a packet during line 5 of frame 0 ends it early in the normal mode, after lines 0 to 2
+        words += frame[:5 * WIDTH + 20] + packet(0x004, [1])
+
+        # frame 1 runs in bypass, and a write in its flush waits for its end
+        words += frame + packet(0x004, [0x0002])
+
+        # a rejected packet keeps the mode, and a sample beat closes an open packet
+        words += [beat(0x5004, configuration=1), beat(1, last=1, configuration=1)]
+        words += [beat(0xC004, configuration=1), beat(0x0001, configuration=1)]
+
+        # frame 2 starts from the beat that closed the packet, in bypass
+        words += frame
+        engine = run(words)
+
+        status = [word & 0xFFFF for word in status_of(engine)]
+        self.assertEqual(status[27::9], [0x5005, 0x5802, 0x5801, 0x5002, 0x5002, 0x5802, 0x5801])
+        self.assertEqual(status[27 + 3], 3)
+
+        outputs = [word & 0x3FF for word, _ in samples_of(engine)]
+        self.assertEqual(len(outputs), 3 * WIDTH + 16 * WIDTH)
+        self.assertEqual(outputs[4], 703)
+        self.assertEqual(outputs[3 * WIDTH:], [x for line in image for x in line] * 2)
+
+    def test_reset_clears_mode(self):
+        image = self.image()
+        frame = frame_words(image)
+        # six whole lines give output lines 0 to 2 before the reset
+        words = list(self.SETUP) + packet(0x004, [1]) + frame[:6 * WIDTH] + [0x20000004]
+        words += packet(0x000, [WIDTH, 8]) + packet(0x060, [200]) + packet(0x100, [offset_entry(0, 0)]) + frame
+        engine = run(words)
+        marker = [number for number, (word, _) in enumerate(engine.outputs) if word == model.RESET_MARKER][0]
+        before = engine.outputs[:marker]
+        after = engine.outputs[marker + 1:]
+        self.assertEqual([word & 0x3FF for word, _ in before if not word & (1 << 18)],
+                         [x for line in image[:3] for x in line])
+        self.assertEqual([word & 0xFFFF for word, _ in after[0:27:9]], [0x5002] * 3)
+        samples = [word & 0x3FF for word, _ in after if not word & (1 << 18)]
+        self.assertEqual(samples[4 * WIDTH + 8], 791)
+        self.assertEqual(after[-9][0] & 0xFFFF, 0x5001)
 
 
 if __name__ == "__main__":
