@@ -1,0 +1,312 @@
+--- a/tb/remosaic_tb.sv
++++ b/tb/remosaic_tb.sv
+@@ -141,6 +141,50 @@
+     longint samples_in = 0;
+     longint sample_offer_cycles = 0;
+ 
++    // Bypass mode (release 1.1), followed from the beats at s_axis without the model. Frame records and their
++    // input lines are kept in rings, which hold enough because the credits keep the input close to the output.
++    localparam int RECORDS = 4;
++    localparam int RECORD_LINES = 8;
++    localparam int REQUESTS = 64;
++    localparam int MAX_WIDTH = 8192;
++
++    localparam logic [1:0] REQUEST_FRAME = 2'd1;
++    localparam logic [1:0] REQUEST_PACKET = 2'd2;
++
++    int tracked_width = 8192;
++    int tracked_height = 6144;
++    bit tracked_bypass = 1'b0;
++
++    bit packet_open = 1'b0;
++    bit packet_good = 1'b0;
++    int packet_address = 0;
++    bit input_active = 1'b0;
++    bit input_discard = 1'b0;
++    int input_row = 0;
++    int input_column = 0;
++
++    int records_opened = 0;
++    int records_closed = 0;
++    bit record_bypass [RECORDS];
++    int record_width [RECORDS];
++    int record_height [RECORDS];
++    int record_lines [RECORDS];
++    int record_outputs [RECORDS];
++    logic [9:0] seen_sample [RECORDS][RECORD_LINES][MAX_WIDTH];
++    int seen_row [RECORDS][RECORD_LINES];
++    int seen_columns [RECORDS][RECORD_LINES];
++
++    // Status requests in the order of their causes at s_axis, each with the BYPASS bit that it must show
++    int requests_made = 0;
++    int requests_answered = 0;
++    logic [1:0] request_kind [REQUESTS];
++    bit request_bypass [REQUESTS];
++    int status_beat = 0;
++
++    int bypass_frames = 0;
++    int bypass_samples_checked = 0;
++    int status_bits_checked = 0;
++
+     // Reporting
+     task automatic report_error(input string message);
+         if (finished)
+@@ -161,6 +205,8 @@
+                  cycle, beats_sent, beat_total, outputs_seen, expected_count - marker_total, outputs_skipped);
+         $display("latency checked on %0d samples (largest %0d), unchecked on %0d, transfers in the first cycle after reset %0d",
+                  latency_checked, latency_max, latency_unchecked, first_cycle_transfers);
++        $display("bypass check: %0d of %0d frames in bypass, %0d of their samples and %0d status packets checked",
++                 bypass_frames, records_opened, bypass_samples_checked, status_bits_checked);
+         $display("FIGURE cycles %0d", cycle);
+         if (figures && error_count == 0) begin
+             if (sample_offer_cycles == 0 || latency_checked == 0) begin
+@@ -534,6 +580,227 @@
+             report_error("reset applied, but exp.hex has no marker left");
+     endtask
+ 
++    // Input side of the bypass check, as the interface specification describes the stream
++    task automatic request_status(input logic [1:0] kind, input bit bypass);
++        if (requests_made - requests_answered >= REQUESTS) begin
++            report_error("bypass check: more status requests outstanding than the bench keeps");
++            return;
++        end
++        request_kind[requests_made % REQUESTS] = kind;
++        request_bypass[requests_made % REQUESTS] = bypass;
++        requests_made++;
++    endtask
++
++    task automatic write_register(input int address, input logic [15:0] value);
++        int width;
++        int height;
++        case (address)
++            0: begin
++                width = int'(value[13:0]) & ~3;
++                tracked_width = width < 96 ? 96 : width > MAX_WIDTH ? MAX_WIDTH : width;
++            end
++            1: begin
++                height = int'(value[13:0]);
++                tracked_height = height < 8 ? 8 : height;
++            end
++            4:
++                tracked_bypass = value[0];
++            default:
++                ;
++        endcase
++    endtask
++
++    task automatic store_sample(input logic [9:0] sample);
++        int record;
++        int slot;
++        record = (records_opened - 1) % RECORDS;
++        slot = input_row % RECORD_LINES;
++        if (input_column == 0) begin
++            seen_row[record][slot] = input_row;
++            seen_columns[record][slot] = 0;
++        end
++        seen_sample[record][slot][input_column] = sample;
++        input_column++;
++        seen_columns[record][slot] = input_column;
++    endtask
++
++    task automatic end_input_frame(input bit early);
++        int record;
++        int lines;
++        record = (records_opened - 1) % RECORDS;
++        if (!early)
++            lines = record_height[record];
++        else if (input_column > 0)
++            lines = input_row - 2;
++        else
++            lines = input_row - 3;
++        record_lines[record] = lines < 0 ? 0 : lines;
++        input_active = 1'b0;
++        request_status(REQUEST_FRAME, record_bypass[record]);
++    endtask
++
++    task automatic close_input_line();
++        input_row++;
++        input_column = 0;
++        if (input_row == record_height[(records_opened - 1) % RECORDS])
++            end_input_frame(1'b0);
++    endtask
++
++    task automatic start_input_frame();
++        int record;
++        if (records_opened - records_closed >= RECORDS) begin
++            report_error("bypass check: more frames outstanding than the bench keeps");
++            return;
++        end
++        record = records_opened % RECORDS;
++        record_bypass[record] = tracked_bypass;
++        record_width[record] = tracked_width;
++        record_height[record] = tracked_height;
++        record_lines[record] = -1;
++        record_outputs[record] = 0;
++        for (int slot = 0; slot < RECORD_LINES; slot++)
++            seen_row[record][slot] = -1;
++        records_opened++;
++        if (tracked_bypass)
++            bypass_frames++;
++        input_active = 1'b1;
++        input_row = 0;
++        input_column = 0;
++    endtask
++
++    task automatic track_input_beat(input logic [15:0] data, input logic [1:0] user, input logic last);
++        int width;
++
++        // Configuration beats, whatever tuser[0] holds
++        if (user[1]) begin
++            if (!packet_open) begin
++                input_discard = 1'b0;
++                if (input_active)
++                    end_input_frame(1'b1);
++                packet_open = 1'b1;
++                packet_good = data[15:12] == 4'hc;
++                packet_address = int'(data[11:0]);
++            end else if (packet_good) begin
++                write_register(packet_address, data);
++                packet_address++;
++            end
++            if (last) begin
++                packet_open = 1'b0;
++                request_status(REQUEST_PACKET, tracked_bypass);
++            end
++            return;
++        end
++
++        // A sample beat closes an open packet and is then handled itself
++        if (packet_open) begin
++            packet_open = 1'b0;
++            request_status(REQUEST_PACKET, tracked_bypass);
++        end
++        if (user[0]) begin
++            input_discard = 1'b0;
++            if (input_active)
++                end_input_frame(1'b1);
++            start_input_frame();
++        end else if (input_discard) begin
++            input_discard = !last;
++            return;
++        end
++        if (!input_active)
++            return;
++
++        // Long lines end at sample W-1, short ones are padded with zeros
++        width = record_width[(records_opened - 1) % RECORDS];
++        store_sample(data[9:0]);
++        if (input_column == width) begin
++            input_discard = !last;
++            close_input_line();
++        end else if (last) begin
++            while (input_column < width)
++                store_sample(10'd0);
++            close_input_line();
++        end
++    endtask
++
++    // Output side of the bypass check: positions and flags in every frame, samples in bypass frames, and the
++    // kind and BYPASS bit of every status packet
++    task automatic check_status_start();
++        int request;
++        int record;
++        if (requests_answered == requests_made) begin
++            report_error($sformatf("bypass check: status packet %h with no request seen at s_axis", m_axis_tdata));
++            return;
++        end
++        request = requests_answered % REQUESTS;
++        requests_answered++;
++        if (m_axis_tdata[1:0] != request_kind[request])
++            report_error($sformatf("bypass check: status beat 0 is %h, expected the answer to a %s", m_axis_tdata,
++                                   request_kind[request] == REQUEST_FRAME ? "frame end" : "configuration packet"));
++        else if (m_axis_tdata[11] !== request_bypass[request])
++            report_error($sformatf("bypass check: status beat 0 is %h, expected BYPASS %b", m_axis_tdata, request_bypass[request]));
++        else
++            status_bits_checked++;
++        if (request_kind[request] != REQUEST_FRAME)
++            return;
++
++        record = records_closed % RECORDS;
++        records_closed++;
++        if (record_outputs[record] != record_lines[record] * record_width[record])
++            report_error($sformatf("bypass check: frame status after %0d samples, expected %0d lines of %0d",
++                                   record_outputs[record], record_lines[record], record_width[record]));
++    endtask
++
++    task automatic check_bypass_output();
++        int record;
++        int row;
++        int column;
++        int slot;
++
++        if (m_axis_tuser[1]) begin
++            if (status_beat == 0)
++                check_status_start();
++            status_beat = m_axis_tlast ? 0 : status_beat + 1;
++            return;
++        end
++        if (records_closed == records_opened) begin
++            report_error("bypass check: output sample outside every frame seen at s_axis");
++            return;
++        end
++
++        record = records_closed % RECORDS;
++        row = record_outputs[record] / record_width[record];
++        column = record_outputs[record] % record_width[record];
++        record_outputs[record]++;
++        if (m_axis_tuser[0] !== (row == 0 && column == 0) || m_axis_tlast !== (column == record_width[record] - 1)) begin
++            report_error($sformatf("bypass check: sample (%0d, %0d) of a frame %0d wide has tuser %b tlast %b",
++                                   row, column, record_width[record], m_axis_tuser, m_axis_tlast));
++            return;
++        end
++        if (!record_bypass[record])
++            return;
++
++        slot = row % RECORD_LINES;
++        if (seen_row[record][slot] != row || seen_columns[record][slot] <= column)
++            report_error($sformatf("bypass check: sample (%0d, %0d) left before input sample (%0d, %0d)", row, column, row, column));
++        else if (m_axis_tdata !== {6'd0, seen_sample[record][slot][column]})
++            report_error($sformatf("bypass check: sample (%0d, %0d) is %h, input sample was %h",
++                                   row, column, m_axis_tdata, seen_sample[record][slot][column]));
++        else
++            bypass_samples_checked++;
++    endtask
++
++    // Packets and frames cut by reset are lost, and no status is sent for them
++    task automatic reset_bypass_check();
++        tracked_width = 8192;
++        tracked_height = 6144;
++        tracked_bypass = 1'b0;
++        packet_open = 1'b0;
++        input_active = 1'b0;
++        input_discard = 1'b0;
++        records_closed = records_opened;
++        requests_answered = requests_made;
++        status_beat = 0;
++    endtask
++
+     // Scan and clock select, before the power-up reset of the run
+     task automatic scan_pattern(input logic [15:0] pattern);
+         int pulses;
+@@ -637,8 +904,12 @@
+ 
+             check_reset_window();
+             check_output_protocol();
+-            if (m_transfer)
++            if (s_transfer)
++                track_input_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
++            if (m_transfer) begin
+                 check_output_beat();
++                check_bypass_output();
++            end
+             if (m_transfer || !source_done)
+                 idle_output_cycles = 0;
+             else if (m_axis_tready === 1'b1)
+@@ -646,6 +917,7 @@
+             if (marker_pending && cycle >= reset_fall + 3) begin
+                 marker_pending = 1'b0;
+                 skip_to_marker();
++                reset_bypass_check();
+             end
+ 
+             drive_source(s_transfer);
