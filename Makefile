@@ -206,4 +206,7 @@ include flow/views.mk
 # Late kit update and its ECO on the frozen layout
 include flow/kit_update.mk
 
+# Bypass mode of release 1.1, a functional ECO on the ECO'd layout
+include flow/bypass.mk
+
 FORCE:

@@ -147,6 +147,8 @@ def main():
     parser.add_argument("eco")
     parser.add_argument("--kit", default="build/kit_update")
     parser.add_argument("--report")
+    parser.add_argument("--new-sink", action="append", default=[],
+                        help="a flop that the ECO adds on an existing clock net (repeat for each)")
     arguments = parser.parse_args()
 
     banned, swaps, remaps = read_kit(arguments.kit)
@@ -204,7 +206,7 @@ def main():
     for key, value in counts.items():
         lines.append(f"  {value:8d}  {key}")
     if added_families:
-        lines.append("added by repair, by cell family")
+        lines.append("added, by cell family")
         for name in sorted(added_families, key=lambda key: -added_families[key]):
             lines.append(f"  {added_families[name]:8d}  {name}")
 
@@ -232,7 +234,20 @@ def main():
     tree_changed = sorted(name for name in tree | tree_eco if frozen["cells"].get(name) != eco["cells"].get(name))
     clock_nets_changed = sorted(name for name in frozen["clock_nets"] | eco["clock_nets"]
                                 if frozen["nets"].get(name) != eco["nets"].get(name))
-    lines.append(f"clock tree cells {len(tree)}, changed {len(tree_changed)}; clock nets {len(frozen['clock_nets'])}, changed {len(clock_nets_changed)}")
+
+    # A clock net that only gains the clock pins of listed new flops keeps its tree
+    new_sinks = {f"{name}/CLK" for name in arguments.new_sink}
+    missing = sorted(name for name in arguments.new_sink if name not in eco["cells"] or name in frozen["cells"])
+    if missing:
+        faults.append(f"listed new sinks that the ECO did not add: {missing[:3]}")
+    gained = [name for name in clock_nets_changed
+              if name in frozen["nets"] and name in eco["nets"] and frozen["nets"][name] <= eco["nets"][name]
+              and eco["nets"][name] - frozen["nets"][name] <= new_sinks]
+    clock_nets_changed = [name for name in clock_nets_changed if name not in gained]
+    joined = sorted(set().union(*(eco["nets"][name] - frozen["nets"][name] for name in gained))) if gained else []
+    if arguments.new_sink and len(joined) != len(new_sinks):
+        faults.append(f"{len(new_sinks)} new sinks listed, {len(joined)} found on clock nets")
+    lines.append(f"clock tree cells {len(tree)}, changed {len(tree_changed)}; clock nets {len(frozen['clock_nets'])}, changed {len(clock_nets_changed)}, gaining a listed new sink {len(gained)}")
     if tree_changed or clock_nets_changed:
         faults.append(f"clock tree changed: cells {tree_changed[:3]}, nets {clock_nets_changed[:3]}")
 

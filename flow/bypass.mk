@@ -1,0 +1,104 @@
+# Bypass mode (release 1.1): the patched RTL and bench, and the functional ECO on the ECO'd layout
+
+BYPASS ?= build/bypass
+BYPASS_SRC = $(BYPASS)/src
+BYPASS_PATCHES = $(sort $(wildcard eco/bypass/*.patch))
+BYPASS_RTL = $(patsubst rtl/%,$(BYPASS_SRC)/rtl/%,$(RTL))
+
+.PHONY: bypass-src
+
+bypass-src: $(BYPASS_SRC)/patched
+
+# Copies of the released RTL and bench with every patch of eco/bypass applied
+$(BYPASS)/src.key: FORCE
+	@$(KEY) $@ $(RTL) tb/remosaic_tb.sv $(BYPASS_PATCHES)
+$(BYPASS_SRC)/patched: $(BYPASS)/src.key
+	rm -rf $(BYPASS_SRC)
+	mkdir -p $(BYPASS_SRC)/tb
+	cp -r rtl $(BYPASS_SRC)/rtl
+	cp tb/remosaic_tb.sv $(BYPASS_SRC)/tb/
+	for patch in $(BYPASS_PATCHES); do \
+	    patch -p1 -s -d $(BYPASS_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# The ECO on the ECO'd final layout: the patch's cells placed into free sites beside their
+# sources and sinks, the changed nets routed, and the final layout with its netlist and parasitics
+BYPASS_ECO = $(BYPASS)/eco
+BYPASS_ENV = KIT_UPDATE=$(KIT_UPDATE) ECO=$(BYPASS_ECO) BYPASS_START=$(ECO) BYPASS_CHAINS=$(FLOW)/reports/scan_chains.txt
+
+.PHONY: bypass-eco
+
+bypass-eco: $(BYPASS_ECO)/bypass_eco.odb
+
+$(BYPASS_ECO)/bypass_eco.key: $(ECO)/kit_eco.key FORCE
+	@$(KEY) $@ $(ECO)/kit_eco.key $(FLOW)/reports/scan_chains.txt flow/kit_eco_setup.tcl flow/bypass_eco.tcl
+$(BYPASS_ECO)/bypass_eco.odb: $(BYPASS_ECO)/bypass_eco.key $(ECO)/kit_eco.odb
+	mkdir -p $(BYPASS_ECO)/reports
+	rm -f $(BYPASS_ECO)/reports/kit_eco_routes.rpt
+	$(BYPASS_ENV) $(LAYOUT_SIDE) flow/bypass_eco.tcl > $(BYPASS_ECO)/bypass_eco.log 2>&1 || (tail -20 $(BYPASS_ECO)/bypass_eco.log; false)
+	@grep '^bypass eco: .*\(added\|placed\|markers\)\|^kit eco: bypass' $(BYPASS_ECO)/bypass_eco.log
+
+.PHONY: bypass-timing bypass-figures bypass-clock bypass-scan-shift bypass-equivalence bypass-gds bypass-synth
+
+bypass-gds: $(BYPASS_ECO)/remosaic.gds
+bypass-clock: $(BYPASS_ECO)/reports/clock_bypass_SS.rpt $(BYPASS_ECO)/reports/clock_bypass_FF.rpt
+bypass-synth: $(BYPASS)/synth/remosaic.v
+
+# Setup at SS and hold at SS and FF in each set of constraints on the updated wires; each must pass
+BYPASS_TIMING = $(foreach mode,flow func shift,$(BYPASS_ECO)/reports/kit_eco_timing_$(mode)_bypass.rpt)
+bypass-timing: $(BYPASS_ECO)/bypass_eco.odb flow/kit_eco_timing.tcl constraints/func.sdc constraints/shift.sdc constraints/flow.sdc
+	rm -f $(BYPASS_TIMING)
+	for mode in flow func shift; do \
+	    ECO=$(BYPASS_ECO) KIT_ECO_MODE=$$mode KIT_ECO_STATE=bypass KIT_ECO_DB=$(BYPASS_ECO)/bypass_eco.odb KIT_ECO_SPEF=$(BYPASS_ECO)/bypass_eco.spef \
+	        $(LAYOUT_SIDE) flow/kit_eco_timing.tcl > $(BYPASS_ECO)/timing_$$mode.log 2>&1; \
+	done; true
+	cat $(BYPASS_TIMING) > $(BYPASS_ECO)/reports/bypass_timing.rpt
+	@test $$(grep -c '^\(PASS\|FAIL\) ' $(BYPASS_ECO)/reports/bypass_timing.rpt) -eq 3 || (echo "bypass timing: a report is missing, see $(BYPASS_ECO)/timing_*.log"; false)
+	@grep -v '^mode' $(BYPASS_ECO)/reports/bypass_timing.rpt
+	@! grep -q '^FAIL' $(BYPASS_ECO)/reports/bypass_timing.rpt
+
+# Instances added, removed, resized and moved against the ECO'd layout, banned instances left,
+# and the layout's figures; the two new flops are the only new clock sinks
+bypass-figures: $(BYPASS_ECO)/bypass_eco.odb scripts/eco_changes.py scripts/layout_figures.tcl
+	python3 scripts/eco_changes.py $(ECO)/kit_eco.def $(BYPASS_ECO)/bypass_eco.def --kit $(KIT_UPDATE) --report $(BYPASS_ECO)/reports/eco_changes.rpt \
+	    --new-sink 'u_config.cfg_bypass$$_DFF_P_' --new-sink 'u_axis_out.snap_bypass$$_DFF_P_' > $(BYPASS_ECO)/eco_changes.log 2>&1 || (cat $(BYPASS_ECO)/eco_changes.log; false)
+	@tail -1 $(BYPASS_ECO)/reports/eco_changes.rpt
+	FIGURES_DEF=$(BYPASS_ECO)/bypass_eco.def FIGURES_REPORT=$(BYPASS_ECO)/reports/layout_figures.rpt openroad -exit -no_splash scripts/layout_figures.tcl > $(BYPASS_ECO)/layout_figures.log 2>&1 || (tail -20 $(BYPASS_ECO)/layout_figures.log; false)
+	@tail -1 $(BYPASS_ECO)/reports/layout_figures.rpt
+
+# Insertion delay and skew on the bypass layout's parasitics; each run fails above the limits
+$(BYPASS_ECO)/reports/clock_bypass_%.rpt: $(BYPASS_ECO)/bypass_eco.odb scripts/clock_tree_report.tcl
+	CLOCK_DEF=$(BYPASS_ECO)/bypass_eco.def CLOCK_SPEF=$(BYPASS_ECO)/bypass_eco.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ $(CLOCK_REPORT) > $(BYPASS_ECO)/clock_bypass_$*.log 2>&1 || (tail -20 $(BYPASS_ECO)/clock_bypass_$*.log; false)
+	@tail -1 $@
+
+# Flush of every chain of the bypass netlist, on the chain list that the ECO writes
+bypass-scan-shift: $(BYPASS_ECO)/bypass_eco.odb
+	scripts/scan_shift $(BYPASS_ECO)/bypass_eco.v $(BYPASS_ECO)/reports/scan_chains.txt
+
+# GDS with the kit's cell layouts merged in
+$(BYPASS_ECO)/remosaic.gds: $(BYPASS_ECO)/bypass_eco.odb flow/merge_gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def=$(BYPASS_ECO)/bypass_eco.def -rd out=$@ -r flow/merge_gds.py > $(BYPASS_ECO)/gds.log 2>&1 || (tail -20 $(BYPASS_ECO)/gds.log; false)
+
+# Synthesis of the patched RTL, the netlist that sign-off's equivalence takes after a
+# functional change
+$(BYPASS)/synth/remosaic.key: $(BYPASS)/src.key FORCE
+	@$(KEY) $@ $(BYPASS)/src.key tools/synth.tcl constraints/func.sdc constraints/flow.sdc CANDIDATES=$(CANDIDATES)
+$(BYPASS)/synth/remosaic.v: $(BYPASS)/synth/remosaic.key $(BYPASS_SRC)/patched
+	mkdir -p $(BYPASS)/synth
+	$(SYNTHESIS) $(BYPASS)/synth $(CANDIDATES) constraints/flow.sdc $(BYPASS_RTL) > $(BYPASS)/synth/synth.log 2>&1 || (tail -20 $(BYPASS)/synth/synth.log; false)
+
+# The bypass netlist against the patched RTL, with the middle netlists of its own synthesis as the
+# proof's guide
+bypass-equivalence: $(BYPASS_ECO)/bypass_eco.odb $(BYPASS)/synth/remosaic.v
+	mkdir -p $(BYPASS)/eqcheck
+	EQ_DB=$(BYPASS_ECO)/bypass_eco.odb EQ_NETLIST=$(BYPASS)/eqcheck/netlist.v $(EQ_NETLIST) > $(BYPASS)/eqcheck/netlist.log 2>&1 || (tail -20 $(BYPASS)/eqcheck/netlist.log; false)
+	$(EQCHECK) $(BYPASS)/eqcheck/netlist.v $(BYPASS)/eqcheck $(BYPASS)/synth $(CANDIDATES) $(BYPASS_RTL)
+
+.PHONY: bypass-bench bypass-xcheck
+
+# Every released run and every bypass run on the patched copy, and the four-state reset check
+bypass-bench: $(BYPASS_SRC)/patched
+	DESIGN=eco/bypass/design.json EXTRA=signoff/remosaic_bypass.toml BENCH_DIR=$(BYPASS)/bench scripts/run_bench.sh verilator
+bypass-xcheck: $(BYPASS_SRC)/patched
+	BENCH_DIR=$(BYPASS)/bench BENCH_RTL="$(BYPASS_RTL)" scripts/xcheck
