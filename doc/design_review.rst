@@ -165,3 +165,66 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
        length and its own unload stream. All 16 chains pass on runs
        ``final-k8-6`` and ``kit-eco-k8-6``; on the netlist of ``final-k8-3``, which had no inverter
        at the end of odd chains, the ten odd chains failed as inverted.
+
+Bypass mode (release 1.1)
+-------------------------
+
+The bypass change (specification and RTL patch) was reviewed by a reviewer
+with no part in it, who had the requirements, the plan, the interface and the
+patch. The review worked the mode switch through MODE writes between frames,
+in a frame, in the flush, next to a reset and next to status packets, and
+malformed input and link stalls in bypass. It simulated the released and the
+patched RTL side by side, cycle by cycle, against its own model of the
+repairs, and found no fault in the RTL. Its four findings are in the
+documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-18
+     - low
+     - The plan said that both new registers are reset. The snapshot bit has
+       no reset. It is X in the first reset cycle and takes 0 from ``MODE``
+       in the second, because its gate opens during reset.
+     - The plan now says so, and that the bit holds 0 from the second cycle
+       of the minimum reset on.
+     - Four-state reset check on the patched copy (``make bypass-xcheck``),
+       ``test=bypass_reset``.
+   * - DR-19
+     - low
+     - The interface said that the status of a configuration packet shows
+       the mode of the next frame. A packet that sets ``BYPASS`` and a second
+       that clears it before the frame, or a reset between them, make the
+       next frame run in the normal mode after a status with bit 11 set.
+       The bypass section also listed the status packets as unchanged.
+     - The status shows ``BYPASS`` as it stands after the packet's writes,
+       and the bypass section excepts bit 11 of beat 0.
+     - ``test=bypass_modes`` (a rejected packet in bypass, then a packet
+       that clears ``BYPASS``, then a normal frame), ``test=bypass_reset``.
+   * - DR-20
+     - low
+     - The table of requests that meet let a header in once no earlier
+       status packet was waiting to start. The RTL holds the header until
+       that status has been sent (a 30-cycle link stall held a ``MODE``
+       header from the status's beat 0 to its last beat). Bit 11 is right
+       either way, because it is taken at the request.
+     - The table says "waiting or being sent", as the RTL does since
+       release 1.0.
+     - The bench matches every status packet with its cause in every run.
+       No run is built to stall the link during a status packet while a
+       header waits.
+   * - DR-21
+     - low
+     - Release 1.0 ignores writes to unlisted addresses and never asked for
+       0 there. A release 1.0 stream with an odd value at 0x004 puts a
+       release 1.1 engine into bypass. The released ``config`` case writes
+       0xD7AE there, which is even by chance.
+     - Unlisted addresses are reserved and must be written as 0 or not at
+       all (interface specification, Registers, and the integration notes).
+     - ``test=config`` on the patched copy, in ``make bypass-bench``.

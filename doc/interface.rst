@@ -76,7 +76,10 @@ Registers
 
 Every register is 16 bits wide on the packet and keeps only its field. A write
 to an address that is not listed, or to an offset entry k >= K, is ignored.
-There is no read-back. The status packet reports K.
+There is no read-back. The status packet reports K. Addresses that are not
+listed are reserved and must be written as 0 or not at all. Release 1.0
+ignores 0x004, and release 1.1 takes bit 0 of it as ``BYPASS``, so a stream
+that writes an odd value there would put release 1.1 into bypass mode.
 
 =====================  =================  =====  ==========  =================================================
 Address                Name               Field  Reset       Meaning
@@ -103,7 +106,8 @@ A frame that starts with ``BYPASS`` set runs in bypass mode. Output sample
 weights, offsets, exponent table and shifts do not affect it. A pad sample of
 a repaired short line comes out as 0. Everything else is as in the normal
 mode: the geometry, the flags, the repairs of malformed input, the counters,
-the status packets, flow control, reset and the credits. Each output sample
+the status packets apart from bit 11 of beat 0, flow control, reset and the
+credits. Each output sample
 leaves in the cycle in which it would leave in the normal mode, so latency and
 line timing at ``m_axis`` are the same. Bypass serves bring-up and
 characterisation of the sensor and a fallback of the camera that needs no
@@ -140,9 +144,9 @@ beats dropped while it waits or is sent count in the next one.
 
 Bit 11 of beat 0 is also taken in the cycle of the request. A frame's status
 packet therefore shows the mode in which that frame ran. The status packet
-that answers a configuration packet shows ``BYPASS`` after the packet's
-writes, which is the mode of the next frame, and a rejected packet shows it
-unchanged.
+that answers a configuration packet shows ``BYPASS`` as it stands after the
+packet's writes, and one that answers a rejected packet shows it unchanged. A
+later packet or a reset can still change the mode before the next frame.
 
 Frames and configuration
 ------------------------
@@ -160,8 +164,8 @@ Requests                                       Outcome
 =============================================  ==============================================================================
 status packet and output samples               A frame's status packet is sent after the frame's last sample and before any
                                                sample of a later frame. A status packet never starts inside an output line.
-status packet and configuration packet         A packet header is taken only when no earlier status packet is waiting to
-                                               start, so configuration packets are answered in order.
+status packet and configuration packet         A packet header is taken only when no earlier status packet is waiting or
+                                               being sent, so configuration packets are answered in order.
 configuration beat and an active frame         The frame ends early (below), then the packet is accepted.
 configuration beat and the flush               The beat waits with ``s_axis_tready`` low until the engine is idle.
 start of frame and an active frame             The frame ends early (below), then the beat starts the next frame.
