@@ -221,10 +221,12 @@ registers it. ``BYPASS`` is written only while the engine is idle, and the
 engine is idle only once every sample of the last frame has left ``m_axis``,
 so every sample of a frame passes that register under the frame's own mode.
 The status snapshot takes ``BYPASS`` with the
-counters and sends it in bit 11 of beat 0. Both new registers are reset,
-scanned and clocked with their neighbours: ``MODE`` from the free-running
-clock with a load enable, because one bit does not warrant a clock gate, and
-the snapshot bit from the snapshot's gated clock.
+counters and sends it in bit 11 of beat 0. ``MODE`` is reset and runs on the
+free-running clock with a load enable, because one bit does not warrant a
+clock gate. The snapshot bit has no reset of its own, like the other snapshot
+registers. Its gate also opens during reset, so it copies ``MODE`` as that is
+cleared and holds 0 from the second cycle of the minimum reset on. Both are
+scanned.
 
 Windows, shifts and frames
 --------------------------
@@ -784,3 +786,51 @@ layout goes from 450.9 pF to 505.1 pF under the updated rules.
 On ``final-k8-6`` the update alone costs 25.9 ps of setup and the remaps 16.1 ps
 more before repair. The ECO ends with 10.1 ps, inside the 35 ps that the frozen
 design keeps. Sign-off has not been run on either ECO'd layout.
+
+Bypass ECO (release 1.1)
+------------------------
+
+Release 1.1 adds bypass mode to the ECO'd block as a functional ECO on its
+final database (``make kit-eco``), so that neither released database changes.
+The RTL and bench changes stand as patches in ``eco/bypass``, and ``make
+bypass-src`` applies them to copies under ``build/bypass/src``. ``make
+bypass-eco`` then edits ``build/eco/kit_eco.odb`` by script.
+
+The patch needs two flops and 17 gates, and the scan links one inverter for
+each flop. We write them as cells of the updated kit (LVT, no xp33 drive),
+read the nets they need from named registers of the ECO'd netlist, and let the
+equivalence proof confirm the result against the patched RTL.
+
+==============================  ===================================================  =====
+Logic                           Cells                                                Count
+==============================  ===================================================  =====
+Address decode of 0x004         AND4, AND4, AND3, NOR2 into AND4                     5
+``MODE`` register               INV, AO22 and NOR2 for load and reset, SDFH, INV     5
+Fallback flag                   OR2 at the D pin of the first aggregation stage      1
+Status snapshot                 SDFH on the snapshot's gated clock, INV              2
+Bit 11 of the output register   NAND2 (a new beat is taken), AND4, OR2, NAND2,       6
+                                AND4, OR2 at the D pin of ``m_axis_tdata[11]``
+Scan links                      INV after each new flop                              2
+==============================  ===================================================  =====
+
+Bit 11 is ORed into the output register's D pin only in a cycle in which the
+register takes a new beat (``m_axis_tready`` high or ``m_axis_tvalid`` low)
+with a status beat 0 selected, because the held value already carries it.
+
+Each cell goes into the free sites nearest the mean position of the placed
+cells on its nets. A flop counts its leaf clock net and no scan link, and a
+net of more than 24 pins counts only its driver. The fillers in those sites
+are removed and the gaps are filled again after routing, so no other cell
+moves. Each new flop takes the clock net of its neighbour (``stage_write`` in
+the configuration, ``snap_code`` in the output stage) and joins the nearest
+of the chains that hold 1416 flops, between two rising-edge flops. Every
+link of a chain inverts, so an inverter after the new flop keeps the value
+and polarity that reach the next flop, and the chains end with 1417 flops
+each. Only the nets whose pins changed lose their wires and are routed
+again, and the stage fails if the route leaves a marker. Hold on the new
+paths is repaired only if the routed design falls under 4 ps.
+
+``make bypass-timing``, ``bypass-figures``, ``bypass-clock``,
+``bypass-scan-shift``, ``bypass-gds`` and ``bypass-equivalence`` check the
+result, as the kit update's targets do. ``bypass-figures`` fails on a new
+clock sink other than the two new flops.

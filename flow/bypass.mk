@@ -102,3 +102,15 @@ bypass-bench: $(BYPASS_SRC)/patched
 	DESIGN=eco/bypass/design.json EXTRA=signoff/remosaic_bypass.toml BENCH_DIR=$(BYPASS)/bench scripts/run_bench.sh verilator
 bypass-xcheck: $(BYPASS_SRC)/patched
 	BENCH_DIR=$(BYPASS)/bench BENCH_RTL="$(BYPASS_RTL)" scripts/xcheck
+
+# Hand-off views of the bypass block, built and read back like the others
+VIEWS_BYPASS ?= build/views_bypass
+VIEW_BYPASS_VARIABLES = VIEW_LAYOUT=$(BYPASS_ECO) VIEW_STAGE=bypass_eco VIEW_GDS=$(BYPASS_ECO)/remosaic.gds \
+	VIEW_RULES=$(VIEW_ECO_RULES) VIEWS=$(VIEWS_BYPASS) VIEWS_TEST=$(VIEWS_BYPASS)_test
+
+.PHONY: views-bypass views-bypass-selftest
+
+views-bypass:
+	$(MAKE) views $(VIEW_BYPASS_VARIABLES)
+views-bypass-selftest:
+	$(MAKE) views-selftest $(VIEW_BYPASS_VARIABLES)

@@ -55,6 +55,22 @@ step views-eco make -j 4 views-eco
 step views-selftest make views-selftest
 step views-eco-selftest make views-eco-selftest
 
+# Bypass mode of release 1.1: the patched copy's bench, its ECO on the ECO'd layout, the own
+# checks on that layout, and its views
+bypass_connections() {
+    CONNECTIONS_DEF=build/bypass/eco/bypass_eco.def openroad -exit -no_splash scripts/check_connections.tcl
+}
+step bypass-bench make bypass-bench bypass-xcheck
+step bypass-eco make bypass-eco bypass-gds bypass-synth
+step bypass-timing make bypass-timing
+step bypass-figures make bypass-figures
+step bypass-clock make bypass-clock
+step bypass-connections bypass_connections
+step bypass-scan-shift make bypass-scan-shift
+step bypass-equivalence make bypass-equivalence
+step views-bypass make -j 4 views-bypass
+step views-bypass-selftest make views-bypass-selftest
+
 # The SRAM macros' sign-off models, with the specification's power alone
 step macro-models make macro-models macro-models-selftest
 
@@ -64,13 +80,16 @@ step macro-models make macro-models macro-models-selftest
 # holding 17.4 GB (runs/release_1_0_1.rst).
 signoff run signoff/remosaic.toml "$@" > build/full/signoff.log 2>&1
 signoff run signoff/remosaic_eco.toml "$@" > build/full/signoff_eco.log 2>&1
+signoff run signoff/remosaic_bypass.toml "$@" > build/full/signoff_bypass.log 2>&1
 tail -n 40 build/full/signoff.log
 tail -n 40 build/full/signoff_eco.log
+tail -n 40 build/full/signoff_bypass.log
 verdict=$(tail -n 1 build/full/signoff.log)
 verdict_eco=$(tail -n 1 build/full/signoff_eco.log)
+verdict_bypass=$(tail -n 1 build/full/signoff_bypass.log)
 
-echo "own checks: $passed passed, $failed failed; sign-off: $verdict; ECO sign-off: $verdict_eco"
+echo "own checks: $passed passed, $failed failed; sign-off: $verdict; ECO sign-off: $verdict_eco; bypass sign-off: $verdict_bypass"
 signed() {
     case $1 in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) true ;; *) false ;; esac
 }
-[ "$failed" -eq 0 ] && signed "$verdict" && signed "$verdict_eco"
+[ "$failed" -eq 0 ] && signed "$verdict" && signed "$verdict_eco" && signed "$verdict_bypass"
