@@ -10,7 +10,7 @@ layout = "build/bypass/eco"
 start = "build/eco"
 update = "build/kit_update"
 
-# The patched RTL resynthesised, as equivalence takes it after a functional change
+# The released synthesis with the bypass patch, as equivalence takes it after a functional change
 [files]
 synth = "build/bypass/synth/remosaic.v"
 def = "$layout/bypass_eco.def"
@@ -32,13 +32,13 @@ name = "FF"
 role = "fast"
 rcx = "$update/rcx_patterns_update.rules"
 
-# The ECO adds cells into free sites and moves none. The fillers that stood there are removed,
-# and the two new flops join existing leaf clock nets.
+# The ECO adds cells into free sites and moves none (the check does not count the fillers that
+# gave way), and the two new flops join existing leaf clock nets.
 [frozen]
 start = "$start/kit_eco.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-except = ["FILLER_*", "u_config.cfg_bypass$_DFF_P_", "u_axis_out.snap_bypass$_DFF_P_"]
-reason = "bypass-mode ECO on the ECO'd final layout: fillers give way to the new cells, and the MODE register and the status snapshot bit are new sinks of their neighbours' leaf nets"
+except = ["u_config.cfg_bypass$_DFF_P_", "u_axis_out.snap_bypass$_DFF_P_"]
+reason = "bypass-mode ECO on the ECO'd final layout: the MODE register and the status snapshot bit are new sinks of their neighbours' leaf nets"
 
 # The released runs and the bypass runs that the twelve of the design description leave out
 [[extra_bench]]
