@@ -26,6 +26,9 @@ step() {
 signoff_partial() {
     signoff run signoff/remosaic.toml "$@" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PARTIAL'
 }
+signoff_bypass_partial() {
+    signoff run signoff/remosaic_bypass.toml "$@" | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PARTIAL'
+}
 
 # Reference model and generated cases
 step model python3 model/test_model.py
@@ -52,6 +55,16 @@ step equivalence make equivalence LAST_DB=build/flow/14_final.odb
 # Kit-update ECO on the final layout, with its banned and changed instance counts
 step kit-eco make kit-update kit-eco
 step eco-figures make kit-eco-figures
+
+# Bypass mode of release 1.1: the patched copy's design and bench, its four-state reset check,
+# the ECO on the ECO'd layout with its counts and timing, and last, sign-off's proofs of the
+# bypass netlist against the patched synthesis and the patched RTL
+step bypass-src make bypass-src bypass-synth
+step bypass-rtl signoff_bypass_partial --only design,bench --out build/ci/signoff_bypass
+step bypass-xcheck make bypass-xcheck
+step bypass-eco make bypass-eco
+step bypass-figures make bypass-figures bypass-timing
+step bypass-proof signoff_bypass_partial --only equiv,rtl --out build/ci/signoff_bypass_proof
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
