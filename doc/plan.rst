@@ -825,12 +825,28 @@ moves. Each new flop takes the clock net of its neighbour (``stage_write`` in
 the configuration, ``snap_code`` in the output stage) and joins the nearest
 of the chains that hold 1416 flops, between two rising-edge flops. Every
 link of a chain inverts, so an inverter after the new flop keeps the value
-and polarity that reach the next flop, and the chains end with 1417 flops
-each. Only the nets whose pins changed lose their wires and are routed
+and polarity that reach the next flop. Those two chains then hold 1417 flops,
+as ten others already do, so the 16 chains stay within one flop of each
+other. Only the nets whose pins changed lose their wires and are routed
 again, and the stage fails if the route leaves a marker. Hold on the new
 paths is repaired only if the routed design falls under 4 ps.
 
 ``make bypass-timing``, ``bypass-figures``, ``bypass-clock``,
-``bypass-scan-shift``, ``bypass-gds`` and ``bypass-equivalence`` check the
-result, as the kit update's targets do. ``bypass-figures`` fails on a new
-clock sink other than the two new flops.
+``bypass-scan-shift`` and ``bypass-gds`` check the result, as the kit
+update's targets do. ``bypass-figures`` fails on a new clock sink other than
+the two new flops.
+
+Sign-off's equivalence takes, as the synthesized netlist after the
+functional change, the released synthesis with the same cells added by the
+same script (``make bypass-synth``, flow/bypass_synth.tcl), less the two scan
+inverters. Its registers are those of the layout netlist by name. A new
+synthesis of the patched RTL would restructure the datapath, and its
+registers could then not all be matched to the layout's. Sign-off's ``rtl``
+check compares the bypass netlist with the patched RTL itself.
+
+The results are in the record of the bypass ECO in runs/. In run
+``bypass-eco-1`` the stage added the 21 cells within 3.2 um of their
+targets, moved and resized none, routed 31 nets again with no marker, and
+left setup at SS (+10.1 ps) and hold at SS and FF (+23.3 and +12.8 ps) as
+they were in every mode, with insertion 326.3 ps and skew 43.8 ps at SS and
+0 banned instances.

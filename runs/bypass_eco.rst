@@ -1,0 +1,136 @@
+Bypass ECO on the ECO'd block (release 1.1)
+===========================================
+
+Release 1.1 adds bypass mode (the plan's "Bypass mode" section) to the ECO'd
+block as a functional ECO on its final database. The frozen block's RTL,
+bench and flow are unchanged: the RTL and bench changes are patches in
+eco/bypass, and the layout change is the scripted stage ``make bypass-eco``
+on ``build/eco/kit_eco.odb``. The plan's "Bypass ECO" section gives the cells
+and the method. This record gives what the runs showed.
+
+Runs
+----
+
+``bypass-eco-1`` is ``make bypass-synth bypass-eco bypass-timing
+bypass-figures bypass-clock bypass-scan-shift bypass-gds`` at commit 997a10b,
+on the ECO'd layout that ``make final kit-update kit-eco`` rebuilt from the
+committed sources in the same session (the same layout as the release runs of
+the ECO'd block). The synthesis copy took 1 s, the ECO 33 s, timing 14 s,
+figures 29 s, the clock reports 197 s, the scan shift 6 s and the GDS 25 s.
+
+The design's partial sign-off runs on the same layout, each with ``--only``
+and its own ``--out``:
+
+================================  =======  =====================================================
+Checks                            Result   Notes
+================================  =======  =====================================================
+``frozen`` (252 s)                PASS     7 of 7; the clock tree's two excepted changes are the
+                                           two new flops
+``equiv`` (66 s)                  PASS     6 of 6, against the released synthesis with the same
+                                           patch; compared with ``scan_en`` = 0
+``rtl`` (434 s)                   PASS     7 of 7, against the patched RTL; 1,023 of 76,935
+                                           compare points (``u_aggregate.group_sum_q`` and
+                                           others) rest on 20,000 random cycles, not on a proof
+================================  =======  =====================================================
+
+The ECO
+-------
+
+The stage places 21 cells and takes 86 fillers out of the sites that they
+take. Each cell lands within 3.2 um of the mean position of the placed cells
+on its nets (the fallback OR2, the farthest), and every other cell is within
+1.5 um. ``cfg_bypass`` joins chain 11 ahead of
+``u_candidates.cand_sample[10]``, 21.3 um from its neighbour, and
+``snap_bypass`` joins chain 13 ahead of ``u_feat_slot_5.line_end_next``,
+68.8 um from its neighbour. The wires of 31 nets were taken off and those
+nets routed again, and the route left 0 markers.
+
+Instances changed against the ECO'd layout, by ``make bypass-figures``
+(scripts/eco_changes.py, excerpt)::
+
+    banned instances left 0
+    instances changed 21 (of 116131 frozen, fillers left out)
+            21  added
+             0  removed
+             0  moved
+    added, by cell family
+             5  AND4
+             5  INV
+             3  OR2
+             2  NOR2
+             2  NAND2
+             2  SDFH
+             1  AND3
+             1  AO22
+    nets rewired 31, added 21, removed 0
+    pins changed 0 of 81
+    macros changed 0 of 42
+    clock tree cells 1143, changed 0; clock nets 1144, changed 0, gaining a listed new sink 2
+
+No cell was swapped, remapped or resized. The cells are LVT, with no xp33
+drive and no SLVT flop.
+
+Targets on the updated wires
+----------------------------
+
+The router's timer on the ECO's extracted and read-back SPEF, with the
+update's rules (``make bypass-timing``):
+
+=========  ============  ============  ============
+Mode       Setup at SS   Hold at SS    Hold at FF
+=========  ============  ============  ============
+``flow``   +10.1 ps      +23.3 ps      +12.8 ps
+``func``   +10.1 ps      +23.3 ps      +12.8 ps
+``shift``  +578.3 ps     +23.3 ps      +12.8 ps
+=========  ============  ============  ============
+
+The slack before and after the ECO is the same to 0.1 ps: the new paths are
+short and the worst paths do not pass the changed nets.
+
+================================  ==============================  ===================
+Target                            bypass-eco-1                    Limit
+================================  ==============================  ===================
+Clock insertion, skew at SS       326.3 ps, 43.8 ps               380 ps, 60 ps
+Clock insertion, skew at FF       218.6 ps, 37.2 ps               380 ps, 60 ps
+SLVT share                        24.87%                          at most 35%
+Utilization                       65.50%
+Cells (fillers left out)          110,876
+Banned instances                  0                               0
+Router markers                    0                               0
+Scan chains                       16 of 16 flush; 12 of 1,417     16, balanced
+                                  and 4 of 1,416 flops
+================================  ==============================  ===================
+
+The ECO'd layout had ten chains of 1,417 flops and six of 1,416, so the two
+new flops leave the chains within one flop of each other.
+
+The project's own proof
+-----------------------
+
+``make bypass-equivalence`` runs the project's equivalence script on the
+bypass netlist against the patched RTL, with the released synthesis's middle
+netlists as the guide, since the patched copy of the synthesis has none of
+its own. It found and joined the 651 clock-gate copies, as on the ECO'd
+block, but the proof gave no answer. Three jobs were run on the same inputs
+at four threads, beside other runs:
+
+======================================================  ==========================================
+Job                                                     Result
+======================================================  ==========================================
+As for the released blocks (guide: released synthesis)  exit 2 after 867 s: no relation between
+                                                        the registers found
+The same, with the reset pin named (4 cycles)           exit 2 after 701 s: search budget used up,
+                                                        no relation found
+The same as the first, with no guide                    exit 2 after 753 s: search budget used up,
+                                                        no relation found
+======================================================  ==========================================
+
+The released blocks' proofs pass in about a minute with the same job, so the
+guide is what the proof rests on, and the guide describes the unpatched
+design. A guide for the patched design would need middle netlists that keep
+the released structure with the patch in them, and none was written. This is a
+listed weakness: the project's own proof of the bypass netlist is open, and
+make signoff and CI do not run it. The bypass netlist is compared by
+sign-off's ``equiv`` check, against the released synthesis with the same
+patch, and by its ``rtl`` check, against the patched RTL, where 1,023 compare
+points rest on random cycles rather than a proof.
