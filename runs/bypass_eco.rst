@@ -104,6 +104,35 @@ Scan chains                       16 of 16 flush; 12 of 1,417     16, balanced
 The ECO'd layout had ten chains of 1,417 flops and six of 1,416, so the two
 new flops leave the chains within one flop of each other.
 
+Bench on the patched copy
+-------------------------
+
+``make bypass-bench`` ran the 23 runs of the bypass block's design description
+and extra runs on the patched RTL in Verilator, in 3.0 s together, and all
+passed: the 12 released runs, unchanged, and 11 bypass runs. Each bypass run
+checks every sample against the model's expected stream and against the input
+at the same line and column, and bit 11 of every status packet. Throughput and latency in both modes, from the runs'
+own lines:
+
+==================================  ========  ==========================  ========================
+Run                                 Cycles    Samples per kcycle          Largest latency
+==================================  ========  ==========================  ========================
+``test=workload,figures`` (normal)  91,174    1000                        28 (65,536 checked)
+``test=bypass_full`` (bypass)       91,174    1000 (same cycle count)     28 (65,536 checked)
+``bypass_stall`` runs (3)           4,450 to  --                          29 to 31
+                                    5,468
+``bypass_modes`` with stalls        13,978    --                          30
+==================================  ========  ==========================  ========================
+
+In the runs with link stalls, in either mode, the bench checks the latency of
+every sample whose window an input sample completes. A sample of a frame's
+flush (those that leave after the frame's last input) is counted but not
+checked once the link has stalled after that last input, because the flush's
+reference counts cycles from the frame's end whether or not the link took
+data: 462 to 2,100 samples a run (``unchecked`` in the runs' lines). This
+holds for the released runs with stalls too, and is a listed weakness of the
+bench.
+
 The project's own proof
 -----------------------
 

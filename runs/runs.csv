@@ -29,3 +29,5 @@ record-1.0.1,2026-12-25,1d1806a,signoff,43.8,0,3.5,,0,108255,,"signoff run signo
 record-eco-1.0.1,2026-12-25,1d1806a,signoff,12.4,0,12.5,,0,110855,,"signoff run signoff/remosaic_eco.toml --record on the kit-eco output of the same layout beside record-1.0.1: SIGNOFF PASS with 29 checks passing (frozen: 0 changes); power 143.8 mW (macros 105.6) for 239.1; IR VDD 1.07% VSS 1.42% (9.0 mV) for 2.15/2.68%; setup and hold unchanged; power_mw renewed (macro_power.rst)"
 release-1.0.1-a1,2026-12-25,cdfa957,signoff,43.8,0,3.5,,0,108255,,"make signoff SIGNOFF_ARGS=--release from a clean clone (7541 s, exit 2): 20 of 20 own checks passing (views of both blocks with the self-standing SDC read back within 0.000 ps, both self-tests); frozen block SIGNOFF PASS with 29 checks under the release bars, record 18 of 18 within 2% of record-1.0.1; power 142.2 mW; IR 1.42% (release_1_0_1.rst)"
 release-1.0.1-a1-eco,2026-12-25,cdfa957,signoff,,,,,,110855,,"same make call: the ECO'd block's whole sign-off run beside the frozen one was stopped by the kernel for want of memory after 27 checks passed (last ir and macros; routing goals record and verdict not reached); no release; make signoff runs the two runs one after the other again (release_1_0_1.rst)"
+bypass-eco-1,2026-12-25,997a10b,eco,10.1,0,12.8,,0,110876,,"make bypass-synth bypass-eco bypass-timing bypass-figures bypass-clock bypass-scan-shift bypass-gds on the ECO'd layout rebuilt from the committed sources: 21 cells added (2 SDFH), 0 moved/removed/resized, 86 fillers out, 31 nets rerouted, 0 markers, 0 banned; setup SS +10.1 (shift +578.3), hold SS +23.3 FF +12.8 in every mode; insertion/skew SS 326.3/43.8 FF 218.6/37.2; SLVT 24.87%; 16 chains flush; signoff --only frozen 7/7, equiv 6/6, rtl 7/7 PASS (bypass_eco.rst)"
+ci-1.1,2026-12-25,59b2a3e,ci,,,,,,,,".ci/run on a clean clone with a whole sign-off run beside it: 21 of 21 steps passed in 2023 s, the bypass block's ECO, figures, bench and sign-off's equiv and rtl checks (450 s) included"

@@ -198,8 +198,14 @@ final slack against signoff/pending, the final layout's connections (no
 unrouted signal net, no loose supply pin), the scan shift simulation, the
 layout figures, the floorplan and scan check, `signoff run --early` on the
 placed design, the equivalence check of the final netlist against the RTL,
-and the kit-update ECO with its banned and changed instance counts. It ends
-with a count of passed and failed steps, in about 26 minutes.
+the kit-update ECO with its banned and changed instance counts, and for the
+bypass block of release 1.1 the patched copy's design and bench runs
+(`signoff run signoff/remosaic_bypass.toml --only design,bench`), its
+four-state reset check, the bypass ECO with its change counts and timing, and
+sign-off's `equiv` and `rtl` checks of its netlist. It ends with a count of
+passed and failed steps. On a clean clone of 59b2a3e, with a whole sign-off
+run of another block beside it, it passed 21 of 21 steps in 33.7 minutes,
+7.5 of them in the bypass block's proofs (run `ci-1.1`).
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
@@ -212,6 +218,9 @@ The flow is driven by make, one database and DEF a stage under build/flow/:
     make kit-update     # the update's banned cells and wire rules, from the installed kit
     make kit-eco kit-eco-gds kit-eco-figures kit-eco-clock kit-eco-scan-shift
     make views views-eco  # hand-off views of the frozen and the ECO'd block
+    make bypass-src bypass-bench bypass-xcheck    # release 1.1: patched RTL and bench copies
+    make bypass-eco bypass-gds bypass-synth bypass-timing bypass-figures bypass-clock bypass-scan-shift
+    make views-bypass views-bypass-selftest
     make signoff        # all of the above from the committed sources, and both whole sign-off runs
 
 `make signoff` runs scripts/full_signoff.sh: the layout, the project's own
@@ -219,8 +228,11 @@ checks (router markers and slack, connections, floorplan and scan targets,
 layout figures, feed points of the drop run, four-state reset check, scan
 shift simulation, equivalence of the final netlist), then the ECO and its own
 checks, the views of both blocks with their read-back and its self-test, the
-SRAM macros' sign-off models, and last `signoff run signoff/remosaic.toml`
-and `signoff run signoff/remosaic_eco.toml`, one after the other.
+the bypass block's bench, ECO, own checks and views, the SRAM macros'
+sign-off models, and last `signoff run signoff/remosaic.toml`,
+`signoff run signoff/remosaic_eco.toml` and
+`signoff run signoff/remosaic_bypass.toml`, one after the other. Two whole
+runs side by side do not fit in the machine's 47 GB (runs/release_1_0_1.rst).
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv, and
 `make signoff SIGNOFF_ARGS=--release` applies the release bars to both runs,
 as release 1.0 did. A stage reruns
@@ -231,8 +243,10 @@ cache folder outside the checkout.
 
 - `signoff`, the machine's sign-off command, configured in
   signoff/remosaic.toml for the frozen block and signoff/remosaic_eco.toml
-  for the ECO'd block (the update's extraction rules and a frozen table). Both
-  read the SRAM macros' timing from copies of the kit's views without their
+  for the ECO'd block (the update's extraction rules and a frozen table), and
+  signoff/remosaic_bypass.toml for the bypass block of release 1.1 (the
+  patched RTL and bench copies, the update's rules and a frozen table on the
+  ECO'd layout). All three read the SRAM macros' timing from copies of the kit's views without their
   placeholder power, which `make macro-models` writes into build/
   (scripts/macro_models.py), so that each macro's power is the specification's
   `macro_mw` alone. The locked limits are in
