@@ -1,23 +1,56 @@
 Release 1.0.1: make signoff from a clean clone, with --release on both blocks
 =============================================================================
 
-``make signoff SIGNOFF_ARGS=--release`` ran once on a clean clone of commit cdfa957, with build/
-linked to an empty cache folder, from 2026-12-25 12:55:10 UTC. scripts/full_signoff.sh passes the
-argument to both whole sign-off runs, so the one make call made both release runs:
+Release 1.0.1 is made from commit a18f987 (run ``release-1.0.1``, below). A first attempt from
+commit cdfa957 (run ``release-1.0.1-a1``) did not make it, and is kept at the end of this record.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran once on a clean clone of commit a18f987, with
+build/ linked to an empty cache folder, from 2026-12-25 17:27:27 to 20:38:06 UTC (3 h 10.7 min),
+and ended with exit 0. scripts/full_signoff.sh passes the argument to both whole sign-off runs,
+so the one make call made:
 
 1. the frozen block from synthesis to GDS and the project's own checks on it;
 2. the kit-update ECO on that final database and the own checks on the ECO'd layout;
 3. the hand-off views of both blocks, their read-back and its self-test, and the SRAM macros'
    sign-off models;
-4. ``signoff run signoff/remosaic.toml --release`` and
-   ``signoff run signoff/remosaic_eco.toml --release``, side by side.
+4. ``signoff run signoff/remosaic.toml --release`` and then
+   ``signoff run signoff/remosaic_eco.toml --release``, one after the other.
 
-This first attempt (run ``release-1.0.1-a1``) did not make the release. All 20 own checks passed,
-and the frozen block's run passed under the release bars. The ECO'd block's run was stopped by
-the kernel's out-of-memory killer at 14:52:44 UTC, 81.8 minutes in, and so gave no verdict. The
-make call ended with exit 2 after 7,541 s. Release 1.0.1 therefore still has to be made.
-scripts/full_signoff.sh now runs the two sign-off runs one after the other, as release 1.0 did,
-and the next attempt runs from a clean clone of the commit that carries that change.
+The script's last line::
+
+    own checks: 20 passed, 0 failed; sign-off: SIGNOFF PASS remosaic: 29 passed; not applicable:
+    frozen, antenna, rebuilt, levels, faults; ECO sign-off: SIGNOFF PASS remosaic-eco: 30 passed;
+    not applicable: antenna, rebuilt, levels, faults
+
+Own checks, each with its time: flow 438 s, route 0 s, connections 37 s, floorplan 9 s,
+figures 19 s, power-sources 1 s, xcheck 0 s, scan-shift 7 s, equivalence 82 s, kit-eco 327 s,
+eco-figures 34 s, eco-clock 201 s, eco-connections 38 s, eco-scan-shift 7 s, eco-equivalence
+67 s, views 309 s, views-eco 308 s, views-selftest 104 s, views-eco-selftest 104 s and
+macro-models 1 s, all passing. Both views read back in 13 checks, and the hand-off SDC's worst
+port slacks lie within 0.000 ps of the block's constraints at every mode and corner in both.
+
+================================  =============================  =============================
+Figure (sign-off, release bars)   Frozen block                   ECO'd block
+================================  =============================  =============================
+Verdict                           SIGNOFF PASS, 29 checks        SIGNOFF PASS, 30 checks
+Run time                          80.0 min (18:02 to 19:22)      75.6 min (19:22 to 20:38)
+Record check                      18 of 18 within 2%             18 of 18 within 2%
+Setup at SS / TT / FF (func)      +43.8 / +77.1 / +94.9 ps       +12.4 / +63.0 / +81.2 ps
+Hold at FF, func / shift          +12.3 / +3.45 ps               +12.5 / +12.5 ps
+Mean clock arrival, skew (SS)     296.1 ps, 36.2 ps              307.3 ps, 38.2 ps
+Clock slew                        53.5 ps                        55.0 ps
+Power at SS, workload             142.2 mW (macros 105.5 mW)     143.8 mW (macros 105.6 mW)
+Static drop, VDD / VSS            1.07% / 1.42% (8.95 mV)        1.07% / 1.42% (8.97 mV)
+Frozen check                      not applicable                 0 changes to outline, pins,
+                                                                 pin order, ports, clock tree
+================================  =============================  =============================
+
+The frozen final DEF is the same file as in release 1.0 and ``final-k8-6`` (md5 51228809), and
+the ECO'd final DEF is the same file (md5 84988244) as the one that make rebuilt from the same
+sources in the working tree that day. The GDS files are 309.4 MB and 314.5 MB.
 
 What changed against release 1.0
 ---------------------------------
@@ -45,8 +78,19 @@ from those DEFs. Two builds of the frozen GDS on this day, one in this run and o
 tree, differ in 1,758 bytes, all of them in the date fields of the library and structure headers.
 Setup and hold are those of release 1.0 at every mode and corner that it recorded.
 
-Own checks
-----------
+First attempt (release-1.0.1-a1)
+--------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran once on a clean clone of commit cdfa957, with build/
+linked to an empty cache folder, from 2026-12-25 12:55:10 UTC, with the two sign-off runs side
+by side. All 20 own checks passed, and the frozen block's run passed under the release bars. The
+ECO'd block's run was stopped by the kernel's out-of-memory killer at 14:52:44 UTC, 81.8
+minutes in, and so gave no verdict. The make call ended with exit 2 after 7,541 s. After it,
+scripts/full_signoff.sh ran the two sign-off runs one after the other again (commit 8d0de47),
+and the release run above was made from a clean clone of the commit after that.
+
+Own checks of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each step with its time, and the closing lines that the script printed from its log, shortened::
 
@@ -105,8 +149,8 @@ Each step with its time, and the closing lines that the script printed from its 
           macro models: both damaged inputs refused
     own checks: 20 passed, 0 failed
 
-Sign-off
---------
+Sign-off in the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both runs started at 13:30:58 UTC, side by side.
 
@@ -125,6 +169,9 @@ Both runs started at 13:30:58 UTC, side by side.
 Hand-off views
 --------------
 
+The release run built both blocks' views again, each read back in 13 checks, with the hand-off
+SDC's worst port slacks within 0.000 ps of the block's constraints, and both self-tests passed;
+its sizes and slacks were not compared with the first attempt's. From the first attempt:
 ``make views`` and ``make views-eco`` built the views of both blocks in the same call, each read
 back in 13 checks, and both self-tests passed on seven damaged copies each. The worst port slacks
 from the hand-off SDC in a plain OpenSTA session equal those of the block's constraints on the
@@ -186,7 +233,8 @@ stays open in the README.
 Not run
 -------
 
-The ECO'd block's routing, goals and record checks and its verdict, as said above. The runs drew
+In the first attempt, the ECO'd block's routing, goals and record checks and its verdict, as
+said above; the release run made them. The runs drew
 the default mutants and drc windows; no other ``--seed`` was run. CI (.ci/run) was not run in full on this commit before the record was
 written: its first five steps (model, cases, macro models, the sign-off run of the RTL with its
 mutants, and the four-state check) passed on a clean clone of cdfa957, and the flow steps are

@@ -31,3 +31,5 @@ release-1.0.1-a1,2026-12-25,cdfa957,signoff,43.8,0,3.5,,0,108255,,"make signoff 
 release-1.0.1-a1-eco,2026-12-25,cdfa957,signoff,,,,,,110855,,"same make call: the ECO'd block's whole sign-off run beside the frozen one was stopped by the kernel for want of memory after 27 checks passed (last ir and macros; routing goals record and verdict not reached); no release; make signoff runs the two runs one after the other again (release_1_0_1.rst)"
 bypass-eco-1,2026-12-25,997a10b,eco,10.1,0,12.8,,0,110876,,"make bypass-synth bypass-eco bypass-timing bypass-figures bypass-clock bypass-scan-shift bypass-gds on the ECO'd layout rebuilt from the committed sources: 21 cells added (2 SDFH), 0 moved/removed/resized, 86 fillers out, 31 nets rerouted, 0 markers, 0 banned; setup SS +10.1 (shift +578.3), hold SS +23.3 FF +12.8 in every mode; insertion/skew SS 326.3/43.8 FF 218.6/37.2; SLVT 24.87%; 16 chains flush; signoff --only frozen 7/7, equiv 6/6, rtl 7/7 PASS (bypass_eco.rst)"
 ci-1.1,2026-12-25,59b2a3e,ci,,,,,,,,".ci/run on a clean clone with a whole sign-off run beside it: 21 of 21 steps passed in 2023 s, the bypass block's ECO, figures, bench and sign-off's equiv and rtl checks (450 s) included"
+release-1.0.1,2026-12-25,a18f987,signoff,43.8,0,3.5,,0,108255,,"make signoff SIGNOFF_ARGS=--release from a clean clone (17:27:27 to 20:38:06 UTC, 3 h 10.7 min, exit 0): 20 of 20 own checks passing (views of both blocks read back in 13 checks, SDC within 0.000 ps, both self-tests); frozen block SIGNOFF PASS with 29 checks under the release bars in 80.0 min, record 18 of 18 within 2%; power 142.2 mW (macros 105.5); IR VDD 1.07% VSS 1.42% (8.95 mV); same final DEF as final-k8-6 (release_1_0_1.rst)"
+release-1.0.1-eco,2026-12-25,a18f987,signoff,12.4,0,12.5,,0,110855,,"same make call, after the frozen block's run: the ECO'd block's whole run under the release bars SIGNOFF PASS with 30 checks in 75.6 min (frozen: 0 changes; record 18 of 18 within 2%); power 143.8 mW (macros 105.6); IR VDD 1.07% VSS 1.42% (8.97 mV); clock arrival 307.3 ps skew 38.2 ps (release_1_0_1.rst)"

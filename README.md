@@ -11,13 +11,14 @@ per sample.
 
 ![Layout of the remosaic level](doc/layout.png)
 
-Release 1.0 is made from commit b57a8eb, and every figure below comes from
+Release 1.0.1 is made from commit a18f987, and every figure below comes from
 it unless a row names another run. `make signoff SIGNOFF_ARGS=--release` on a
 clean clone of that commit rebuilt the frozen block from synthesis to GDS,
-applied the late kit update to it by ECO, ran the project's 17 own checks on
-both blocks, built and read back the hand-off views of both, and ran both whole
-sign-off runs under the release bars, in 3 h 19 min (run `release-1.0`,
-runs/release_1_0.rst):
+applied the late kit update to it by ECO, ran the project's 20 own checks on
+both blocks, built and read back the hand-off views of both, wrote the SRAM
+macros' sign-off models, and ran both whole sign-off runs under the release
+bars, one after the other, in 3 h 10.7 min (run `release-1.0.1`,
+runs/release_1_0_1.rst):
 
 - the frozen block, signoff/remosaic.toml: `SIGNOFF PASS`, 29 checks passing,
   in both modes at SS, TT and FF;
@@ -25,23 +26,25 @@ runs/release_1_0.rst):
   rules at every corner and the frozen outline, pins, pin order, ports and
   clock tree held: `SIGNOFF PASS`, 30 checks passing.
 
-Both blocks are **signed off**, nothing is open in signoff/pending, and the
-figures of both runs lie within 2% of those recorded in runs/signoff.csv. The
-SRAM views are typical-only abstracts, so timing through the macros, power
-and drop are estimates.
+Both blocks are **signed off**, and the figures of both runs lie within 2% of
+those recorded in runs/signoff.csv. Against release 1.0 (commit b57a8eb,
+runs/release_1_0.rst), release 1.0.1 changes no layout, netlist or GDS. It
+counts each SRAM macro's power once, as the specification's figure, where
+release 1.0 added the kit's placeholder power to it (runs/macro_power.rst), so
+power at SS falls from 237.5 to 142.2 mW and the worst drop from 2.67% to
+1.42%. It writes a hand-off SDC that stands alone, and gives both blocks'
+power in the integration notes. The SRAM views are typical-only abstracts, so
+timing through the macros, power and drop are estimates.
 
-Release 1.0.1 is under way and not yet made. It changes no layout, netlist or
-GDS. It counts each SRAM macro's power once, as the specification's figure,
-where release 1.0 added the kit's placeholder power to it (runs/macro_power.rst),
-writes a hand-off SDC that stands alone, and gives both blocks' power in the
-integration notes. The record was renewed by two whole sign-off runs on the
-built layouts, `record-1.0.1` and `record-eco-1.0.1`, which both passed. The
-power and drop rows below come from them. A first `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of cdfa957 passed all 20 own
-checks and the frozen block's run (`SIGNOFF PASS`, 29 checks). The ECO'd
-block's run beside it was stopped by the kernel for want of memory, so that
-attempt is no release (runs/release_1_0_1.rst). make signoff now runs the two
-sign-off runs one after the other again.
+Release 1.1 is under way and not yet made. It adds bypass mode, which passes
+the input mosaic to the output unchanged (`MODE` at 0x004, doc/interface.rst),
+to the ECO'd block as a functional ECO on its final database: the RTL and
+bench changes are patches in eco/bypass that make applies to copies, and
+`make bypass-eco` adds 21 cells to the ECO'd layout by script
+(runs/bypass_eco.rst). The bypass block is signed off by
+signoff/remosaic_bypass.toml. The release itself, one `make signoff
+SIGNOFF_ARGS=--release` from a clean clone in which all three blocks pass,
+has not been run.
 
 ## RTL freeze
 
@@ -60,7 +63,7 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 
 ## Targets and results
 
-| Target | Limit | Frozen block, `release-1.0` | ECO'd block, `release-1.0` |
+| Target | Limit | Frozen block, `release-1.0.1` | ECO'd block, `release-1.0.1` |
 |---|---|---|---|
 | Core clock, setup at SS | 714 ps | +43.8 ps (+77.1 TT, +94.9 FF) | +12.4 ps (+63.0 TT, +81.2 FF) |
 | Hold at FF | 0 ps | +3.5 ps (shift), +12.3 ps (func) | +12.5 ps (both modes) |
@@ -68,8 +71,8 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 | Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | the same |
 | Clock insertion (clock script) | at most 380 ps | 314.7 ps at SS, 211.4 ps at FF | 326.4 ps at SS, 218.6 ps at FF |
 | Clock skew (clock script) | at most 60 ps | 42.5 ps at SS, 36.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF |
-| Static IR drop (`record-1.0.1`, `record-eco-1.0.1`) | at most 3% per rail | 1.42% (8.9 mV) on VSS, 1.07% on VDD | 1.42% (9.0 mV) on VSS, 1.07% on VDD |
-| Power at SS, workload (the same runs) | no limit | 142.2 mW (SRAM macros 105.5 mW) | 143.8 mW (SRAM macros 105.6 mW) |
+| Static IR drop | at most 3% per rail | 1.42% (8.95 mV) on VSS, 1.07% on VDD | 1.42% (8.97 mV) on VSS, 1.07% on VDD |
+| Power at SS, workload | no limit | 142.2 mW (SRAM macros 105.5 mW) | 143.8 mW (SRAM macros 105.6 mW) |
 | SLVT share | at most 35% | 24.72% | 24.88% |
 | Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0 |
 | Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 |
@@ -147,6 +150,10 @@ Closed:
 - signoff/pending is empty.
 - Release 1.0: `make signoff` with `--release` on both configurations, from
   a clean clone (runs/release_1_0.rst).
+- Release 1.0.1: each SRAM macro's power counted once, the hand-off SDC
+  standing alone, both blocks' power in the integration notes, and one
+  `make signoff SIGNOFF_ARGS=--release` from a clean clone in which both
+  blocks pass (runs/release_1_0_1.rst).
 
 Open:
 
@@ -156,8 +163,6 @@ Open:
 - The clock wires of the eight outer feature macros run 64 um over a raw
   group's corner, and their route depends on congestion there
   (runs/frozen_closure.rst).
-- Release 1.0.1: one `make signoff SIGNOFF_ARGS=--release` from a clean
-  clone in which both blocks pass (runs/release_1_0_1.rst).
 - Hold in the shift mode at FF is +3.45 ps in the frozen block, from
   `scan_in[10]` to the scan input of a register behind a clock gate
   (`u_window.g_column[2].column_entries[212]`).
