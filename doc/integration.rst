@@ -313,6 +313,68 @@ Models, SPEF and insertion table      build/views           build/views_eco
 The parent should balance its tree to the ECO'd block's table when it takes
 that block, since its clock arrives some 8 ps later at SS.
 
+Bypass block (release 1.1)
+--------------------------
+
+Release 1.1 hands over a third block, the ECO'd block with bypass mode added
+by a functional ECO on its final database (the plan's "Bypass ECO" section,
+runs/bypass_eco.rst). It is signed off by ``signoff/remosaic_bypass.toml``,
+and ``make views-bypass`` builds its views into build/views_bypass, read back
+like the others. What differs from the ECO'd block of release 1.0:
+
+- Function: the configuration register ``MODE`` at 0x004, bit 0 ``BYPASS``,
+  reset 0, passes the input mosaic to the output unchanged with the normal
+  mode's geometry and cycle timing, and status beat 0 gains bit 11 (0x0800),
+  the mode of the frame that it reports (the interface description, "Bypass
+  mode"). Addresses that the register map does not list are reserved and are
+  written as 0, so a stream for release 1.0 that wrote an odd value to 0x004
+  would select bypass mode here.
+- Cells: 21 added (two scan flops, 17 gates and two scan-link inverters), in
+  free sites, with no cell moved, removed or resized and 31 nets routed
+  again. Outline, pins, pin order, ports, macro placement and the clock tree's
+  cells are those of the ECO'd block, so the abstract and the pin order are
+  the same files.
+- Scan: chains 11 and 13 each gain one flop and now hold 1,417, so the chains
+  hold 1,416 or 1,417 flops (22,668 in all).
+- Timing, clock insertion and skew: unchanged from the ECO'd block to
+  0.1 ps in the ECO's own reports (run ``bypass-eco-1``); the figures that
+  the parent uses are those of the views in build/views_bypass.
+
+``make views-bypass`` (run ``bypass-eco-1``'s layout) built the views and
+read them back in 13 checks, and ``make views-bypass-selftest`` passed. The
+clock insertion table (``remosaic_clock.csv``) is the ECO'd block's to the
+last digit at every mode and corner. The two new flops move the mean
+rising-edge arrival in mode ``func`` at SS by 0.004 ps (301.671 for
+301.675 ps), and the hand-off SDC then names another reference register, the
+nearest to that mean (``u_similarity.pair_high[5][2]`` for
+``u_window.g_column[0].column_entries[101]``). The worst port slacks on the
+views move by up to 1.2 ps against the ECO'd block's (input setup in mode
+``func`` at SS: +9.1 ps for +8.0 ps), more than the mean moved; why was not
+looked into. The hand-off SDC gives the block's own constraints' figures to
+0.000 ps, as in the other blocks.
+
+The bypass block's whole sign-off run, ``signoff-bypass-1``, passed (29
+checks), with the update's extraction rules at every corner and the ECO'd
+block's outline, pins, pin order, ports, placement and clock tree held:
+
+====================================  ==========================================
+Item                                  Bypass block (``signoff-bypass-1``)
+====================================  ==========================================
+Setup slack at SS                     +14.1 ps (ECO'd block +12.4 ps)
+Hold slack at FF                      +12.5 ps in both modes
+Mean clock arrival, skew at SS        307.3 ps, 38.2 ps
+Power at SS, workload                 143.8 mW: SRAM macros 105.6 mW, sequential
+                                      19.6 mW, clock network 7.5 mW,
+                                      combinational 11.0 mW; leakage 2.0 mW
+Average current, VDD and VSS          228.2 mA
+Static drop, VDD / VSS                1.07% / 1.42% (8.97 mV)
+Models, SPEF and insertion table      build/views_bypass
+====================================  ==========================================
+
+Power, current and drop are the ECO'd block's to 0.1 mW and 0.01%, so the
+parent's drop allowance above holds for this block too. Setup at SS differs
+because the input ports' budgets count from another reference register.
+
 Typical-only SRAM models
 ------------------------
 

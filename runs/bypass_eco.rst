@@ -33,6 +33,59 @@ Checks                            Result   Notes
                                            others) rest on 20,000 random cycles, not on a proof
 ================================  =======  =====================================================
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/remosaic_bypass.toml --record`` (run ``signoff-bypass-1``) ran on the
+same layout from 2026-12-25 20:44:40 UTC, alone on the machine, at the working tree of commit
+f453256 (the bypass configuration, flow and patches as in 997a10b), and ended in 4,177 s
+(69.6 min) with::
+
+    SIGNOFF PASS remosaic-bypass: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check was not applicable because ``--record`` wrote the block's 16 figures to
+runs/signoff.csv for the first time. Figures from the run's report:
+
+====================================  ================================================
+Figure                                signoff-bypass-1
+====================================  ================================================
+Setup at SS / TT / FF (func)          +14.1 / +63.0 / +81.2 ps
+Setup at SS (shift)                   +577.9 ps
+Hold at SS / TT / FF (func)           +24.4 / +19.6 / +12.5 ps
+Hold at SS / TT / FF (shift)          +24.4 / +19.6 / +12.5 ps
+Mean clock arrival, skew (SS)         307.3 ps, 38.2 ps; clock slew 55.0 ps
+Power at SS, workload                 143.8 mW (SRAM macros 105.6 mW)
+Static drop, VDD / VSS                1.07% (6.77 mV) / 1.42% (8.97 mV)
+Frozen, against the ECO'd layout      outline, pins, pin order, ports, placement and
+                                      clock tree: 0 changes; the two new flops are
+                                      the clock tree's excepted changes
+Changes counted by the frozen check   cells_added 21, cells_removed 0,
+                                      cells_moved 0, cells_resized 0,
+                                      nets_rerouted 56
+Equivalence                           equiv 6 of 6, rtl 7 of 7 (1,023 of 76,935
+                                      compare points on random cycles; 64 random
+                                      runs of 20,000 cycles, 0 differences)
+Bench                                 16 of 16; 91,174 cycles, 1000 samples per
+                                      kcycle, latency 28 in the workload
+Coverage                              99.6% lines, 99.1% branches
+Mutants                               90% of 30, 95% of 20 control
+Placed cells, registers               110,876, 22,668
+Router violations                     0
+====================================  ================================================
+
+Setup at SS is 1.7 ps better than the ECO'd block's +12.4 ps in ``release-1.0.1``: that path
+starts at an input port, whose budget counts from the mean clock arrival at the rising-edge
+registers, and the reference register that the constraints choose is another one here. Every
+other slack is the ECO'd block's to 0.1 ps, apart from hold at SS (+24.4 for +28.1 ps). The
+frozen check counts 56 nets rerouted where the project's script counts 31 rewired and 21 added.
+The two counts were not reconciled net by net.
+
+The default draw of mutants put none into the new logic (no mutant names ``cfg_bypass``,
+``snap_bypass`` or the ``MODE`` decode), and no other ``--seed`` was run. The four survivors are
+those of the released block. The bypass logic is tested by the bench's bypass runs, which
+check every bypass sample against the input at the same line and column and bit 11 of every
+status packet.
+
 The ECO
 -------
 

@@ -37,14 +37,18 @@ power in the integration notes. The SRAM views are typical-only abstracts, so
 timing through the macros, power and drop are estimates.
 
 Release 1.1 is under way and not yet made. It adds bypass mode, which passes
-the input mosaic to the output unchanged (`MODE` at 0x004, doc/interface.rst),
-to the ECO'd block as a functional ECO on its final database: the RTL and
-bench changes are patches in eco/bypass that make applies to copies, and
-`make bypass-eco` adds 21 cells to the ECO'd layout by script
-(runs/bypass_eco.rst). The bypass block is signed off by
-signoff/remosaic_bypass.toml. The release itself, one `make signoff
-SIGNOFF_ARGS=--release` from a clean clone in which all three blocks pass,
-has not been run.
+the input mosaic to the output unchanged (`MODE` at 0x004,
+[doc/interface.rst](doc/interface.rst)), to the ECO'd block as a functional
+ECO on its final database. The RTL and bench changes are patches in
+eco/bypass that make applies to copies, and `make bypass-eco` adds 21 cells
+to the ECO'd layout by script, moving, removing and resizing none
+(runs/bypass_eco.rst). The bypass block's whole run,
+`signoff run signoff/remosaic_bypass.toml --record` on the layout that make
+rebuilt from commit 997a10b's sources (run `signoff-bypass-1`), gave
+`SIGNOFF PASS remosaic-bypass: 29 passed`, with the ECO'd block's outline,
+pins, pin order, ports, placement and clock tree held and 0 banned
+instances. The release itself, one `make signoff SIGNOFF_ARGS=--release` from
+a clean clone in which all three blocks pass, has not been run.
 
 ## RTL freeze
 
@@ -63,33 +67,41 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 
 ## Targets and results
 
-| Target | Limit | Frozen block, `release-1.0.1` | ECO'd block, `release-1.0.1` |
-|---|---|---|---|
-| Core clock, setup at SS | 714 ps | +43.8 ps (+77.1 TT, +94.9 FF) | +12.4 ps (+63.0 TT, +81.2 FF) |
-| Hold at FF | 0 ps | +3.5 ps (shift), +12.3 ps (func) | +12.5 ps (both modes) |
-| Throughput | 1000 samples per kcycle | 1000, bench `test=workload` | 1000, the same bench (netlist proved equal) |
-| Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | the same |
-| Clock insertion (clock script) | at most 380 ps | 314.7 ps at SS, 211.4 ps at FF | 326.4 ps at SS, 218.6 ps at FF |
-| Clock skew (clock script) | at most 60 ps | 42.5 ps at SS, 36.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF |
-| Static IR drop | at most 3% per rail | 1.42% (8.95 mV) on VSS, 1.07% on VDD | 1.42% (8.97 mV) on VSS, 1.07% on VDD |
-| Power at SS, workload | no limit | 142.2 mW (SRAM macros 105.5 mW) | 143.8 mW (SRAM macros 105.6 mW) |
-| SLVT share | at most 35% | 24.72% | 24.88% |
-| Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0 |
-| Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 |
-| Scan chains | 16, every flop | 16 of 16 flush | 16 of 16 flush |
-| Equivalence with the RTL | proved | final netlist, exit 0 (651 gate copies joined) | final netlist, exit 0 |
-| Cells | about 84,000 | 86,779 synthesized, 108,255 placed | 110,855 placed |
-| Starting utilization | 63% | 63.0% (65.3% final) | 65.5% |
-| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors | the same bench |
-| Coverage | 90% lines and branches | 99.6% and 99.1% | the same bench |
+| Target | Limit | Frozen block, `release-1.0.1` | ECO'd block, `release-1.0.1` | Bypass block (release 1.1), `signoff-bypass-1` |
+|---|---|---|---|---|
+| Core clock, setup at SS | 714 ps | +43.8 ps (+77.1 TT, +94.9 FF) | +12.4 ps (+63.0 TT, +81.2 FF) | +14.1 ps (+63.0 TT, +81.2 FF) |
+| Hold at FF | 0 ps | +3.5 ps (shift), +12.3 ps (func) | +12.5 ps (both modes) | +12.5 ps (both modes) |
+| Throughput | 1000 samples per kcycle | 1000, bench `test=workload` | 1000, the same bench (netlist proved equal) | 1000 in both modes, bench `test=workload` and `test=bypass_full` |
+| Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | the same | 28 in both modes, 31 at most under link stalls (`make bypass-bench`) |
+| Clock insertion (clock script) | at most 380 ps | 314.7 ps at SS, 211.4 ps at FF | 326.4 ps at SS, 218.6 ps at FF | 326.3 ps at SS, 218.6 ps at FF (`bypass-eco-1`) |
+| Clock skew (clock script) | at most 60 ps | 42.5 ps at SS, 36.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF (`bypass-eco-1`) |
+| Static IR drop | at most 3% per rail | 1.42% (8.95 mV) on VSS, 1.07% on VDD | 1.42% (8.97 mV) on VSS, 1.07% on VDD | 1.42% (8.97 mV) on VSS, 1.07% on VDD |
+| Power at SS, workload | no limit | 142.2 mW (SRAM macros 105.5 mW) | 143.8 mW (SRAM macros 105.6 mW) | 143.8 mW (SRAM macros 105.6 mW) |
+| SLVT share | at most 35% | 24.72% | 24.88% | 24.87% (`bypass-eco-1`) |
+| Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0 | 0 (`bypass-eco-1`) |
+| Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 | the same, router markers 0 |
+| Scan chains | 16, every flop | 16 of 16 flush | 16 of 16 flush | 16 of 16 flush (`bypass-eco-1`) |
+| Equivalence with the RTL | proved | final netlist, exit 0 (651 gate copies joined) | final netlist, exit 0 | sign-off's equiv and rtl pass; the project's own proof gives no answer (open) |
+| Cells | about 84,000 | 86,779 synthesized, 108,255 placed | 110,855 placed | 110,876 placed (21 added) |
+| Starting utilization | 63% | 63.0% (65.3% final) | 65.5% | 65.5% |
+| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors | the same bench | 90% and 95%, the same four survivors |
+| Coverage | 90% lines and branches | 99.6% and 99.1% | the same bench | 99.6% and 99.1% |
 
-Sign-off figures come from the two release runs, clock insertion and skew
-from the project's clock script in the same make call, and bench figures from
-sign-off's bench check. The release's layouts are the same as those of
+Sign-off figures come from the two release runs and, for the bypass block,
+from its whole run `signoff-bypass-1`, clock insertion and skew from the
+project's clock script in the same make call (for the bypass block in run
+`bypass-eco-1`), and bench figures from sign-off's bench check. The release's layouts are the same as those of
 `final-k8-6` (the same final DEF) and `kit-eco-k8-6` (the same counts and
 figures). Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of
 each in runs/. The closure of the frozen block (setup margin and insertion) is
 in runs/frozen_closure.rst, the ECO in runs/kit_eco.rst.
+
+The bypass ECO added 21 cells to the ECO'd layout (two scan flops, 17
+gates and two scan-link inverters) and removed, resized and moved none, by
+the project's `make bypass-figures` and by sign-off's frozen figures
+(`cells_added` 21, `cells_removed`, `cells_resized` and `cells_moved` 0).
+The project's script counts 31 nets rewired and 21 added, sign-off's
+`nets_rerouted` 56; the two counts were not reconciled.
 
 The ECO changed 32,321 of 113,531 instances (fillers left out), by
 `make kit-eco-figures`: 27,662 swapped to the next legal drive, 2,011
@@ -99,9 +111,11 @@ removed and 4,253 moved. Pins, macros and the clock tree did not change.
 ## Hand-off views
 
 `make views` builds the frozen block's views into build/views, and
-`make views-eco` the ECO'd block's into build/views_eco, each with a read-back
+`make views-eco` the ECO'd block's into build/views_eco (`make views-bypass`
+the bypass block's into build/views_bypass), each with a read-back
 against its DEF (13 checks), and `make views-selftest views-eco-selftest`
-damages one view at a time and passes only when the read-back fails on each.
+damages one view at a time and passes only when the read-back fails on each
+(`make views-bypass-selftest` likewise).
 They are built, never committed, and build/views/MANIFEST lists them with
 their sizes. The frozen block's, from `release-1.0`, with the SDC from
 `release-1.0.1-a1` (the ECO'd block's are in runs/release_1_0.rst and
@@ -154,9 +168,28 @@ Closed:
   standing alone, both blocks' power in the integration notes, and one
   `make signoff SIGNOFF_ARGS=--release` from a clean clone in which both
   blocks pass (runs/release_1_0_1.rst).
+- Bypass mode (release 1.1): specification, model and cases, RTL and bench
+  patches with 11 bypass runs, the ECO on the ECO'd layout, its own checks
+  and views, and a whole sign-off run that passes (`signoff-bypass-1`,
+  runs/bypass_eco.rst), with the review's findings DR-18 to DR-21.
 
 Open:
 
+- Release 1.1: one `make signoff SIGNOFF_ARGS=--release` from a clean clone
+  in which all three blocks pass. The three whole
+  sign-off runs go one after the other, since two side by side do not fit
+  in memory, so make signoff should take about 4.5 hours (from the run times
+  of `release-1.0.1` and `signoff-bypass-1`).
+- The project's own equivalence proof of the bypass netlist against the
+  patched RTL gives no answer in three jobs (runs/bypass_eco.rst). Sign-off's
+  `equiv` (against the released synthesis with the same patch) and `rtl`
+  (against the patched RTL, with 1,023 compare points on random cycles)
+  checks pass, in CI and in the whole run.
+- In runs with link stalls, in either mode, the bench does not check the
+  latency of a frame's flush samples once the link has stalled after the
+  frame's last input: 462 to 2,100 samples a run (runs/bypass_eco.rst).
+- The default draw of mutants put none into the bypass logic, and no other
+  draw was run.
 - Four mutants survive the bench, within the bars (runs/signoff_k8_4.rst,
   runs/mutant_29.rst). Two change only `m_axis_tdata` while `m_axis_tvalid` is
   low, which the interface leaves open, and two cannot reach a port.
@@ -226,7 +259,7 @@ The flow is driven by make, one database and DEF a stage under build/flow/:
     make bypass-src bypass-bench bypass-xcheck    # release 1.1: patched RTL and bench copies
     make bypass-eco bypass-gds bypass-synth bypass-timing bypass-figures bypass-clock bypass-scan-shift
     make views-bypass views-bypass-selftest
-    make signoff        # all of the above from the committed sources, and both whole sign-off runs
+    make signoff        # all of the above from the committed sources, and the three whole sign-off runs
 
 `make signoff` runs scripts/full_signoff.sh: the layout, the project's own
 checks (router markers and slack, connections, floorplan and scan targets,
@@ -239,8 +272,8 @@ sign-off models, and last `signoff run signoff/remosaic.toml`,
 `signoff run signoff/remosaic_bypass.toml`, one after the other. Two whole
 runs side by side do not fit in the machine's 47 GB (runs/release_1_0_1.rst).
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv, and
-`make signoff SIGNOFF_ARGS=--release` applies the release bars to both runs,
-as release 1.0 did. A stage reruns
+`make signoff SIGNOFF_ARGS=--release` applies the release bars to every run,
+as releases 1.0 and 1.0.1 did. A stage reruns
 only when the content of its inputs changes. build/ is meant to be a link to a
 cache folder outside the checkout.
 
