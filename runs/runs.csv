@@ -34,3 +34,4 @@ ci-1.1,2026-12-25,59b2a3e,ci,,,,,,,,".ci/run on a clean clone with a whole sign-
 release-1.0.1,2026-12-25,a18f987,signoff,43.8,0,3.5,,0,108255,,"make signoff SIGNOFF_ARGS=--release from a clean clone (17:27:27 to 20:38:06 UTC, 3 h 10.7 min, exit 0): 20 of 20 own checks passing (views of both blocks read back in 13 checks, SDC within 0.000 ps, both self-tests); frozen block SIGNOFF PASS with 29 checks under the release bars in 80.0 min, record 18 of 18 within 2%; power 142.2 mW (macros 105.5); IR VDD 1.07% VSS 1.42% (8.95 mV); same final DEF as final-k8-6 (release_1_0_1.rst)"
 release-1.0.1-eco,2026-12-25,a18f987,signoff,12.4,0,12.5,,0,110855,,"same make call, after the frozen block's run: the ECO'd block's whole run under the release bars SIGNOFF PASS with 30 checks in 75.6 min (frozen: 0 changes; record 18 of 18 within 2%); power 143.8 mW (macros 105.6); IR VDD 1.07% VSS 1.42% (8.97 mV); clock arrival 307.3 ps skew 38.2 ps (release_1_0_1.rst)"
 signoff-bypass-1,2026-12-25,f453256,signoff,14.1,0,12.5,,0,110876,,"signoff run signoff/remosaic_bypass.toml --record on the bypass-eco-1 layout (the bypass sources as in 997a10b), alone, 4177 s: SIGNOFF PASS remosaic-bypass with 29 checks (record not applicable: first record, 16 figures written to runs/signoff.csv); frozen 0 changes to outline/pins/pin order/ports/placement/clock tree (2 excepted new sinks); cells_added 21 removed 0 moved 0 resized 0 nets_rerouted 56; equiv 6/6, rtl 7/7 (1023 points on random cycles); mutants 90/95%; coverage 99.6/99.1%; power 143.8 mW; IR 1.07/1.42% (bypass_eco.rst)"
+ci-1.2,2026-12-25,57d910b,ci,,,,,,,,".ci/run on a clean clone, alone on the machine: 21 of 21 steps passed in 1604 s (flow 418 s, kit-eco 254 s, sign-off's equiv and rtl on the bypass netlist 426 s)"

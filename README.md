@@ -241,9 +241,9 @@ bypass block of release 1.1 the patched copy's design and bench runs
 (`signoff run signoff/remosaic_bypass.toml --only design,bench`), its
 four-state reset check, the bypass ECO with its change counts and timing, and
 sign-off's `equiv` and `rtl` checks of its netlist. It ends with a count of
-passed and failed steps. On a clean clone of 59b2a3e, with a whole sign-off
-run of another block beside it, it passed 21 of 21 steps in 33.7 minutes,
-7.5 of them in the bypass block's proofs (run `ci-1.1`).
+passed and failed steps. On a clean clone of 57d910b, alone on the machine,
+it passed 21 of 21 steps in 26.7 minutes, 7.1 of them in the bypass block's
+proofs (run `ci-1.2`).
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
