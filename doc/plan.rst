@@ -379,7 +379,18 @@ that completes its window up to and including the cycle of its own transfer at
 (R + 3, min(C + 3, W - 1)). For a centre in the last three lines that sample
 is virtual sample j of the flush, counted from 0 in the order of the flush's
 input shifts, and its transfer cycle is taken as t_last + 1 + j, where t_last
-is the cycle in which the last sample of the frame was transferred.
+is the cycle in which the last sample of the frame was transferred, or, if
+later, the cycle in which the frame's output sample C places earlier was
+transferred. The engine makes the flush's shifts one a cycle while it has
+credits (below), so with the link layer stalled in the flush a virtual sample
+comes no earlier than that. Counted from t_last + 1 + j alone, samples
+after such a stall read 33 to 35 cycles in the nine runs with stalls before
+each stopped at its error limit (run ``bypass-bench-flush-a`` in the record
+"Bypass ECO on the ECO'd block"), because the cycles that the flush
+waited for credits after the stall count as cycles with ``m_axis_tready``
+high. The second term is new in release 1.1, and only the bypass block's
+copy of the testbench checks it; the released bench leaves the flush samples
+after such a stall unchecked.
 
 Every output sample of a well-formed frame leaves with a latency of at most 32
 cycles. The samples whose window a pad sample completes, after a repair, are

@@ -1,6 +1,26 @@
 --- a/tb/remosaic_tb.sv
 +++ b/tb/remosaic_tb.sv
-@@ -141,6 +141,50 @@
+@@ -5,6 +5,7 @@
+ 
+     localparam int DEPTH = 1 << 17;
+     localparam int LATENCY_LIMIT = 32;
++    localparam int CREDITS = 28;
+     localparam int ERROR_LIMIT = 5;
+     localparam int POWER_UP_RESET = 4;
+     localparam int NEVER = 32'h3fff_ffff;
+@@ -127,6 +128,11 @@
+     int outputs_skipped = 0;
+     int ready_count = 0;
+     int ready_low_cycle = 0;
++    // Cycles with m_axis_tready high up to and including each cycle, so that a flush sample's latency is
++    // counted, as for any other sample, in those cycles from its virtual sample's transfer cycle
++    int ready_count_at [$];
++    // Transfer cycles of the output frame's samples, from its start-of-frame sample on
++    int frame_output_cycles [$];
+     int idle_output_cycles = 0;
+     int stall_left = 0;
+     int tail_left = -1;
+@@ -141,6 +147,50 @@
      longint samples_in = 0;
      longint sample_offer_cycles = 0;
  
@@ -51,7 +71,7 @@
      // Reporting
      task automatic report_error(input string message);
          if (finished)
-@@ -161,6 +205,8 @@
+@@ -161,6 +211,8 @@
                   cycle, beats_sent, beat_total, outputs_seen, expected_count - marker_total, outputs_skipped);
          $display("latency checked on %0d samples (largest %0d), unchecked on %0d, transfers in the first cycle after reset %0d",
                   latency_checked, latency_max, latency_unchecked, first_cycle_transfers);
@@ -60,7 +80,44 @@
          $display("FIGURE cycles %0d", cycle);
          if (figures && error_count == 0) begin
              if (sample_offer_cycles == 0 || latency_checked == 0) begin
-@@ -534,6 +580,227 @@
+@@ -500,14 +552,19 @@
+                 end
+             end
+             2'd1: begin
+-                // Flush references count from the frame's last sample, and only hold while the link layer kept up
++                // Virtual sample j of the flush is made in cycle t_last + 1 + j at the earliest, and not before the
++                // frame's sample C places earlier has left, since at most C samples are in flight. Its latency counts
++                // the cycles with m_axis_tready high after the later of the two.
++                completing = beat_cycle[source_beat] + 1 + int'(reference[31:0]);
++                if (frame_output_cycles.size() >= CREDITS && frame_output_cycles[frame_output_cycles.size() - CREDITS] > completing)
++                    completing = frame_output_cycles[frame_output_cycles.size() - CREDITS];
+                 if (beat_cycle[source_beat] < 0) begin
+                     report_error($sformatf("output beat %0d left before input beat %0d that ends its frame", expected_pointer, source_beat));
+-                end else if (ready_low_cycle > beat_cycle[source_beat]) begin
+-                    latency_unchecked++;
++                end else if (completing >= cycle) begin
++                    report_error($sformatf("output beat %0d left in cycle %0d, not after cycle %0d of flush shift %0d",
++                                           expected_pointer, cycle, completing, reference[31:0]));
+                 end else begin
+-                    completing = beat_cycle[source_beat] + 1 + int'(reference[31:0]);
+-                    latency = cycle - completing;
++                    latency = ready_count - ready_count_at[completing];
+                     latency_checked++;
+                     if (latency > latency_max)
+                         latency_max = latency;
+@@ -519,6 +576,11 @@
+             default:
+                 ;
+         endcase
++        if (m_axis_tuser[1] == 1'b0) begin
++            if (m_axis_tuser[0] == 1'b1)
++                frame_output_cycles.delete();
++            frame_output_cycles.push_back(cycle);
++        end
+         expected_pointer++;
+     endtask
+ 
+@@ -534,6 +596,227 @@
              report_error("reset applied, but exp.hex has no marker left");
      endtask
  
@@ -288,7 +345,17 @@
      // Scan and clock select, before the power-up reset of the run
      task automatic scan_pattern(input logic [15:0] pattern);
          int pulses;
-@@ -637,8 +904,12 @@
+@@ -627,6 +910,9 @@
+                 ready_count++;
+             else
+                 ready_low_cycle = cycle;
++            while (ready_count_at.size() < cycle)
++                ready_count_at.push_back(0);
++            ready_count_at.push_back(ready_count);
+ 
+             // Throughput over the frames' sample beats
+             if (s_axis_tvalid && !s_axis_tuser[1] && cycle > reset_rise + 5) begin
+@@ -637,8 +923,12 @@
  
              check_reset_window();
              check_output_protocol();
@@ -302,7 +369,7 @@
              if (m_transfer || !source_done)
                  idle_output_cycles = 0;
              else if (m_axis_tready === 1'b1)
-@@ -646,6 +917,7 @@
+@@ -646,6 +936,7 @@
              if (marker_pending && cycle >= reset_fall + 3) begin
                  marker_pending = 1'b0;
                  skip_to_marker();
