@@ -177,14 +177,66 @@ Run                                 Cycles    Samples per kcycle          Larges
 ``bypass_modes`` with stalls        13,978    --                          30
 ==================================  ========  ==========================  ========================
 
-In the runs with link stalls, in either mode, the bench checks the latency of
-every sample whose window an input sample completes. A sample of a frame's
-flush (those that leave after the frame's last input) is counted but not
-checked once the link has stalled after that last input, because the flush's
-reference counts cycles from the frame's end whether or not the link took
-data: 462 to 2,100 samples a run (``unchecked`` in the runs' lines). This
-holds for the released runs with stalls too, and is a listed weakness of the
-bench.
+In the runs with link stalls, in either mode, the bench as first patched
+checked the latency of every sample whose window an input sample completes. A
+sample of a frame's flush (those that leave after the frame's last input) was
+counted but not checked once the link had stalled after that last input,
+because the flush's reference counted cycles from the frame's end whether or
+not the link took data: 462 to 2,100 samples a run. The released bench keeps
+that gap, in its own runs with stalls, and it is a listed weakness of the
+released bench.
+
+Latency of the flush samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bypass copy of the bench now checks every flush sample too. Two forms of
+the reference were run, each with ``make bypass-bench`` on the patched RTL:
+
+* ``bypass-bench-flush-a``: virtual sample j of the flush taken at
+  t_last + 1 + j, as the plan then stated, with latency counted in cycles with
+  ``m_axis_tready`` high. Nine of the 23 runs failed, all those with stalls,
+  the released ones included: after a stall in the flush, samples read 33 to
+  35 cycles before each run stopped at its error limit. After the stall the
+  FIFO is full, each flush shift waits for the credit of a sample that leaves,
+  and the cycles from t_last + 1 + j to that shift count although the engine
+  could not make it sooner.
+* ``bypass-bench-flush``: the virtual sample taken at the later of
+  t_last + 1 + j and the transfer of the frame's output sample C = 28 places
+  earlier, since at most C samples are in flight (the plan's "Latency" and
+  "Credits" sections, which now state this). All 23 runs pass, with no sample
+  unchecked:
+
+==========================================================  ========  ========
+Runs                                                        Checked   Largest
+==========================================================  ========  ========
+``workload,figures`` and ``bypass_full``                    65,536    28
+``bypass_stall`` and ``stall``, periodic stalls (4)         2,560     29
+``bypass_stall,stall=30,seed=9``                            2,560     31
+``bypass_modes`` and ``random`` with gaps and stalls        6,144 /   30
+                                                            6,392
+``small_w`` and ``bypass_small_w`` with stalls              1,536     30
+the other 12 runs                                           1,494 to  28
+                                                            6,144
+==========================================================  ========  ========
+
+The check fails on a bad design: a hand-made mutant of the patched RTL whose
+flush shifts need 6 credits more (in flight below 22) failed 19 of 23 runs
+(the bench as first patched: 18), the stall run with ``stall_after=500`` at a
+flush sample of latency 36, where the bench as first patched failed that run
+later, on an input-completed sample. A weaker mutant, 3 credits more, makes the workload's frames 984
+cycles longer and its largest latency 30, and passes every run of both forms:
+the bench bounds each sample's latency, but not how long the flush takes. It
+is listed as a weakness.
+
+Sign-off's function checks were then run again on the bypass sources with
+this bench (run ``signoff-bypass-bench-2``: ``signoff run
+signoff/remosaic_bypass.toml --only design,bench,coverage,mutants,gatesim``
+with an output folder of its own, on commit 50b6111): SIGNOFF PARTIAL with
+all 5 checks passing. The bench's 16 runs pass; coverage 99.6% of lines and
+99.1% of branches; mutants 90% of all and 95% of control, with the same
+survivors as before; the gate simulations pass on the synthesized and the
+final netlist from three random starts and from all ones (598 s). The whole
+run ``signoff-bypass-1`` and release 1.1 used the bench as first patched.
 
 The project's own proof
 -----------------------

@@ -35,3 +35,6 @@ release-1.0.1,2026-12-25,a18f987,signoff,43.8,0,3.5,,0,108255,,"make signoff SIG
 release-1.0.1-eco,2026-12-25,a18f987,signoff,12.4,0,12.5,,0,110855,,"same make call, after the frozen block's run: the ECO'd block's whole run under the release bars SIGNOFF PASS with 30 checks in 75.6 min (frozen: 0 changes; record 18 of 18 within 2%); power 143.8 mW (macros 105.6); IR VDD 1.07% VSS 1.42% (8.97 mV); clock arrival 307.3 ps skew 38.2 ps (release_1_0_1.rst)"
 signoff-bypass-1,2026-12-25,f453256,signoff,14.1,0,12.5,,0,110876,,"signoff run signoff/remosaic_bypass.toml --record on the bypass-eco-1 layout (the bypass sources as in 997a10b), alone, 4177 s: SIGNOFF PASS remosaic-bypass with 29 checks (record not applicable: first record, 16 figures written to runs/signoff.csv); frozen 0 changes to outline/pins/pin order/ports/placement/clock tree (2 excepted new sinks); cells_added 21 removed 0 moved 0 resized 0 nets_rerouted 56; equiv 6/6, rtl 7/7 (1023 points on random cycles); mutants 90/95%; coverage 99.6/99.1%; power 143.8 mW; IR 1.07/1.42% (bypass_eco.rst)"
 ci-1.2,2026-12-25,57d910b,ci,,,,,,,,".ci/run on a clean clone, alone on the machine: 21 of 21 steps passed in 1604 s (flow 418 s, kit-eco 254 s, sign-off's equiv and rtl on the bypass netlist 426 s)"
+bypass-bench-flush-a,2026-12-25,ffe3fa7,bench,,,,,,,,"make bypass-bench with the flush samples' latency counted from t_last + 1 + j in cycles with m_axis_tready high (a trial form of the bypass bench, not committed): 14 of 23 runs pass; the 9 runs with link stalls fail at flush samples after a stall, 33 to 35 cycles before their error limit (bypass_eco.rst)"
+bypass-bench-flush,2026-12-25,50b6111,bench,,,,,,,,"make bypass-bench with every flush sample checked from the later of t_last + 1 + j and the transfer of the frame's sample 28 places earlier: 23 of 23 runs pass, 0 samples unchecked, largest latency 31 (bypass_stall stall=30 seed=9); a hand-made mutant with 6 credits fewer for the flush fails 19 of 23 runs, one with 3 fewer passes all (bypass_eco.rst)"
+signoff-bypass-bench-2,2026-12-25,50b6111,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants,gatesim with its own output folder, beside the release 1.1 run's build steps: SIGNOFF PARTIAL, 5 of 5 checks passing; coverage 99.6/99.1%; mutants 90/95% (same survivors); gatesim 24 of 24 items (bypass_eco.rst)"

@@ -185,9 +185,13 @@ Open:
   `equiv` (against the released synthesis with the same patch) and `rtl`
   (against the patched RTL, with 1,023 compare points on random cycles)
   checks pass, in CI and in the whole run.
-- In runs with link stalls, in either mode, the bench does not check the
-  latency of a frame's flush samples once the link has stalled after the
-  frame's last input: 462 to 2,100 samples a run (runs/bypass_eco.rst).
+- In runs with link stalls, the released bench does not check the latency of
+  a frame's flush samples once the link has stalled after the frame's last
+  input: 462 to 2,100 samples a run. The bypass block's copy of the bench
+  checks them all (largest 31, run `bypass-bench-flush`), against the plan's
+  latency definition as corrected for release 1.1 (runs/bypass_eco.rst).
+- The bench bounds each sample's latency but not how long the flush takes: a
+  hand-made mutant whose flush needs 3 credits more passes every run.
 - The default draw of mutants put none into the bypass logic, and no other
   draw was run.
 - Four mutants survive the bench, within the bars (runs/signoff_k8_4.rst,
