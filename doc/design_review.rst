@@ -33,7 +33,12 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
        as there are credits, which could exceed 32.
      - At most 28 samples in flight, a 25-cycle pipeline, and credits taken by
        the flush and drain shifts too. The worst latency is 31 cycles.
-     - ``test=stall`` checks every sample's latency against 32.
+     - ``test=stall`` checks against 32 the latency of every sample that an
+       input sample completes, and of the flush samples while the link kept
+       up after the frame's last input; the flush samples after a stall there
+       are not checked. The bypass block's copy of the bench (release 1.1)
+       checks every sample of its stall runs, largest 31 (run
+       ``bypass-bench-flush``).
    * - DR-3
      - serious
      - W = 24 with no blanking: word 0 of line r is read for line r+1 before
