@@ -6,6 +6,7 @@
 Exits 1 where a banned cell is left, or the outline, a pin, a macro or the clock tree changed.
 """
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -21,7 +22,7 @@ def unescape(name):
 
 def read_def(path):
     """Outline, pins, components (fillers left out) and the connections and use of every net."""
-    design = {"die": None, "pins": {}, "cells": {}, "nets": {}, "clock_nets": set()}
+    design = {"die": None, "pins": {}, "cells": {}, "nets": {}, "wires": {}, "clock_nets": set()}
     section = None
     statement = []
     try:
@@ -75,23 +76,29 @@ def read_component(design, text, path):
 
 def read_net_line(design, stripped, statement):
     """Nets are read line by line, since their wires make up most of the file: the connections stand
-    before the first '+', the use after it."""
+    before the first '+', the use and the wires after it. The wires are kept as a digest of their
+    segments in sorted order, since a router may write the same segments in another order."""
     if not statement:
         if not stripped.startswith("- "):
             return
-        statement.extend([unescape(stripped.split()[1]), [], False, None])
+        statement.extend([unescape(stripped.split()[1]), [], False, None, []])
         stripped = stripped[2:].split(None, 1)[1] if len(stripped.split()) > 2 else ""
-    name, pins, past_pins, use = statement
-    if not past_pins:
-        head, plus, _ = stripped.partition("+")
+    name, pins, past_pins, use, wires = statement
+    if past_pins:
+        wires.append(stripped)
+    else:
+        head, plus, tail = stripped.partition("+")
         pins.extend(f"{unescape(a)}/{unescape(b)}" for a, b in PAIR.findall(head))
         if plus:
             statement[2] = True
+            wires.append(plus + tail)
     found = re.search(r"\+ USE (\w+)", stripped)
     if found:
         statement[3] = found.group(1)
     if stripped.endswith(";"):
         design["nets"][name] = frozenset(pins)
+        segments = sorted(part.strip() for part in re.split(r"\bNEW\b|\+ ROUTED\b", " ".join(wires)) if part.strip())
+        design["wires"][name] = hashlib.blake2b("\n".join(segments).encode(), digest_size=16).digest()
         if statement[3] == "CLOCK":
             design["clock_nets"].add(name)
         statement.clear()
@@ -215,6 +222,16 @@ def main():
     new_nets = sum(1 for name in eco["nets"] if name not in frozen["nets"])
     gone_nets = sum(1 for name in frozen["nets"] if name not in eco["nets"])
     lines.append(f"nets rewired {rewired}, added {new_nets}, removed {gone_nets}")
+    # Nets whose wires differ, as the router left them: the rewired nets, nets that it rerouted with the
+    # same pins, and the added nets
+    rerouted_same = sorted(name for name in eco["nets"] if name in frozen["nets"] and frozen["nets"][name] == eco["nets"][name]
+                           and frozen["wires"][name] != eco["wires"][name])
+    rerouted_rewired = sum(1 for name in eco["nets"] if name in frozen["nets"] and frozen["nets"][name] != eco["nets"][name]
+                           and frozen["wires"][name] != eco["wires"][name])
+    lines.append(f"nets with other wires {rerouted_rewired + len(rerouted_same) + new_nets}: {rerouted_rewired} rewired, "
+                 f"{len(rerouted_same)} with the same pins, {new_nets} added")
+    if 0 < len(rerouted_same) <= 20:
+        lines.append("  with the same pins: " + " ".join(rerouted_same))
 
     # What the ECO must keep: outline, pins, macros and the clock tree
     if frozen["die"] != eco["die"]:
