@@ -77,8 +77,15 @@ Setup at SS is 1.7 ps better than the ECO'd block's +12.4 ps in ``release-1.0.1`
 starts at an input port, whose budget counts from the mean clock arrival at the rising-edge
 registers, and the reference register that the constraints choose is another one here. Every
 other slack is the ECO'd block's to 0.1 ps, apart from hold at SS (+24.4 for +28.1 ps). The
-frozen check counts 56 nets rerouted where the project's script counts 31 rewired and 21 added.
-The two counts were not reconciled net by net.
+frozen check counts 56 nets rerouted. The project's script
+(``scripts/eco_changes.py``, which now also compares each net's wire
+segments) counts 56 nets with other wires on the ``bypass-eco-1`` layout: the
+31 rewired nets, the 21 added nets, and 4 nets whose pins did not change but
+whose wires the router redrew beside the new ones (the clock leaf net
+``clknet_leaf_185__5106_``, ``net4904`` and two nets of ``u_raw_slot_5``).
+On the kit-update ECO the same script counts 47,798 nets with other wires
+(5,484 rewired, 39,714 with the same pins, 2,600 added) where the frozen
+check counted 46,379; that difference of 1,419 was not looked into.
 
 The default draw of mutants put none into the new logic (no mutant names ``cfg_bypass``,
 ``snap_bypass`` or the ``MODE`` decode), and no other ``--seed`` was run. The four survivors are

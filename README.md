@@ -100,8 +100,9 @@ The bypass ECO added 21 cells to the ECO'd layout (two scan flops, 17
 gates and two scan-link inverters) and removed, resized and moved none, by
 the project's `make bypass-figures` and by sign-off's frozen figures
 (`cells_added` 21, `cells_removed`, `cells_resized` and `cells_moved` 0).
-The project's script counts 31 nets rewired and 21 added, sign-off's
-`nets_rerouted` 56; the two counts were not reconciled.
+The project's script counts 56 nets with other wires (31 rewired, 21 added
+and 4 redrawn by the router with the same pins), as sign-off's
+`nets_rerouted` 56.
 
 The ECO changed 32,321 of 113,531 instances (fillers left out), by
 `make kit-eco-figures`: 27,662 swapped to the next legal drive, 2,011
