@@ -32,7 +32,8 @@ read_spef $spef
 # The model writer counts a driving cell on the clock port into every arc (about 25 ps on
 # this kit), so set_driving_cell is dropped. The parent's own drivers then time the ports.
 file mkdir $views/work
-set model_sdc $views/work/${mode}_model.sdc
+# One copy for each mode and corner, since the corners' sessions run side by side
+set model_sdc $views/work/${mode}_${corner}_model.sdc
 set input [open constraints/$mode.sdc]
 set output [open $model_sdc w]
 set dropped 0
