@@ -38,3 +38,4 @@ ci-1.2,2026-12-25,57d910b,ci,,,,,,,,".ci/run on a clean clone, alone on the mach
 bypass-bench-flush-a,2026-12-25,ffe3fa7,bench,,,,,,,,"make bypass-bench with the flush samples' latency counted from t_last + 1 + j in cycles with m_axis_tready high (a trial form of the bypass bench, not committed): 14 of 23 runs pass; the 9 runs with link stalls fail at flush samples after a stall, 33 to 35 cycles before their error limit (bypass_eco.rst)"
 bypass-bench-flush,2026-12-25,50b6111,bench,,,,,,,,"make bypass-bench with every flush sample checked from the later of t_last + 1 + j and the transfer of the frame's sample 28 places earlier: 23 of 23 runs pass, 0 samples unchecked, largest latency 31 (bypass_stall stall=30 seed=9); a hand-made mutant with 6 credits fewer for the flush fails 19 of 23 runs, one with 3 fewer passes all (bypass_eco.rst)"
 signoff-bypass-bench-2,2026-12-25,50b6111,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants,gatesim with its own output folder, beside the release 1.1 run's build steps: SIGNOFF PARTIAL, 5 of 5 checks passing; coverage 99.6/99.1%; mutants 90/95% (same survivors); gatesim 24 of 24 items (bypass_eco.rst)"
+mutants-bypass-2..13,2026-12-25,50b6111,mutants,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only mutants --seed N for N = 2 to 13, each with its own output folder: 12 of 12 draws pass (all 86.7 to 100%, control 90 to 100%); 2 mutants on lines the bypass patch adds, both caught; 38 survivors in the released logic (mutant_draws.rst)"

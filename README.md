@@ -193,8 +193,13 @@ Open:
   latency definition as corrected for release 1.1 (runs/bypass_eco.rst).
 - The bench bounds each sample's latency but not how long the flush takes: a
   hand-made mutant whose flush needs 3 credits more passes every run.
-- The default draw of mutants put none into the bypass logic, and no other
-  draw was run.
+- The default draw of mutants put none into the bypass logic. Twelve more
+  draws all pass the bars, catch both mutants that fell into the bypass
+  logic, and leave 38 survivors in the released logic that have no better
+  test yet (runs/mutant_draws.rst).
+- On the kit-update ECO the project's change report counts 47,798 nets with
+  other wires where sign-off's frozen figures count 46,379 rerouted; the
+  difference of 1,419 nets was not looked into. On the bypass ECO both give 56.
 - Four mutants survive the bench, within the bars (runs/signoff_k8_4.rst,
   runs/mutant_29.rst). Two change only `m_axis_tdata` while `m_axis_tvalid` is
   low, which the interface leaves open, and two cannot reach a port.
