@@ -552,6 +552,44 @@ def case_random():
     return stream
 
 
+def case_config_sweep():
+    """The config stream, a packet past 0xFFF, and every offset entry at every window place."""
+    rng = random.Random(1107)
+    stream = case_config()
+    width, height = 96, 9
+
+    # Addresses past 0xFFF write nothing, however far the packet runs. Its beats
+    # would change W, H, MODE and the offsets if the address wrapped to 0 after
+    # 0xFFF or after 0x1FFF.
+    values = [0x0070] * (4 + 0x1000)
+    values += [0x0064, 0x0008, 0x0003, 0x0002, 0x0001]
+    stream.packet(0xFFC, values)
+    stream.idle(STATUS_GAP)
+    stream.frame(noise_image(rng, width, height))
+    stream.idle(blanking(width))
+
+    # Entry k of phase p takes place (16f + p + 7k) mod 49 in frame f, so every entry
+    # visits all 49 places within four frames. With equal exponent entries every
+    # valid candidate has the same weight, so a lost candidate moves the output.
+    width, height = 96, 8
+    for sweep in range(4):
+        table = []
+        for phase in range(16):
+            entries = []
+            for k in range(CANDIDATES):
+                place = (16 * sweep + phase + 7 * k) % 49
+                entries.append(0x40 | ((place // 7) << 3) | (place % 7))
+            table.append(entries)
+        setup = realistic_setup(rng, width, height)
+        setup["exponents"] = [100] * 16
+        setup["offsets"] = table
+        setup_packet(stream, setup)
+        stream.idle(STATUS_GAP)
+        stream.frame(noise_image(rng, width, height))
+        stream.idle(blanking(width))
+    return stream
+
+
 # Bypass cases of release 1.1
 
 def case_bypass_full(mode=1):
@@ -796,6 +834,7 @@ CASES = {
     "edges": case_edges,
     "pause": case_pause,
     "random": case_random,
+    "config_sweep": case_config_sweep,
     "bypass_full": case_bypass_full,
     "bypass_small_w": case_bypass_small_w,
     "bypass_stall": case_bypass_stall,
