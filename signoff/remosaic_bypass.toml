@@ -45,6 +45,7 @@ reason = "bypass-mode ECO on the ECO'd final layout: the MODE register and the s
 top = "remosaic_tb"
 files = ["build/bypass/src/tb/remosaic_tb.sv"]
 plusargs = [
+    "+test=config",
     "+test=small_w",
     "+test=stall +stall_after=1000 +stall_cycles=10 +stall_every=700",
     "+test=malformed_lines",
@@ -54,6 +55,7 @@ plusargs = [
     "+test=bypass_small_w",
     "+test=bypass_stall +stall_after=1000 +stall_cycles=10 +stall_every=700",
     "+test=bypass_stall +stall=30 +seed=9",
+    "+test=bypass_malformed",
     "+test=bypass_modes",
     "+test=bypass_reset",
 ]

@@ -51,7 +51,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +figures",
-      "+test=config",
+      "+test=config_sweep",
       "+test=malformed_frames",
       "+test=reset_mid +reset_stall=8",
       "+test=random +gap=20 +stall=20 +seed=7",
@@ -59,7 +59,7 @@
       "+test=bypass_full",
       "+test=bypass_small_w +stall=30 +seed=5",
       "+test=bypass_stall +stall_after=500 +stall_cycles=80 +stall_every=400",
-      "+test=bypass_malformed",
+      "+test=bypass_malformed +stall_after=1179 +stall_cycles=500",
       "+test=bypass_modes +gap=20 +stall=20 +seed=11",
       "+test=bypass_reset +reset_stall=8"
     ]

@@ -20,7 +20,7 @@
      int idle_output_cycles = 0;
      int stall_left = 0;
      int tail_left = -1;
-@@ -141,6 +147,50 @@
+@@ -141,6 +147,61 @@
      longint samples_in = 0;
      longint sample_offer_cycles = 0;
  
@@ -68,19 +68,40 @@
 +    int bypass_samples_checked = 0;
 +    int status_bits_checked = 0;
 +
++    // Credits and the held input at s_axis, from the same tracking. A frame's output samples are counted as they
++    // stood at the end of the last two cycles, since a credit freed at m_axis may reach s_axis_tready a cycle late.
++    localparam int STEADY_LATENCY = 28;
++    int record_start [RECORDS];
++    int outputs_last_cycle = 0;
++    int outputs_cycle_before = 0;
++    int held_frame = -1;
++    int held_from = 0;
++    int credit_checks = 0;
++    int held_checks = 0;
++
      // Reporting
      task automatic report_error(input string message);
          if (finished)
-@@ -161,6 +211,8 @@
+@@ -161,6 +222,10 @@
                   cycle, beats_sent, beat_total, outputs_seen, expected_count - marker_total, outputs_skipped);
          $display("latency checked on %0d samples (largest %0d), unchecked on %0d, transfers in the first cycle after reset %0d",
                   latency_checked, latency_max, latency_unchecked, first_cycle_transfers);
 +        $display("bypass check: %0d of %0d frames in bypass, %0d of their samples and %0d status packets checked",
 +                 bypass_frames, records_opened, bypass_samples_checked, status_bits_checked);
++        $display("s_axis_tready checked against the credits in %0d cycles and held low after a frame end in %0d",
++                 credit_checks, held_checks);
          $display("FIGURE cycles %0d", cycle);
          if (figures && error_count == 0) begin
              if (sample_offer_cycles == 0 || latency_checked == 0) begin
-@@ -500,14 +552,19 @@
+@@ -493,6 +558,7 @@
+                 end else begin
+                     latency = ready_count - beat_ready_count[source_beat];
+                     latency_checked++;
++                    check_steady_latency(latency);
+                     if (latency > latency_max)
+                         latency_max = latency;
+                     if (latency > LATENCY_LIMIT)
+@@ -500,15 +566,21 @@
                  end
              end
              2'd1: begin
@@ -103,9 +124,11 @@
 -                    latency = cycle - completing;
 +                    latency = ready_count - ready_count_at[completing];
                      latency_checked++;
++                    check_steady_latency(latency);
                      if (latency > latency_max)
                          latency_max = latency;
-@@ -519,6 +576,11 @@
+                     if (latency > LATENCY_LIMIT)
+@@ -519,6 +591,11 @@
              default:
                  ;
          endcase
@@ -117,7 +140,7 @@
          expected_pointer++;
      endtask
  
-@@ -534,6 +596,227 @@
+@@ -534,6 +611,292 @@
              report_error("reset applied, but exp.hex has no marker left");
      endtask
  
@@ -177,6 +200,8 @@
 +            lines = input_row - 3;
 +        record_lines[record] = lines < 0 ? 0 : lines;
 +        input_active = 1'b0;
++        held_frame = records_opened - 1;
++        held_from = cycle + 2;
 +        request_status(REQUEST_FRAME, record_bypass[record]);
 +    endtask
 +
@@ -199,6 +224,7 @@
 +        record_height[record] = tracked_height;
 +        record_lines[record] = -1;
 +        record_outputs[record] = 0;
++        record_start[record] = cycle;
 +        for (int slot = 0; slot < RECORD_LINES; slot++)
 +            seen_row[record][slot] = -1;
 +        records_opened++;
@@ -340,12 +366,74 @@
 +        records_closed = records_opened;
 +        requests_answered = requests_made;
 +        status_beat = 0;
++        held_frame = -1;
++        outputs_last_cycle = 0;
++        outputs_cycle_before = 0;
++    endtask
++
++    // Output samples of the frame that s_axis is in, 0 while m_axis is still on an earlier frame
++    function automatic int input_frame_outputs();
++        if (records_opened == 0 || records_closed != records_opened - 1)
++            return 0;
++        return record_outputs[records_closed % RECORDS];
++    endfunction
++
++    // A sample of line 3 or later from column 5 on carries its own centre, and so do the samples before it in
++    // its line, so every earlier centre of the frame is in flight or has left. s_axis_tready is then high only
++    // while fewer than C are in flight, and high again at most a cycle after an output sample frees a credit.
++    task automatic check_credits();
++        int centre;
++        int in_flight;
++        if (s_axis_tvalid !== 1'b1 || s_axis_tuser !== 2'b00 || !input_active || input_discard || packet_open)
++            return;
++        if (input_row < 3 || input_column < 5 || reset_delay > 0 || reset_left > 0 || marker_pending || cycle <= reset_rise + 6)
++            return;
++        centre = (input_row - 3) * record_width[(records_opened - 1) % RECORDS] + input_column - 3;
++        in_flight = centre - outputs_last_cycle;
++        if (s_axis_tready === 1'b1 && in_flight >= CREDITS)
++            report_error($sformatf("s_axis_tready high with %0d samples in flight, at input sample (%0d, %0d)",
++                                   in_flight, input_row, input_column));
++        in_flight = centre - outputs_cycle_before;
++        if (s_axis_tready !== 1'b1 && in_flight < CREDITS)
++            report_error($sformatf("s_axis_tready low with %0d samples in flight, at input sample (%0d, %0d)",
++                                   in_flight, input_row, input_column));
++        credit_checks++;
++    endtask
++
++    // From the second cycle after a frame's last beat, or the beat that ends it early, s_axis_tready stays low
++    // through the padding, drain and flush until the frame's last output sample has left
++    task automatic check_held_input();
++        int record;
++        if (held_frame < 0 || cycle < held_from)
++            return;
++        record = held_frame % RECORDS;
++        if (record_lines[record] == 0 || records_closed > held_frame
++                || (records_closed == held_frame && record_outputs[record] >= record_lines[record] * record_width[record])) begin
++            held_frame = -1;
++            return;
++        end
++        if (reset_delay > 0 || reset_left > 0 || marker_pending)
++            return;
++        if (s_axis_tready !== 1'b0)
++            report_error($sformatf("s_axis_tready high after the end of a frame, %0d of its %0d output samples sent",
++                                   record_outputs[record], record_lines[record] * record_width[record]));
++        held_checks++;
++    endtask
++
++    // With m_axis_tready high since the frame began, the output FIFO stays empty, so a sample leaves D = 25
++    // cycles after its completing sample, or 28 after it at the end of a line
++    task automatic check_steady_latency(input int latency);
++        if (records_closed >= records_opened || ready_low_cycle >= record_start[records_closed % RECORDS])
++            return;
++        if (latency > STEADY_LATENCY)
++            report_error($sformatf("output beat %0d: latency %0d with the link layer ready since its frame began",
++                                   expected_pointer, latency));
 +    endtask
 +
      // Scan and clock select, before the power-up reset of the run
      task automatic scan_pattern(input logic [15:0] pattern);
          int pulses;
-@@ -627,6 +910,9 @@
+@@ -627,6 +990,9 @@
                  ready_count++;
              else
                  ready_low_cycle = cycle;
@@ -355,21 +443,25 @@
  
              // Throughput over the frames' sample beats
              if (s_axis_tvalid && !s_axis_tuser[1] && cycle > reset_rise + 5) begin
-@@ -637,8 +923,12 @@
+@@ -637,8 +1003,16 @@
  
              check_reset_window();
              check_output_protocol();
 -            if (m_transfer)
++            check_credits();
++            check_held_input();
 +            if (s_transfer)
 +                track_input_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
 +            if (m_transfer) begin
                  check_output_beat();
 +                check_bypass_output();
 +            end
++            outputs_cycle_before = outputs_last_cycle;
++            outputs_last_cycle = input_frame_outputs();
              if (m_transfer || !source_done)
                  idle_output_cycles = 0;
              else if (m_axis_tready === 1'b1)
-@@ -646,6 +936,7 @@
+@@ -646,6 +1020,7 @@
              if (marker_pending && cycle >= reset_fall + 3) begin
                  marker_pending = 1'b0;
                  skip_to_marker();
