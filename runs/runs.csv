@@ -39,3 +39,6 @@ bypass-bench-flush-a,2026-12-25,ffe3fa7,bench,,,,,,,,"make bypass-bench with the
 bypass-bench-flush,2026-12-25,50b6111,bench,,,,,,,,"make bypass-bench with every flush sample checked from the later of t_last + 1 + j and the transfer of the frame's sample 28 places earlier: 23 of 23 runs pass, 0 samples unchecked, largest latency 31 (bypass_stall stall=30 seed=9); a hand-made mutant with 6 credits fewer for the flush fails 19 of 23 runs, one with 3 fewer passes all (bypass_eco.rst)"
 signoff-bypass-bench-2,2026-12-25,50b6111,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants,gatesim with its own output folder, beside the release 1.1 run's build steps: SIGNOFF PARTIAL, 5 of 5 checks passing; coverage 99.6/99.1%; mutants 90/95% (same survivors); gatesim 24 of 24 items (bypass_eco.rst)"
 mutants-bypass-2..13,2026-12-25,50b6111,mutants,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only mutants --seed N for N = 2 to 13, each with its own output folder: 12 of 12 draws pass (all 86.7 to 100%, control 90 to 100%); 2 mutants on lines the bypass patch adds, both caught; 38 survivors in the released logic (mutant_draws.rst)"
+signoff-bypass-bench-3,2026-12-26,435bceb,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants,gatesim with its own output folder, at low priority beside the release 1.1 run: SIGNOFF PARTIAL, 5 of 5 checks passing with the bench's new credit, held-input and steady-latency checks and the runs config_sweep and stalled bypass_malformed; coverage 99.6/99.1%; mutants 90/95% (default draw); gatesim 24 of 24 items in 1328 s (mutant_draws.rst)"
+mutants-bypass-b2..b13,2026-12-26,435bceb,mutants,,,,,,,,"the same twelve draws (--seed 2 to 13, --only mutants, own output folders) with the bench's new checks and runs: 12 of 12 pass (all 86.7 to 100%, control 90 to 100%); the same mutants as the first draws; the six targeted survivors caught, no other verdict changed; 32 survivors left (mutant_draws.rst)"
+ci-1.3,2026-12-26,435bceb,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, at lower priority beside the release 1.1 run's frozen sign-off run: 21 of 21 steps passed in 1862 s"

@@ -170,7 +170,8 @@ Closed:
   `make signoff SIGNOFF_ARGS=--release` from a clean clone in which both
   blocks pass (runs/release_1_0_1.rst).
 - Bypass mode (release 1.1): specification, model and cases, RTL and bench
-  patches with 11 bypass runs, the ECO on the ECO'd layout, its own checks
+  patches with 13 runs of the bypass block's own (25 with the released
+  runs), the ECO on the ECO'd layout, its own checks
   and views, and a whole sign-off run that passes (`signoff-bypass-1`,
   runs/bypass_eco.rst), with the review's findings DR-18 to DR-21.
 
@@ -194,9 +195,14 @@ Open:
 - The bench bounds each sample's latency but not how long the flush takes: a
   hand-made mutant whose flush needs 3 credits more passes every run.
 - The default draw of mutants put none into the bypass logic. Twelve more
-  draws all pass the bars, catch both mutants that fell into the bypass
-  logic, and leave 38 survivors in the released logic that have no better
-  test yet (runs/mutant_draws.rst).
+  draws all pass the bars and catch both mutants that fell into the bypass
+  logic. Of their 38 survivors in the released logic, six now have a better
+  test in the bypass block's bench and six more in control logic are left
+  with a reason. The other 26 have no better test. Most of them are of the
+  kinds argued for the default draw (runs/mutant_draws.rst).
+- The bypass bench's credit check allows exactly one cycle for a freed
+  credit to reach `s_axis_tready`, as the RTL does. The specification gives
+  no such cycle count.
 - On the kit-update ECO the project's change report counts 47,798 nets with
   other wires where sign-off's frozen figures count 46,379 rerouted; the
   difference of 1,419 nets was not looked into. On the bypass ECO both give 56.
