@@ -243,7 +243,9 @@ all 5 checks passing. The bench's 16 runs pass; coverage 99.6% of lines and
 99.1% of branches; mutants 90% of all and 95% of control, with the same
 survivors as before; the gate simulations pass on the synthesized and the
 final netlist from three random starts and from all ones (598 s). The whole
-run ``signoff-bypass-1`` and release 1.1 used the bench as first patched.
+run ``signoff-bypass-1`` used the bench as first patched. After the release
+1.1 run had started, the bench gained three more checks and two runs, given
+with their runs in the record "Mutant draws of the bypass sources".
 
 The project's own proof
 -----------------------

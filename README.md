@@ -259,7 +259,8 @@ four-state reset check, the bypass ECO with its change counts and timing, and
 sign-off's `equiv` and `rtl` checks of its netlist. It ends with a count of
 passed and failed steps. On a clean clone of 57d910b, alone on the machine,
 it passed 21 of 21 steps in 26.7 minutes, 7.1 of them in the bypass block's
-proofs (run `ci-1.2`).
+proofs (run `ci-1.2`), and on 435bceb, beside a sign-off run, in 31 minutes
+(run `ci-1.3`).
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
