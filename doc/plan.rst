@@ -796,7 +796,7 @@ layout goes from 450.9 pF to 505.1 pF under the updated rules.
 
 On ``final-k8-6`` the update alone costs 25.9 ps of setup and the remaps 16.1 ps
 more before repair. The ECO ends with 10.1 ps, inside the 35 ps that the frozen
-design keeps. Sign-off has not been run on either ECO'd layout.
+design keeps. Sign-off of the ECO'd and bypass layouts is in the record "Release 1.1".
 
 Bypass ECO (release 1.1)
 ------------------------

@@ -42,3 +42,7 @@ mutants-bypass-2..13,2026-12-25,50b6111,mutants,,,,,,,,"signoff run signoff/remo
 signoff-bypass-bench-3,2026-12-26,435bceb,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants,gatesim with its own output folder, at low priority beside the release 1.1 run: SIGNOFF PARTIAL, 5 of 5 checks passing with the bench's new credit, held-input and steady-latency checks and the runs config_sweep and stalled bypass_malformed; coverage 99.6/99.1%; mutants 90/95% (default draw); gatesim 24 of 24 items in 1328 s (mutant_draws.rst)"
 mutants-bypass-b2..b13,2026-12-26,435bceb,mutants,,,,,,,,"the same twelve draws (--seed 2 to 13, --only mutants, own output folders) with the bench's new checks and runs: 12 of 12 pass (all 86.7 to 100%, control 90 to 100%); the same mutants as the first draws; the six targeted survivors caught, no other verdict changed; 32 survivors left (mutant_draws.rst)"
 ci-1.3,2026-12-26,435bceb,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, at lower priority beside the release 1.1 run's frozen sign-off run: 21 of 21 steps passed in 1862 s"
+release-1.1-a1,2026-12-25,ffe3fa7,signoff,,,,,,,,"make signoff SIGNOFF_ARGS=--release from a clean clone, started 22:58 UTC: flow and the frozen and ECO own checks passed; the views step failed after 33 s (no clock tree path in the FF model: the three corner sessions of a mode shared one model-constraint file); stopped at 23:21 UTC, fixed in 0500253 (release_1_1.rst)"
+release-1.1,2026-12-26,0500253,signoff,43.8,0,3.5,,0,108255,,"make signoff SIGNOFF_ARGS=--release from a clean clone (2026-12-25 23:32:39 to 2026-12-26 04:25:12 UTC, 4 h 52.5 min): 29 of 29 own checks passing in 57 min (views of three blocks read back in 13 checks each, SDC within 0.000 ps, self-tests, bypass bench, ECO and checks); frozen block SIGNOFF PASS with 29 checks under the release bars in 80.8 min, record 18 of 18; power 142.2 mW; IR 1.07/1.42%; same final DEF as release 1.0.1 (release_1_1.rst)"
+release-1.1-eco,2026-12-26,0500253,signoff,12.4,0,12.5,,0,110855,,"same make call: the ECO'd block's whole run under the release bars SIGNOFF PASS with 30 checks in 74.6 min (frozen 0 changes; record 18 of 18); power 143.8 mW; IR 1.07/1.42% (8.97 mV); same final DEF as release 1.0.1 (release_1_1.rst)"
+release-1.1-bypass,2026-12-26,0500253,signoff,14.1,0,12.5,,0,110876,,"same make call, last: the bypass block's whole run under the release bars SIGNOFF PASS with 30 checks in 79.9 min (frozen 0 changes to outline/pins/pin order/ports/placement/clock tree; cells_added 21, removed/resized/moved 0, nets_rerouted 56; record 18 of 18); coverage 99.4/98.8% by the design runs alone; mutants 90/95%; power 143.8 mW; IR 1.07/1.42%; same final DEF as bypass-eco-1 (release_1_1.rst)"

@@ -11,44 +11,37 @@ per sample.
 
 ![Layout of the remosaic level](doc/layout.png)
 
-Release 1.0.1 is made from commit a18f987, and every figure below comes from
+Release 1.1 is made from commit 0500253, and every figure below comes from
 it unless a row names another run. `make signoff SIGNOFF_ARGS=--release` on a
 clean clone of that commit rebuilt the frozen block from synthesis to GDS,
-applied the late kit update to it by ECO, ran the project's 20 own checks on
-both blocks, built and read back the hand-off views of both, wrote the SRAM
-macros' sign-off models, and ran both whole sign-off runs under the release
-bars, one after the other, in 3 h 10.7 min (run `release-1.0.1`,
-runs/release_1_0_1.rst):
+applied the late kit update to it by ECO, added bypass mode to the ECO'd block
+by a functional ECO, ran the project's 29 own checks on the three blocks,
+built and read back the hand-off views of all three, wrote the SRAM macros'
+sign-off models, and ran the three whole sign-off runs under the release bars,
+one after the other, in 4 h 52.5 min (run `release-1.1`, runs/release_1_1.rst):
 
 - the frozen block, signoff/remosaic.toml: `SIGNOFF PASS`, 29 checks passing,
   in both modes at SS, TT and FF;
 - the ECO'd block, signoff/remosaic_eco.toml, with the update's extraction
   rules at every corner and the frozen outline, pins, pin order, ports and
-  clock tree held: `SIGNOFF PASS`, 30 checks passing.
+  clock tree held: `SIGNOFF PASS`, 30 checks passing;
+- the bypass block, signoff/remosaic_bypass.toml, the ECO'd block with bypass
+  mode added, with the update's rules and the ECO'd block's outline, pins, pin
+  order, ports, placement and clock tree held: `SIGNOFF PASS`, 30
+  checks passing.
 
-Both blocks are **signed off**, and the figures of both runs lie within 2% of
-those recorded in runs/signoff.csv. Against release 1.0 (commit b57a8eb,
-runs/release_1_0.rst), release 1.0.1 changes no layout, netlist or GDS. It
-counts each SRAM macro's power once, as the specification's figure, where
-release 1.0 added the kit's placeholder power to it (runs/macro_power.rst), so
-power at SS falls from 237.5 to 142.2 mW and the worst drop from 2.67% to
-1.42%. It writes a hand-off SDC that stands alone, and gives both blocks'
-power in the integration notes. The SRAM views are typical-only abstracts, so
-timing through the macros, power and drop are estimates.
-
-Release 1.1 is under way and not yet made. It adds bypass mode, which passes
-the input mosaic to the output unchanged (`MODE` at 0x004,
-[doc/interface.rst](doc/interface.rst)), to the ECO'd block as a functional
-ECO on its final database. The RTL and bench changes are patches in
-eco/bypass that make applies to copies, and `make bypass-eco` adds 21 cells
-to the ECO'd layout by script, moving, removing and resizing none
-(runs/bypass_eco.rst). The bypass block's whole run,
-`signoff run signoff/remosaic_bypass.toml --record` on the layout that make
-rebuilt from commit 997a10b's sources (run `signoff-bypass-1`), gave
-`SIGNOFF PASS remosaic-bypass: 29 passed`, with the ECO'd block's outline,
-pins, pin order, ports, placement and clock tree held and 0 banned
-instances. The release itself, one `make signoff SIGNOFF_ARGS=--release` from
-a clean clone in which all three blocks pass, has not been run.
+All three blocks are **signed off**, and their figures lie within 2% of those
+recorded in runs/signoff.csv. Bypass mode passes the input mosaic to the
+output unchanged (`MODE` at 0x004, [doc/interface.rst](doc/interface.rst)),
+so that the sensor can be brought up without the learned weights. The RTL and
+bench changes are patches in eco/bypass that make applies to copies, and
+`make bypass-eco` adds 21 cells to the ECO'd layout by script, moving,
+removing and resizing none (runs/bypass_eco.rst). The frozen and ECO'd
+layouts, netlists and figures are those of release 1.0.1 (commit a18f987,
+runs/release_1_0_1.rst), which counts each SRAM macro's power once, as the
+specification's figure, and writes a hand-off SDC that stands alone. The SRAM
+views are typical-only abstracts, so timing through the macros, power and drop
+are estimates.
 
 ## RTL freeze
 
@@ -67,32 +60,31 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 
 ## Targets and results
 
-| Target | Limit | Frozen block, `release-1.0.1` | ECO'd block, `release-1.0.1` | Bypass block (release 1.1), `signoff-bypass-1` |
+| Target | Limit | Frozen block, `release-1.1` | ECO'd block, `release-1.1` | Bypass block, `release-1.1` |
 |---|---|---|---|---|
 | Core clock, setup at SS | 714 ps | +43.8 ps (+77.1 TT, +94.9 FF) | +12.4 ps (+63.0 TT, +81.2 FF) | +14.1 ps (+63.0 TT, +81.2 FF) |
 | Hold at FF | 0 ps | +3.5 ps (shift), +12.3 ps (func) | +12.5 ps (both modes) | +12.5 ps (both modes) |
 | Throughput | 1000 samples per kcycle | 1000, bench `test=workload` | 1000, the same bench (netlist proved equal) | 1000 in both modes, bench `test=workload` and `test=bypass_full` |
-| Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | the same | 28 in both modes, 31 at most under link stalls (`make bypass-bench`) |
-| Clock insertion (clock script) | at most 380 ps | 314.7 ps at SS, 211.4 ps at FF | 326.4 ps at SS, 218.6 ps at FF | 326.3 ps at SS, 218.6 ps at FF (`bypass-eco-1`) |
-| Clock skew (clock script) | at most 60 ps | 42.5 ps at SS, 36.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF (`bypass-eco-1`) |
+| Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | the same | 28 in both modes, 31 at most under link stalls with every flush sample checked (`make bypass-bench`) |
+| Clock insertion (clock script) | at most 380 ps | 314.7 ps at SS, 211.4 ps at FF | 326.4 ps at SS, 218.6 ps at FF | 326.3 ps at SS, 218.6 ps at FF |
+| Clock skew (clock script) | at most 60 ps | 42.5 ps at SS, 36.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF |
 | Static IR drop | at most 3% per rail | 1.42% (8.95 mV) on VSS, 1.07% on VDD | 1.42% (8.97 mV) on VSS, 1.07% on VDD | 1.42% (8.97 mV) on VSS, 1.07% on VDD |
 | Power at SS, workload | no limit | 142.2 mW (SRAM macros 105.5 mW) | 143.8 mW (SRAM macros 105.6 mW) | 143.8 mW (SRAM macros 105.6 mW) |
-| SLVT share | at most 35% | 24.72% | 24.88% | 24.87% (`bypass-eco-1`) |
-| Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0 | 0 (`bypass-eco-1`) |
+| SLVT share | at most 35% | 24.72% | 24.88% | 24.87% |
+| Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0 | 0 |
 | Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 | the same, router markers 0 |
-| Scan chains | 16, every flop | 16 of 16 flush | 16 of 16 flush | 16 of 16 flush (`bypass-eco-1`) |
+| Scan chains | 16, every flop | 16 of 16 flush | 16 of 16 flush | 16 of 16 flush |
 | Equivalence with the RTL | proved | final netlist, exit 0 (651 gate copies joined) | final netlist, exit 0 | sign-off's equiv and rtl pass; the project's own proof gives no answer (open) |
 | Cells | about 84,000 | 86,779 synthesized, 108,255 placed | 110,855 placed | 110,876 placed (21 added) |
 | Starting utilization | 63% | 63.0% (65.3% final) | 65.5% | 65.5% |
 | Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors | the same bench | 90% and 95%, the same four survivors |
-| Coverage | 90% lines and branches | 99.6% and 99.1% | the same bench | 99.6% and 99.1% |
+| Coverage | 90% lines and branches | 99.6% and 99.1% | the same bench | 99.4% and 98.8% (design runs alone, as counted at a release) |
 
-Sign-off figures come from the two release runs and, for the bypass block,
-from its whole run `signoff-bypass-1`, clock insertion and skew from the
-project's clock script in the same make call (for the bypass block in run
-`bypass-eco-1`), and bench figures from sign-off's bench check. The release's layouts are the same as those of
-`final-k8-6` (the same final DEF) and `kit-eco-k8-6` (the same counts and
-figures). Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of
+Sign-off figures come from the three runs of `release-1.1`, clock insertion
+and skew from the project's clock script in the same make call, and bench
+figures from sign-off's bench check. The release's layouts are the same as
+those of `final-k8-6` (the same final DEF), `kit-eco-k8-6` (the same counts
+and figures) and `bypass-eco-1` (the same final DEF). Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of
 each in runs/. The closure of the frozen block (setup margin and insertion) is
 in runs/frozen_closure.rst, the ECO in runs/kit_eco.rst.
 
@@ -169,6 +161,8 @@ Closed:
   standing alone, both blocks' power in the integration notes, and one
   `make signoff SIGNOFF_ARGS=--release` from a clean clone in which both
   blocks pass (runs/release_1_0_1.rst).
+- Release 1.1: the three blocks from one `make signoff
+  SIGNOFF_ARGS=--release` on a clean clone (runs/release_1_1.rst).
 - Bypass mode (release 1.1): specification, model and cases, RTL and bench
   patches with 13 runs of the bypass block's own (25 with the released
   runs), the ECO on the ECO'd layout, its own checks
@@ -177,11 +171,6 @@ Closed:
 
 Open:
 
-- Release 1.1: one `make signoff SIGNOFF_ARGS=--release` from a clean clone
-  in which all three blocks pass. The three whole
-  sign-off runs go one after the other, since two side by side do not fit
-  in memory, so make signoff should take about 4.5 hours (from the run times
-  of `release-1.0.1` and `signoff-bypass-1`).
 - The project's own equivalence proof of the bypass netlist against the
   patched RTL gives no answer in three jobs (runs/bypass_eco.rst). Sign-off's
   `equiv` (against the released synthesis with the same patch) and `rtl`
