@@ -83,9 +83,10 @@ segments) counts 56 nets with other wires on the ``bypass-eco-1`` layout: the
 31 rewired nets, the 21 added nets, and 4 nets whose pins did not change but
 whose wires the router redrew beside the new ones (the clock leaf net
 ``clknet_leaf_185__5106_``, ``net4904`` and two nets of ``u_raw_slot_5``).
-On the kit-update ECO the same script counts 47,798 nets with other wires
+On the kit-update ECO the script first counted 47,798 nets with other wires
 (5,484 rewired, 39,714 with the same pins, 2,600 added) where the frozen
-check counted 46,379; that difference of 1,419 was not looked into.
+check counted 46,379. The record "Kit-update ECO" gives the cause of that
+difference of 1,419 and the fix, after which both count 46,379.
 
 The default draw of mutants put none into the new logic (no mutant names ``cfg_bypass``,
 ``snap_bypass`` or the ``MODE`` decode), and no other ``--seed`` was run. The four survivors are

@@ -112,3 +112,29 @@ Sign-off's frozen figures count the swaps and remaps among resized cells: 2,600 
 removed, 29,719 resized, 4,253 moved and 46,379 nets rerouted, against the frozen layout.
 ``--record`` wrote the ECO'd block's figures into runs/signoff.csv under ``remosaic-eco``.
 
+
+Nets rerouted
+-------------
+
+The project's change report (``scripts/eco_changes.py``) first counted 47,798 nets with other
+wires, 1,419 more than sign-off's 46,379. It compared each net's route statements as text after
+sorting them, and the DEF's closing semicolon stayed on whichever statement the router wrote
+last. For 1,418 nets the router wrote the same statements in another order, so the semicolon
+moved and the digest changed. One more net (``scan_in[9]``) has the same wires split at another
+point.
+
+The report now compares each net's routing as drawn: wire paths merged into maximal runs on
+each layer and track, vias and patches. Run ``eco-changes-nets`` (2026-12-26) on the final
+layouts of ``release-1.1``:
+
+==============================  ============  ============  ==========
+Change                          Nets before   Nets after    Sign-off
+==============================  ============  ============  ==========
+Kit update, frozen to ECO'd     47,798        46,379        46,379
+Bypass, ECO'd to bypass         56            56            56
+==============================  ============  ============  ==========
+
+On the kit update that is 5,484 rewired nets, 38,295 redrawn with the same pins and 2,600
+added. On copies of the bypass layout, a run split in two with its parts in the other order
+counted no change, a run one unit shorter counted one net, and a point with an extension value
+or a ``MASK`` word in a route stopped the script with exit 1 and the net's name.

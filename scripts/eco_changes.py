@@ -14,6 +14,9 @@ import sys
 FILLER = re.compile(r"^FILLER")
 MACRO = re.compile(r"^fakeram")
 PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+TOKEN = re.compile(r"\(|\)|[^\s()]+")
+# Route words that this reader does not take; a via name is any other word after a point
+KEYWORDS = {"TAPER", "TAPERRULE", "STYLE", "MASK", "VIRTUAL", "SHAPE", "RECT", "ROUTED", "FIXED", "COVER", "NOSHIELD"}
 
 
 def unescape(name):
@@ -76,8 +79,7 @@ def read_component(design, text, path):
 
 def read_net_line(design, stripped, statement):
     """Nets are read line by line, since their wires make up most of the file: the connections stand
-    before the first '+', the use and the wires after it. The wires are kept as a digest of their
-    segments in sorted order, since a router may write the same segments in another order."""
+    before the first '+', the use and the wires after it. The wires are kept as a digest of their shape."""
     if not statement:
         if not stripped.startswith("- "):
             return
@@ -97,11 +99,78 @@ def read_net_line(design, stripped, statement):
         statement[3] = found.group(1)
     if stripped.endswith(";"):
         design["nets"][name] = frozenset(pins)
-        segments = sorted(part.strip() for part in re.split(r"\bNEW\b|\+ ROUTED\b", " ".join(wires)) if part.strip())
-        design["wires"][name] = hashlib.blake2b("\n".join(segments).encode(), digest_size=16).digest()
+        design["wires"][name] = wire_shape(name, " ".join(wires))
         if statement[3] == "CLOCK":
             design["clock_nets"].add(name)
         statement.clear()
+
+
+def wire_shape(name, text):
+    """Digest of a net's routing as drawn: the wire paths merged into maximal runs on each layer and
+    track, the vias and the patches. A router may write the same wires in another order, or split
+    a run at another point, and both keep the digest."""
+    routed = re.search(r"\+ ROUTED\b(.*?)(?:\+ [A-Z]|;\s*$)", text)
+    if not routed:
+        return b""
+    runs = {}
+    vias = set()
+    patches = set()
+    for part in re.split(r"\bNEW\b", routed.group(1)):
+        tokens = TOKEN.findall(part)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        index = 1
+        taper = index < len(tokens) and tokens[index] == "TAPER"
+        if taper:
+            index += 1
+        points = []
+        x = y = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                values = tokens[index + 1:close]
+                if len(values) != 2:
+                    sys.exit(f"eco changes: net {name}: unparsed point in '{part.strip()[:80]}'")
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                if x is None or y is None:
+                    sys.exit(f"eco changes: net {name}: '*' with no point before it")
+                points.append((x, y))
+                index = close + 1
+            elif token == "RECT" and points:
+                box = tokens[index + 1:index + 7]
+                if len(box) != 6 or box[0] != "(" or box[5] != ")":
+                    sys.exit(f"eco changes: net {name}: unparsed patch in '{part.strip()[:80]}'")
+                left, bottom, right, top = (int(value) for value in box[1:5])
+                patches.add((layer, taper, x + left, y + bottom, x + right, y + top))
+                index += 7
+            elif token in KEYWORDS or token == ")" or not points:
+                sys.exit(f"eco changes: net {name}: unparsed '{token}' in '{part.strip()[:80]}'")
+            else:
+                vias.add((token, x, y))
+                index += 1
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            if y1 == y2:
+                runs.setdefault((layer, taper, "x", y1), []).append((min(x1, x2), max(x1, x2)))
+            elif x1 == x2:
+                runs.setdefault((layer, taper, "y", x1), []).append((min(y1, y2), max(y1, y2)))
+            else:
+                sys.exit(f"eco changes: net {name}: diagonal wire in '{part.strip()[:80]}'")
+    merged = []
+    for track in sorted(runs):
+        spans = sorted(runs[track])
+        start, end = spans[0]
+        for low, high in spans[1:]:
+            if low <= end:
+                end = max(end, high)
+            else:
+                merged.append((track, start, end))
+                start, end = low, high
+        merged.append((track, start, end))
+    shape = repr((merged, sorted(vias), sorted(patches)))
+    return hashlib.blake2b(shape.encode(), digest_size=16).digest()
 
 
 def clock_cells(design):

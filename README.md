@@ -100,6 +100,9 @@ The ECO changed 32,321 of 113,531 instances (fillers left out), by
 `make kit-eco-figures`: 27,662 swapped to the next legal drive, 2,011
 remapped to two legal cells each, 46 resized, 589 hold buffers added, none
 removed and 4,253 moved. Pins, macros and the clock tree did not change.
+The same script counts 46,379 nets with other wires (5,484 rewired, 38,295
+redrawn by the router with the same pins and 2,600 added), as sign-off's
+`nets_rerouted` 46,379 in `release-1.1-eco`.
 
 ## Hand-off views
 
@@ -192,9 +195,6 @@ Open:
 - The bypass bench's credit check allows exactly one cycle for a freed
   credit to reach `s_axis_tready`, as the RTL does. The specification gives
   no such cycle count.
-- On the kit-update ECO the project's change report counts 47,798 nets with
-  other wires where sign-off's frozen figures count 46,379 rerouted; the
-  difference of 1,419 nets was not looked into. On the bypass ECO both give 56.
 - Four mutants survive the bench, within the bars (runs/signoff_k8_4.rst,
   runs/mutant_29.rst). Two change only `m_axis_tdata` while `m_axis_tvalid` is
   low, which the interface leaves open, and two cannot reach a port.
