@@ -93,7 +93,10 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
      - A minimum vertical blanking of 3W + 32 cycles, and the figure taken over
        the frame's lines.
      - ``test=workload`` honours the blanking and prints
-       ``FIGURE samples_per_kcycle``.
+       ``FIGURE samples_per_kcycle``. The bypass block's bench also requires
+       ``s_axis_tready`` high again by 3W + 33 cycles after the last sample of
+       each frame of whole lines while the link layer is ready: 44 frame ends
+       in 15 of its 25 runs, latest at 3W + 31 (run ``bypass-bench-next``).
    * - DR-9
      - minor
      - A delay-mapped 49:1 select and four INT8 multipliers may cost about

@@ -20,7 +20,7 @@
      int idle_output_cycles = 0;
      int stall_left = 0;
      int tail_left = -1;
-@@ -141,6 +147,61 @@
+@@ -141,6 +147,73 @@
      longint samples_in = 0;
      longint sample_offer_cycles = 0;
  
@@ -79,10 +79,22 @@
 +    int credit_checks = 0;
 +    int held_checks = 0;
 +
++    // Next beat after a frame. The flush makes its 3W + 3 shifts one a cycle while it has credits, and a source
++    // may send its next beat 3W + 32 cycles after a frame's last sample, so once a frame of whole lines ends
++    // with m_axis_tready high since it began, s_axis_tready must be high by the cycle 3W + 33 after that sample.
++    localparam int NEXT_BEAT_GAP = 32;
++    bit record_whole [RECORDS];
++    int next_frame = -1;
++    int next_last = 0;
++    int next_due = 0;
++    int next_width = 0;
++    int next_checks = 0;
++    int next_gap_max = -1;
++
      // Reporting
      task automatic report_error(input string message);
          if (finished)
-@@ -161,6 +222,10 @@
+@@ -161,6 +234,15 @@
                   cycle, beats_sent, beat_total, outputs_seen, expected_count - marker_total, outputs_skipped);
          $display("latency checked on %0d samples (largest %0d), unchecked on %0d, transfers in the first cycle after reset %0d",
                   latency_checked, latency_max, latency_unchecked, first_cycle_transfers);
@@ -90,10 +102,15 @@
 +                 bypass_frames, records_opened, bypass_samples_checked, status_bits_checked);
 +        $display("s_axis_tready checked against the credits in %0d cycles and held low after a frame end in %0d",
 +                 credit_checks, held_checks);
++        if (next_checks > 0)
++            $display("s_axis_tready high again by 3W + %0d cycles after the last sample in %0d frame ends (latest 3W + %0d)",
++                     NEXT_BEAT_GAP + 1, next_checks, next_gap_max);
++        else
++            $display("s_axis_tready after a frame end not checked: no frame of whole lines with the link layer ready");
          $display("FIGURE cycles %0d", cycle);
          if (figures && error_count == 0) begin
              if (sample_offer_cycles == 0 || latency_checked == 0) begin
-@@ -493,6 +558,7 @@
+@@ -493,6 +575,7 @@
                  end else begin
                      latency = ready_count - beat_ready_count[source_beat];
                      latency_checked++;
@@ -101,7 +118,7 @@
                      if (latency > latency_max)
                          latency_max = latency;
                      if (latency > LATENCY_LIMIT)
-@@ -500,15 +566,21 @@
+@@ -500,15 +583,21 @@
                  end
              end
              2'd1: begin
@@ -128,7 +145,7 @@
                      if (latency > latency_max)
                          latency_max = latency;
                      if (latency > LATENCY_LIMIT)
-@@ -519,6 +591,11 @@
+@@ -519,6 +608,11 @@
              default:
                  ;
          endcase
@@ -140,7 +157,7 @@
          expected_pointer++;
      endtask
  
-@@ -534,6 +611,292 @@
+@@ -534,6 +628,323 @@
              report_error("reset applied, but exp.hex has no marker left");
      endtask
  
@@ -202,6 +219,13 @@
 +        input_active = 1'b0;
 +        held_frame = records_opened - 1;
 +        held_from = cycle + 2;
++        next_frame = -1;
++        if (!early && record_whole[record]) begin
++            next_frame = records_opened - 1;
++            next_last = cycle;
++            next_width = record_width[record];
++            next_due = cycle + 3 * next_width + NEXT_BEAT_GAP + 1;
++        end
 +        request_status(REQUEST_FRAME, record_bypass[record]);
 +    endtask
 +
@@ -225,6 +249,7 @@
 +        record_lines[record] = -1;
 +        record_outputs[record] = 0;
 +        record_start[record] = cycle;
++        record_whole[record] = 1'b1;
 +        for (int slot = 0; slot < RECORD_LINES; slot++)
 +            seen_row[record][slot] = -1;
 +        records_opened++;
@@ -280,8 +305,11 @@
 +        store_sample(data[9:0]);
 +        if (input_column == width) begin
 +            input_discard = !last;
++            if (!last)
++                record_whole[(records_opened - 1) % RECORDS] = 1'b0;
 +            close_input_line();
 +        end else if (last) begin
++            record_whole[(records_opened - 1) % RECORDS] = 1'b0;
 +            while (input_column < width)
 +                store_sample(10'd0);
 +            close_input_line();
@@ -367,6 +395,7 @@
 +        requests_answered = requests_made;
 +        status_beat = 0;
 +        held_frame = -1;
++        next_frame = -1;
 +        outputs_last_cycle = 0;
 +        outputs_cycle_before = 0;
 +    endtask
@@ -420,6 +449,25 @@
 +        held_checks++;
 +    endtask
 +
++    task automatic check_next_beat();
++        if (next_frame < 0)
++            return;
++        if (reset_delay > 0 || reset_left > 0 || marker_pending || ready_low_cycle >= record_start[next_frame % RECORDS]) begin
++            next_frame = -1;
++            return;
++        end
++        if (cycle > next_last + 1 && s_axis_tready === 1'b1) begin
++            if (cycle - next_last - 3 * next_width > next_gap_max)
++                next_gap_max = cycle - next_last - 3 * next_width;
++            next_checks++;
++            next_frame = -1;
++        end else if (cycle >= next_due) begin
++            report_error($sformatf("s_axis_tready still low 3W + %0d cycles after the last sample of a frame %0d wide",
++                                   cycle - next_last - 3 * next_width, next_width));
++            next_frame = -1;
++        end
++    endtask
++
 +    // With m_axis_tready high since the frame began, the output FIFO stays empty, so a sample leaves D = 25
 +    // cycles after its completing sample, or 28 after it at the end of a line
 +    task automatic check_steady_latency(input int latency);
@@ -433,7 +481,7 @@
      // Scan and clock select, before the power-up reset of the run
      task automatic scan_pattern(input logic [15:0] pattern);
          int pulses;
-@@ -627,6 +990,9 @@
+@@ -627,6 +1038,9 @@
                  ready_count++;
              else
                  ready_low_cycle = cycle;
@@ -443,13 +491,14 @@
  
              // Throughput over the frames' sample beats
              if (s_axis_tvalid && !s_axis_tuser[1] && cycle > reset_rise + 5) begin
-@@ -637,8 +1003,16 @@
+@@ -637,8 +1051,17 @@
  
              check_reset_window();
              check_output_protocol();
 -            if (m_transfer)
 +            check_credits();
 +            check_held_input();
++            check_next_beat();
 +            if (s_transfer)
 +                track_input_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
 +            if (m_transfer) begin
@@ -461,7 +510,7 @@
              if (m_transfer || !source_done)
                  idle_output_cycles = 0;
              else if (m_axis_tready === 1'b1)
-@@ -646,6 +1020,7 @@
+@@ -646,6 +1069,7 @@
              if (marker_pending && cycle >= reset_fall + 3) begin
                  marker_pending = 1'b0;
                  skip_to_marker();
