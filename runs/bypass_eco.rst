@@ -234,7 +234,38 @@ flush sample of latency 36, where the bench as first patched failed that run
 later, on an input-completed sample. A weaker mutant, 3 credits more, makes the workload's frames 984
 cycles longer and its largest latency 30, and passes every run of both forms:
 the bench bounds each sample's latency, but not how long the flush takes. It
-is listed as a weakness.
+was listed as a weakness. The steady-latency bound that the bench gained
+later (record "Mutant draws of the bypass sources") catches it. Applied by
+hand to the patched RTL of 435bceb (flush shifts only while fewer than 25 are
+in flight), it fails 18 of the 25 runs, at latency 29 in frames during which
+the link layer stayed ready (run ``mutant-flush-3``).
+
+Time to the next beat
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan lets a source send its next beat 3W + 32 cycles after a frame's
+last sample, and no check held the engine to that. The bench of the bypass
+copy now requires ``s_axis_tready`` high again by the cycle 3W + 33 after the
+last sample of every frame of whole lines in which the link layer stayed
+ready. ``make bypass-bench`` (run ``bypass-bench-next``) passes all 25 runs.
+It judged 44 frame ends in 15 runs, all at 3W + 31. The other 10 runs have
+link stalls in every frame, or repair every frame, and are not judged.
+
+A hand-made defect shows the check failing. Frame control waited four cycles
+in ``WAIT_OUT`` after the last sample had left before it asked for the status
+and went idle (run ``mutant-idle-4``). The bench of 435bceb passes all 25
+runs on it. With the new check, 15 runs fail, each at
+``s_axis_tready still low 3W + 33 cycles after the last sample``. The
+survivor ``rmx_frame_ctrl.v:439`` of the mutant draws, one cycle late, stays
+within the bound and survives.
+
+Sign-off's function checks on this bench (run ``signoff-bypass-bench-4``:
+``signoff run signoff/remosaic_bypass.toml --only
+design,bench,coverage,mutants,gatesim`` with an output folder of its own, on
+commit 7b16c96) give SIGNOFF PARTIAL with all 5 checks passing. The 16 runs
+pass, coverage is 99.6% of lines and 99.1% of branches, mutants 90% of all
+and 95% of control with the same four survivors, and the gate simulations
+pass 24 of 24 items (726 s).
 
 Sign-off's function checks were then run again on the bypass sources with
 this bench (run ``signoff-bypass-bench-2``: ``signoff run

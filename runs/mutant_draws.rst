@@ -46,7 +46,9 @@ decode (5, 2)
                                                                                   the self-shift's cycle is
                                                                                   not seen at a port
 ``rmx_frame_ctrl.v:439``, ``WAIT_OUT``     ``s_axis_tready`` rises one cycle      left: the interface fixes
-stuck at 0 (13, 103)                       later at a frame's end                 no such cycle
+stuck at 0 (13, 103)                       later at a frame's end                 no such cycle, and 3W + 32
+                                                                                  is within the next-beat
+                                                                                  bound added later
 ``rmx_axis_in.v:61``, ``in_transfer``      extra load of a flag while the head    left: every use is gated
 stuck at 1 (4, 12)                         register is going invalid              by a valid beat
 ``rmx_axis_out.v:104``, FIFO write         extra write into entry 0 during        left: entry 0 is written

@@ -46,4 +46,8 @@ release-1.1-a1,2026-12-25,ffe3fa7,signoff,,,,,,,,"make signoff SIGNOFF_ARGS=--re
 release-1.1,2026-12-26,0500253,signoff,43.8,0,3.5,,0,108255,,"make signoff SIGNOFF_ARGS=--release from a clean clone (2026-12-25 23:32:39 to 2026-12-26 04:25:12 UTC, 4 h 52.5 min): 29 of 29 own checks passing in 57 min (views of three blocks read back in 13 checks each, SDC within 0.000 ps, self-tests, bypass bench, ECO and checks); frozen block SIGNOFF PASS with 29 checks under the release bars in 80.8 min, record 18 of 18; power 142.2 mW; IR 1.07/1.42%; same final DEF as release 1.0.1 (release_1_1.rst)"
 release-1.1-eco,2026-12-26,0500253,signoff,12.4,0,12.5,,0,110855,,"same make call: the ECO'd block's whole run under the release bars SIGNOFF PASS with 30 checks in 74.6 min (frozen 0 changes; record 18 of 18); power 143.8 mW; IR 1.07/1.42% (8.97 mV); same final DEF as release 1.0.1 (release_1_1.rst)"
 release-1.1-bypass,2026-12-26,0500253,signoff,14.1,0,12.5,,0,110876,,"same make call, last: the bypass block's whole run under the release bars SIGNOFF PASS with 30 checks in 79.9 min (frozen 0 changes to outline/pins/pin order/ports/placement/clock tree; cells_added 21, removed/resized/moved 0, nets_rerouted 56; record 18 of 18); coverage 99.4/98.8% by the design runs alone; mutants 90/95%; power 143.8 mW; IR 1.07/1.42%; same final DEF as bypass-eco-1 (release_1_1.rst)"
-eco-changes-nets,2026-12-26,,eco,,,,,,,,"scripts/eco_changes.py comparing each net's routing as drawn (merged runs, vias, patches) on the final DEFs of release-1.1: kit update 46,379 nets with other wires (5,484 rewired, 38,295 same pins, 2,600 added), equal to sign-off's nets_rerouted, where the text digest gave 47,798; bypass 56 as before; damaged copies: split run 0 nets, shorter run 1 net, extension value and MASK word exit 1 (kit_eco.rst)"
+eco-changes-nets,2026-12-26,4a38464,eco,,,,,,,,"scripts/eco_changes.py comparing each net's routing as drawn (merged runs, vias, patches) on the final DEFs of release-1.1: kit update 46,379 nets with other wires (5,484 rewired, 38,295 same pins, 2,600 added), equal to sign-off's nets_rerouted, where the text digest gave 47,798; bypass 56 as before; damaged copies: split run 0 nets, shorter run 1 net, extension value and MASK word exit 1 (kit_eco.rst)"
+bypass-bench-next,2026-12-26,7b16c96,bench,,,,,,,,"make bypass-bench with the next-beat check (s_axis_tready high by 3W + 33 cycles after the last sample of a frame of whole lines with the link layer ready): 25 of 25 runs pass; 44 frame ends judged in 15 runs, all at 3W + 31 (bypass_eco.rst)"
+mutant-flush-3,2026-12-26,435bceb,bench,,,,,,,,"hand-made defect of the patched RTL, flush shifts only while fewer than 25 are in flight: the bench of 435bceb fails 18 of 25 runs at latency 29 with the link layer ready (steady-latency bound); the same on 7b16c96 (bypass_eco.rst)"
+mutant-idle-4,2026-12-26,7b16c96,bench,,,,,,,,"hand-made defect of the patched RTL, WAIT_OUT waits four cycles after the last sample has left: bench of 435bceb 25 of 25 pass; bench of 7b16c96 fails 15 of 25 (s_axis_tready still low 3W + 33 cycles after the last sample); survivor rmx_frame_ctrl.v:439 (one cycle late) passes 25 of 25 at 3W + 32 (bypass_eco.rst)"
+signoff-bypass-bench-4,2026-12-26,7b16c96,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants,gatesim with its own output folder (04:43 to 04:55 UTC): SIGNOFF PARTIAL, 5 of 5 checks pass; 16 bench runs; coverage 99.62% lines, 99.12% branches; mutants 90% all, 95% control, survivors 15, 22, 29, 95 as before; gatesim 24 of 24 in 726 s"

@@ -184,8 +184,11 @@ Open:
   input: 462 to 2,100 samples a run. The bypass block's copy of the bench
   checks them all (largest 31, run `bypass-bench-flush`), against the plan's
   latency definition as corrected for release 1.1 (runs/bypass_eco.rst).
-- The bench bounds each sample's latency but not how long the flush takes: a
-  hand-made mutant whose flush needs 3 credits more passes every run.
+- The bypass bench holds the engine to the source's gap of 3W + 32 cycles
+  after a frame (`s_axis_tready` high again by 3W + 33) only in frames of
+  whole lines during which the link layer stayed ready. After a link stall
+  or a repaired line, the time to the next beat is not bounded. The released
+  bench has no such check (runs/bypass_eco.rst, "Time to the next beat").
 - The default draw of mutants put none into the bypass logic. Twelve more
   draws all pass the bars and catch both mutants that fell into the bypass
   logic. Of their 38 survivors in the released logic, six now have a better
