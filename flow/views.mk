@@ -46,6 +46,7 @@ CHECK_VIEWS = openroad -exit -no_init -no_splash scripts/check_views.tcl
 PLAIN_TIMER = sta -no_init -no_splash -exit
 # The reference and the block's own slack are taken in the timer that sign-off uses
 SDC_TIMER = openroad -exit -no_splash -threads 2
+SPEF_EXTRACTOR = openroad -exit -no_splash -no_init -threads 2
 
 .PHONY: views views-eco views-selftest views-eco-selftest
 
@@ -64,17 +65,27 @@ VIEW_PRESENT = for file in $(VIEW_DB) $(VIEW_DEF) $(VIEW_NETLIST) $(VIEW_GDS) $(
 	test -s $$file || { echo "views: no $$file; build that layout first"; exit 1; }; done
 $(VIEWS)/layout.key: FORCE
 	@$(VIEW_PRESENT)
-	@$(KEY) $@ $(VIEW_DB) $(VIEW_RULES) scripts/views_layout.tcl
+	@$(KEY) $@ $(VIEW_DB) scripts/views_layout.tcl
+$(VIEWS)/parasitics.key: FORCE
+	@$(VIEW_PRESENT)
+	@$(KEY) $@ $(VIEW_DEF) $(VIEW_RULES) scripts/views_spef.tcl
 $(VIEWS)/copies.key: FORCE
 	@$(VIEW_PRESENT)
 	@$(KEY) $@ $(VIEW_GDS) $(VIEW_NETLIST)
 
-# Parasitics, abstract and pin order in one session
-$(VIEWS)/remosaic.spef $(VIEWS)/remosaic.lef $(VIEWS)/remosaic_pins.csv &: $(VIEWS)/layout.key
+# Abstract and pin order in one session
+$(VIEWS)/remosaic.lef $(VIEWS)/remosaic_pins.csv &: $(VIEWS)/layout.key
 	mkdir -p $(VIEWS)/logs
-	VIEW_DB=$(VIEW_DB) VIEW_RULES=$(VIEW_RULES) VIEWS=$(VIEWS) $(LAYOUT_VIEWS) scripts/views_layout.tcl \
+	VIEW_DB=$(VIEW_DB) VIEWS=$(VIEWS) $(LAYOUT_VIEWS) scripts/views_layout.tcl \
 		> $(VIEWS)/logs/layout.log 2>&1 || (tail -20 $(VIEWS)/logs/layout.log; false)
 	@tail -1 $(VIEWS)/logs/layout.log
+
+# Parasitics from the DEF, in the extractor that sign-off uses
+$(VIEWS)/remosaic.spef: $(VIEWS)/parasitics.key
+	mkdir -p $(VIEWS)/logs
+	VIEW_DEF=$(VIEW_DEF) VIEW_RULES=$(VIEW_RULES) VIEWS=$(VIEWS) $(SPEF_EXTRACTOR) scripts/views_spef.tcl \
+		> $(VIEWS)/logs/parasitics.log 2>&1 || (tail -20 $(VIEWS)/logs/parasitics.log; false)
+	@tail -1 $(VIEWS)/logs/parasitics.log
 
 $(VIEWS)/remosaic_%.spef: $(VIEWS)/remosaic.spef
 	ln -sf remosaic.spef $@

@@ -1,10 +1,9 @@
-# Hand-off views of a final layout: parasitics, abstract and pin order
-# VIEW_DB=... VIEW_RULES=... VIEWS=... run in the layout tool
+# Hand-off views of a final layout: abstract and pin order
+# VIEW_DB=... VIEWS=... run in the layout tool
 
 set db $env(VIEW_DB)
-set rules $env(VIEW_RULES)
 set views $env(VIEWS)
-foreach file [list $db $rules] {
+foreach file [list $db] {
     if {![file exists $file]} { error "views: no file $file" }
 }
 file mkdir $views
@@ -12,12 +11,6 @@ file mkdir $views
 read_db $db
 set block [ord::get_db_block]
 if {[$block getName] ne "remosaic"} { error "views: $db holds [$block getName], not remosaic" }
-
-# Parasitics
-# ASAP7 has one set of extraction rules and no corner variants, so the one SPEF serves SS, TT
-# and FF alike. The kit update's rules come in through VIEW_RULES.
-extract_parasitics -ext_model_file $rules
-write_spef $views/remosaic.spef
 
 # Abstract
 # Every layer the block uses is blocked over the whole outline. Signals use M1 to M7 and the
@@ -68,4 +61,4 @@ foreach row $rows {
     puts $stream [format "%s,%s,%s,%s,%.3f" $name $direction $edge $layer $position]
 }
 close $stream
-puts "views: [llength $rows] signal pins, abstract and parasitics of $db written to $views"
+puts "views: [llength $rows] signal pins and abstract of $db written to $views"
