@@ -36,13 +36,14 @@ File                     Content
 =======================  =====================================================================
 
 The kit has one set of extraction rules for every corner, so there is one
-extraction and the three corner names point to the same SPEF. The SPEF is the
-layout tool's extraction. Sign-off extracts the same layout with the same rules
-anew, and on its parasitics the mean clock arrival is about 6 ps (2%) later:
-296.1 ps against 290.3 ps on the views, for the frozen block in mode ``func`` at
-SS. The clock figures of the models and of the table below are taken on the
-views' SPEF. Port slacks on the views differ from sign-off's by up to 4.5 ps
-(runs/release_1_0_1.rst). The cause has not been found. The ECO'd block
+extraction and the three corner names point to the same SPEF. It is extracted
+from the final DEF by the same open extractor that sign-off runs, with the same
+rules and the platform's via resistances, so the views time the block as
+sign-off does. The mean clock arrival for the frozen block in mode ``func`` at
+SS is 296.1 ps on both, and the worst port slacks on the views are sign-off's
+(run ``views-parasitics``, runs/views_parasitics.rst). Up to release 1.1 the
+SPEF came from the layout tool's own extractor, on which the clock arrived
+about 6 ps earlier and port slacks differed by up to 4.5 ps. The ECO'd block
 is extracted with the kit update's rules, which carry 12% more coupling and
 fringe capacitance on M1 to M7.
 
@@ -154,26 +155,27 @@ Clock insertion
 
 Both neighbours balance their trees to this block. The figure to balance to is
 the mean arrival at the rising-edge registers, since the port budgets count
-from it. The table gives it for an ideal edge at the pin, from the models' sessions on
-the frozen block (run ``final-k8-6``) and on the ECO'd block (run
-``kit-eco-k8-6``), with the earliest and latest sink of every register and
-macro clock pin without derates.
+from it. The table gives it for an ideal edge at the pin, from the models'
+sessions of run ``views-parasitics`` on the final layouts of release 1.1, with
+the earliest and latest sink of every register and macro clock pin without
+derates.
 
 ======  ==============  =========================================  =========================================
 Corner  Clock           Frozen: earliest / latest / mean rising    ECO'd: earliest / latest / mean rising
 ======  ==============  =========================================  =========================================
-SS      ``core_clk``    228.3 / 283.5 / 253.2 ps                   235.2 / 291.5 / 261.0 ps
-TT      ``core_clk``    180.6 / 228.4 / 199.8 ps                   186.4 / 235.0 / 205.9 ps
-FF      ``core_clk``    155.3 / 199.1 / 171.6 ps                   160.3 / 204.8 / 176.8 ps
-SS      ``scan_clk``    226.6 / 281.0 / 251.1 ps                   233.4 / 288.9 / 258.9 ps
-TT      ``scan_clk``    179.1 / 226.3 / 197.9 ps                   184.8 / 232.7 / 203.9 ps
-FF      ``scan_clk``    153.8 / 197.0 / 169.8 ps                   158.8 / 202.6 / 174.9 ps
+SS      ``core_clk``    232.0 / 288.8 / 257.4 ps                   238.5 / 296.8 / 264.8 ps
+TT      ``core_clk``    184.6 / 233.0 / 204.1 ps                   190.0 / 239.3 / 209.8 ps
+FF      ``core_clk``    159.3 / 203.6 / 176.0 ps                   163.9 / 209.1 / 180.7 ps
+SS      ``scan_clk``    230.0 / 286.0 / 255.1 ps                   236.5 / 293.9 / 262.3 ps
+TT      ``scan_clk``    182.8 / 230.5 / 202.0 ps                   188.1 / 236.7 / 207.5 ps
+FF      ``scan_clk``    157.6 / 201.2 / 173.9 ps                   162.1 / 206.5 / 178.5 ps
 ======  ==============  =========================================  =========================================
 
 The block's own clock report (``make final``) measures insertion with the
 constraints' ``BUFx2_ASAP7_75t_L`` driving ``core_clk``. That driver's delay
-lands on the first wire inside the pin, so its figures are about 30 to 37 ps
-larger at SS: 272.2 to 314.7 ps with 42.5 ps of skew at SS, and 175.2 to
+lands on the first wire inside the pin, so its figures are 26 to 44 ps larger
+at SS, although it reads the layout tool's extraction, on which the clock
+arrives about 6 ps earlier: 272.2 to 314.7 ps with 42.5 ps of skew at SS, and 175.2 to
 211.4 ps with 36.2 ps of skew at FF, on the frozen block, and 282.5 to
 326.4 ps (skew 43.8 ps) at SS and 181.4 to 218.6 ps (skew 37.2 ps) at FF on
 the ECO'd block. The limit of 380 ps from the pin is judged on those larger
@@ -342,16 +344,18 @@ like the others. What differs from the ECO'd block of release 1.0:
 
 ``make views-bypass`` (run ``bypass-eco-1``'s layout) built the views and
 read them back in 13 checks, and ``make views-bypass-selftest`` passed. The
-clock insertion table (``remosaic_clock.csv``) is the ECO'd block's to the
-last digit at every mode and corner. The two new flops move the mean
-rising-edge arrival in mode ``func`` at SS by 0.004 ps (301.671 for
-301.675 ps), and the hand-off SDC then names another reference register, the
-nearest to that mean (``u_similarity.pair_high[5][2]`` for
-``u_window.g_column[0].column_entries[101]``). The worst port slacks on the
-views move by up to 1.2 ps against the ECO'd block's (input setup in mode
-``func`` at SS: +9.1 ps for +8.0 ps), more than the mean moved; why was not
-looked into. The hand-off SDC gives the block's own constraints' figures to
-0.000 ps, as in the other blocks.
+figures here are those of run ``views-parasitics``. The clock insertion
+table (``remosaic_clock.csv``) is the ECO'd block's to the last digit at
+every mode and corner. The two new flops move the mean rising-edge arrival
+in mode ``func`` at SS by 0.004 ps (307.267 for 307.271 ps), and the hand-off
+SDC then names another reference register, the nearest to that mean
+(``u_feat_slot_5.active_word[201]`` for ``u_softmax.carry[1].sample[52]``),
+the same one that sign-off picks. The worst port slacks on the views move by
+up to 1.7 ps against the ECO'd block's (input setup in mode ``func`` at SS:
++14.1 ps for +12.4 ps), as in sign-off. The two registers lie equally close
+to the mean, but the timer's late arrival at their clock pins differs by
+1.7 ps, and the budgets count from that. The hand-off SDC gives the block's
+own constraints' figures to 0.000 ps, as in the other blocks.
 
 The bypass block's whole sign-off run, ``signoff-bypass-1``, passed (29
 checks), with the update's extraction rules at every corner and the ECO'd

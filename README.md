@@ -123,7 +123,7 @@ runs/release_1_0_1.rst):
 | LEF abstract | remosaic.lef | 15 kB |
 | Liberty, func and shift at SS, TT, FF | remosaic_MODE_CORNER.lib | 125 to 197 kB each |
 | Netlist | remosaic.v | 73 MB |
-| SPEF (one set of rules serves every corner) | remosaic_SS/TT/FF.spef | 296 MB |
+| SPEF (one set of rules serves every corner) | remosaic_SS/TT/FF.spef | 291 MB |
 | SDC by mode and corner, standing alone | remosaic_MODE_CORNER.sdc | 2.6 to 4.3 kB each |
 | Pin order | remosaic_pins.csv | 3 kB |
 
@@ -133,6 +133,16 @@ that measures it, and sources nothing (scripts/views_sdc.tcl). The read-back
 loads the views' netlist, SPEF and SDC in a plain OpenSTA session and holds
 each mode's worst port slacks at each corner to those of the block's own
 constraints on the same views. They agree to the last digit in both blocks.
+
+The SPEF is extracted from the final DEF by the open extractor that sign-off
+runs, with the same rules and via resistances (scripts/views_spef.tcl). The
+views then give sign-off's figures: the frozen block's shift hold at FF is
++3.45 ps, the ECO'd block's input setup at SS +12.4 ps and the bypass
+block's +14.1 ps, with sign-off's reference registers (run
+`views-parasitics`, runs/views_parasitics.rst). Up to release 1.1 the views
+took the layout tool's own extraction, on which the clock arrived about 6 ps
+earlier. The size table above is from that earlier build, apart from the
+SPEF, which is from `views-parasitics`.
 
 [doc/integration.rst](doc/integration.rst) gives the top-level owner the
 pins, port budgets, clock insertion at SS, TT and FF, reset and scan use,
@@ -207,17 +217,10 @@ Open:
 - Hold in the shift mode at FF is +3.45 ps in the frozen block, from
   `scan_in[10]` to the scan input of a register behind a clock gate
   (`u_window.g_column[2].column_entries[212]`).
-- The views' SPEF is the layout tool's extraction, and sign-off extracts
-  anew from the same layout and rules. On the views' SPEF the mean clock
-  arrival comes out about 6 ps (2%) earlier than in sign-off's runs (290.3 ps
-  for 296.1 ps, frozen, func at SS). The worst port slacks on the views
-  therefore differ from sign-off's by up to 4.5 ps. The ECO'd block's input
-  setup at SS is +8.0 ps on the views for +12.4 ps in sign-off, and the frozen
-  block's shift hold at FF is +1.4 ps for +3.45 ps. With sign-off's own SPEF,
-  the same session gives sign-off's reference register and its +3.45 ps. The
-  read-back compares the hand-off SDC with the block's constraints on the
-  views' SPEF, so it does not show this difference. The cause has not been
-  found.
+- The project's clock script reads the layout tool's extraction, on which
+  the clock arrives about 6 ps earlier than on sign-off's. Its 314.7 ps at SS
+  on the frozen block (326.4 ps on the ECO'd block) leaves 53 ps or more to
+  the 380 ps limit.
 - Mode `shift` holds the clock gates' test enable at 1, and the kit's ICG
   model then passes no clock in a plain timer. The views are written and
   read back with a build-time copy of the kit's sequential Liberty without
