@@ -286,7 +286,7 @@ The project's own proof
 bypass netlist against the patched RTL, with the released synthesis's middle
 netlists as the guide, since the patched copy of the synthesis has none of
 its own. It found and joined the 651 clock-gate copies, as on the ECO'd
-block, but the proof gave no answer. Three jobs were run on the same inputs
+block, but the proof gave no answer. Four jobs were run
 at four threads, beside other runs:
 
 ======================================================  ==========================================
@@ -298,14 +298,27 @@ The same, with the reset pin named (4 cycles)           exit 2 after 701 s: sear
                                                         no relation found
 The same as the first, with no guide                    exit 2 after 753 s: search budget used up,
                                                         no relation found
+Guide from a synthesis of the patched RTL (run          exit 2 after 964 s: 23 points differ with
+``eqcheck-bypass-4``)                                   registers paired, the data inputs of
+                                                        ``u_axis_out.m_axis_tdata``, in states that
+                                                        no run carried to a port
 ======================================================  ==========================================
 
 The released blocks' proofs pass in about a minute with the same job, so the
-guide is what the proof rests on, and the guide describes the unpatched
-design. A guide for the patched design would need middle netlists that keep
-the released structure with the patch in them, and none was written. This is a
-listed weakness: the project's own proof of the bypass netlist is open, and
-make signoff and CI do not run it. The bypass netlist is compared by
-sign-off's ``equiv`` check, against the released synthesis with the same
-patch, and by its ``rtl`` check, against the patched RTL, where 1,023 compare
-points rest on random cycles rather than a proof.
+guide is what the proof rests on, and for the first three jobs the guide
+described the unpatched design. The fourth job synthesized the patched RTL
+with the project's synthesis script (87,098 cells, 10 s) only to give the
+proof a guide that holds the patch, by hand: the synthesis command of
+tools/tools.mk into a folder of its own, then tools/eqcheck.sh with that
+folder as the synthesis folder. That synthesis itself proves EQUIVALENT
+to the patched RTL in 40 s with the same job, so the guide is sound. The
+bypass netlist keeps the released synthesis's structure with the patch's
+cones copied in, though, and against it the search pairs the registers but
+finds the output data registers' inputs different under register values
+that may never occur together, with no invariant proved that rules them
+out. A guide that follows the bypass netlist's own structure was not
+written. This is a listed weakness: the project's own proof of the bypass
+netlist is open, and make signoff and CI do not run it. The bypass netlist
+is compared by sign-off's ``equiv`` check, against the released synthesis
+with the same patch, and by its ``rtl`` check, against the patched RTL, where
+1,023 compare points rest on random cycles rather than a proof.

@@ -53,3 +53,4 @@ mutant-idle-4,2026-12-26,7b16c96,bench,,,,,,,,"hand-made defect of the patched R
 signoff-bypass-bench-4,2026-12-26,7b16c96,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants,gatesim with its own output folder (04:43 to 04:55 UTC): SIGNOFF PARTIAL, 5 of 5 checks pass; 16 bench runs; coverage 99.62% lines, 99.12% branches; mutants 90% all, 95% control, survivors 15, 22, 29, 95 as before; gatesim 24 of 24 in 726 s"
 ci-1.4,2026-12-26,55adf49,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, after the CI of stop 16 had failed with no space left on the disk (old clones and sign-off folders removed first): 21 of 21 steps passed in 1921 s, beside a sign-off function run, view builds and bench runs"
 views-parasitics,2026-12-26,da04acf,views,,,,,,,,"make -j 4 views views-eco views-bypass and their self-tests on the final layouts of release 1.1 (04:54 to 05:22 UTC), SPEF from the open extractor that sign-off runs: 13 of 13 read-back checks each, self-tests pass; frozen mean clock arrival func SS 296.1 ps (was 290.3), frozen shift hold FF +3.45 ps (was +1.4), ECO'd input setup SS +12.4 ps (was +8.0), bypass +14.1 ps (was +9.1), each equal to sign-off's (views_parasitics.rst)"
+eqcheck-bypass-4,2026-12-26,76f1c4c,equivalence,,,,,,,,"project equivalence script on the bypass netlist against the patched RTL with a guide from a fresh synthesis of the patched RTL (87,098 cells, 10 s): that synthesis proves EQUIVALENT in 40 s; the bypass netlist gives INCONCLUSIVE (exit 2) after 964 s, 23 points at the data inputs of u_axis_out.m_axis_tdata differ in states that no run carried to a port (bypass_eco.rst)"

@@ -43,6 +43,13 @@ specification's figure, and writes a hand-off SDC that stands alone. The SRAM
 views are typical-only abstracts, so timing through the macros, power and drop
 are estimates.
 
+Changes after release 1.1 leave the layouts as they are. The bypass block's
+bench checks more (commits 10e6091, 435bceb and 7b16c96), the views' SPEF
+comes from the extractor that sign-off runs (da04acf), so that views built
+now differ from the release's in their parasitics, models and constraints,
+and the ECO change report compares each net's routing as drawn (4a38464).
+Each is recorded with its runs in runs/.
+
 ## RTL freeze
 
 The RTL was frozen at commit 37e1a76 (the output FIFO's read past its last
@@ -185,7 +192,8 @@ Closed:
 Open:
 
 - The project's own equivalence proof of the bypass netlist against the
-  patched RTL gives no answer in three jobs (runs/bypass_eco.rst). Sign-off's
+  patched RTL gives no answer in four jobs, the last with a guide
+  synthesized from the patched RTL (runs/bypass_eco.rst). Sign-off's
   `equiv` (against the released synthesis with the same patch) and `rtl`
   (against the patched RTL, with 1,023 compare points on random cycles)
   checks pass, in CI and in the whole run.
