@@ -263,7 +263,9 @@ sign-off's `equiv` and `rtl` checks of its netlist. It ends with a count of
 passed and failed steps. On a clean clone of 57d910b, alone on the machine,
 it passed 21 of 21 steps in 26.7 minutes, 7.1 of them in the bypass block's
 proofs (run `ci-1.2`), and on 435bceb, beside a sign-off run, in 31 minutes
-(run `ci-1.3`).
+(run `ci-1.3`). On a8d54d4, with nothing else started on the machine, it took
+32.6 minutes (run `ci-1.5`), of which the two ECO change reports that now
+compare each net's wires as drawn take about a minute more than before.
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
