@@ -123,8 +123,9 @@ last. For 1,418 nets the router wrote the same statements in another order, so t
 moved and the digest changed. One more net (``scan_in[9]``) has the same wires split at another
 point.
 
-The report now compares each net's routing as drawn: wire paths merged into maximal runs on
-each layer and track, vias and patches. Run ``eco-changes-nets`` (2026-12-26) on the final
+The report now compares each net's routing as drawn, where its text differs: wire paths merged
+into maximal runs on each layer and track, vias and patches. Nets whose routing text is the
+same in both DEFs are not parsed, which keeps the report at about 31 s on the kit update. Run ``eco-changes-nets`` (2026-12-26) on the final
 layouts of ``release-1.1``:
 
 ==============================  ============  ============  ==========

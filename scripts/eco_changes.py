@@ -79,7 +79,8 @@ def read_component(design, text, path):
 
 def read_net_line(design, stripped, statement):
     """Nets are read line by line, since their wires make up most of the file: the connections stand
-    before the first '+', the use and the wires after it. The wires are kept as a digest of their shape."""
+    before the first '+', the use and the wires after it. The wires are kept as written, and their
+    shapes are compared only where the text differs."""
     if not statement:
         if not stripped.startswith("- "):
             return
@@ -99,7 +100,7 @@ def read_net_line(design, stripped, statement):
         statement[3] = found.group(1)
     if stripped.endswith(";"):
         design["nets"][name] = frozenset(pins)
-        design["wires"][name] = wire_shape(name, " ".join(wires))
+        design["wires"][name] = " ".join(wires)
         if statement[3] == "CLOCK":
             design["clock_nets"].add(name)
         statement.clear()
@@ -293,10 +294,14 @@ def main():
     lines.append(f"nets rewired {rewired}, added {new_nets}, removed {gone_nets}")
     # Nets whose wires differ, as the router left them: the rewired nets, nets that it rerouted with the
     # same pins, and the added nets
+    def other_wires(name):
+        before, after = frozen["wires"][name], eco["wires"][name]
+        return before != after and wire_shape(name, before) != wire_shape(name, after)
+
     rerouted_same = sorted(name for name in eco["nets"] if name in frozen["nets"] and frozen["nets"][name] == eco["nets"][name]
-                           and frozen["wires"][name] != eco["wires"][name])
+                           and other_wires(name))
     rerouted_rewired = sum(1 for name in eco["nets"] if name in frozen["nets"] and frozen["nets"][name] != eco["nets"][name]
-                           and frozen["wires"][name] != eco["wires"][name])
+                           and other_wires(name))
     lines.append(f"nets with other wires {rerouted_rewired + len(rerouted_same) + new_nets}: {rerouted_rewired} rewired, "
                  f"{len(rerouted_same)} with the same pins, {new_nets} added")
     if 0 < len(rerouted_same) <= 20:
