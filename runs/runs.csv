@@ -55,3 +55,4 @@ ci-1.4,2026-12-26,55adf49,ci,,,,,,,,".ci/run on a clean clone with an empty HOME
 views-parasitics,2026-12-26,da04acf,views,,,,,,,,"make -j 4 views views-eco views-bypass and their self-tests on the final layouts of release 1.1 (04:54 to 05:22 UTC), SPEF from the open extractor that sign-off runs: 13 of 13 read-back checks each, self-tests pass; frozen mean clock arrival func SS 296.1 ps (was 290.3), frozen shift hold FF +3.45 ps (was +1.4), ECO'd input setup SS +12.4 ps (was +8.0), bypass +14.1 ps (was +9.1), each equal to sign-off's (views_parasitics.rst)"
 eqcheck-bypass-4,2026-12-26,76f1c4c,equivalence,,,,,,,,"project equivalence script on the bypass netlist against the patched RTL with a guide from a fresh synthesis of the patched RTL (87,098 cells, 10 s): that synthesis proves EQUIVALENT in 40 s; the bypass netlist gives INCONCLUSIVE (exit 2) after 964 s, 23 points at the data inputs of u_axis_out.m_axis_tdata differ in states that no run carried to a port (bypass_eco.rst)"
 ci-1.5,2026-12-26,a8d54d4,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, with nothing else started on the machine: 21 of 21 steps passed in 1954 s; eco-figures 69 s and bypass-figures 81 s (40 and 57 s in ci-1.4) with the ECO change reports comparing wires as drawn; kit update 46,379 nets with other wires, bypass 56"
+ci-1.6,2026-12-26,65c43ab,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, with nothing else started on the machine (06:21 to 06:53 UTC): 21 of 21 steps passed in 1900 s; eco-figures 58 s, bypass-figures 52 s; flow 432 s and bypass-proof 523 s (502 and 474 s in ci-1.5)"

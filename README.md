@@ -264,8 +264,9 @@ passed and failed steps. On a clean clone of 57d910b, alone on the machine,
 it passed 21 of 21 steps in 26.7 minutes, 7.1 of them in the bypass block's
 proofs (run `ci-1.2`), and on 435bceb, beside a sign-off run, in 31 minutes
 (run `ci-1.3`). On a8d54d4, with nothing else started on the machine, it took
-32.6 minutes (run `ci-1.5`), of which the two ECO change reports that now
-compare each net's wires as drawn take about a minute more than before.
+32.6 minutes (run `ci-1.5`), and on 65c43ab, whose ECO change reports parse
+only the nets whose routing text differs, 31.7 minutes (run `ci-1.6`). The
+flow and the bypass proofs vary by a minute or more from run to run.
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
