@@ -1,6 +1,8 @@
 # Equivalence of the synthesized and the last layout netlist with the RTL
 
 EQCHECK = tools/eqcheck.sh
+EQCHECK_PAIR = tools/eqcheck_pair.sh
+EQCHECK_PAIR_SELFTEST = tools/eqcheck_pair_selftest.sh
 EQ_NETLIST = laypnr -exit -no_splash -threads 1 tools/eqcheck_netlist.tcl
 EQ_DIR ?= build/eqcheck
 EQ_THREADS ?= 4
