@@ -39,7 +39,7 @@ $(BYPASS_ECO)/bypass_eco.odb: $(BYPASS_ECO)/bypass_eco.key $(ECO)/kit_eco.odb
 	$(BYPASS_ENV) $(LAYOUT_SIDE) flow/bypass_eco.tcl > $(BYPASS_ECO)/bypass_eco.log 2>&1 || (tail -20 $(BYPASS_ECO)/bypass_eco.log; false)
 	@grep '^bypass eco: .*\(added\|placed\|markers\)\|^kit eco: bypass' $(BYPASS_ECO)/bypass_eco.log
 
-.PHONY: bypass-timing bypass-figures bypass-clock bypass-scan-shift bypass-equivalence bypass-gds bypass-synth
+.PHONY: bypass-timing bypass-figures bypass-clock bypass-scan-shift bypass-gds bypass-synth
 
 bypass-gds: $(BYPASS_ECO)/remosaic.gds
 bypass-clock: $(BYPASS_ECO)/reports/clock_bypass_SS.rpt $(BYPASS_ECO)/reports/clock_bypass_FF.rpt
@@ -82,22 +82,44 @@ $(BYPASS_ECO)/remosaic.gds: $(BYPASS_ECO)/bypass_eco.odb flow/merge_gds.py
 
 # The released synthesis with the same patch (flow/bypass_synth.tcl), the netlist that
 # sign-off's equivalence takes after the functional change. A new synthesis of the patched RTL
-# restructures the datapath, and its registers then could not all be matched to the layout's.
-# The released synthesis's middle netlists stay the proof's guide.
+# builds the similarity unit's multiply-adds in another form, and against it sign-off's
+# equivalence leaves 224 register bits of that unit undecided. The project's proof below links
+# this netlist to the patched RTL.
 $(BYPASS)/synth/remosaic.key: $(SYNTH)/remosaic.key FORCE
 	@$(KEY) $@ $(SYNTH)/remosaic.key flow/setup.tcl flow/bypass_synth.tcl flow/bypass_logic.tcl
 $(BYPASS)/synth/remosaic.v: $(BYPASS)/synth/remosaic.key $(SYNTH)/remosaic.v
 	mkdir -p $(BYPASS)/synth
 	BYPASS_SYNTH=$@.tmp $(LAYOUT_SIDE) flow/bypass_synth.tcl > $(BYPASS)/synth/synth.log 2>&1 || (tail -20 $(BYPASS)/synth/synth.log; false)
 	@grep '^bypass synth:' $(BYPASS)/synth/synth.log
-	ln -sfn $(abspath $(SYNTH)/stages) $(BYPASS)/synth/stages
 	mv $@.tmp $@
 
-# The bypass netlist against the patched RTL
-bypass-equivalence: $(BYPASS_ECO)/bypass_eco.odb $(BYPASS)/synth/remosaic.v
-	mkdir -p $(BYPASS)/eqcheck
-	EQ_DB=$(BYPASS_ECO)/bypass_eco.odb EQ_NETLIST=$(BYPASS)/eqcheck/netlist.v $(EQ_NETLIST) > $(BYPASS)/eqcheck/netlist.log 2>&1 || (tail -20 $(BYPASS)/eqcheck/netlist.log; false)
-	$(EQCHECK) $(BYPASS)/eqcheck/netlist.v $(BYPASS)/eqcheck $(BYPASS)/synth $(CANDIDATES) $(BYPASS_RTL)
+# The patched RTL synthesized by the released block's script. It keeps register names and
+# polarity, so its registers pair one to one with those of the patched netlists.
+BYPASS_RTL_SYNTH = $(BYPASS)/rtl_synth
+
+$(BYPASS_RTL_SYNTH)/remosaic.key: $(BYPASS)/src.key FORCE
+	@$(KEY) $@ $(BYPASS)/src.key tools/synth.tcl constraints/flow.sdc CANDIDATES=$(CANDIDATES)
+$(BYPASS_RTL_SYNTH)/remosaic.v: $(BYPASS_RTL_SYNTH)/remosaic.key $(BYPASS_SRC)/patched
+	mkdir -p $(BYPASS_RTL_SYNTH)
+	$(SYNTHESIS) $(BYPASS_RTL_SYNTH) $(CANDIDATES) constraints/flow.sdc $(BYPASS_RTL) > $(BYPASS_RTL_SYNTH)/synth.log 2>&1 || (tail -20 $(BYPASS_RTL_SYNTH)/synth.log; false)
+
+# The bypass netlist against the patched RTL in three complete proofs: that synthesis against
+# the RTL, then the layout netlist and sign-off's patched synthesis against that synthesis,
+# register by register
+.PHONY: bypass-equivalence bypass-equivalence-selftest
+
+bypass-equivalence: $(BYPASS_ECO)/bypass_eco.odb $(BYPASS)/synth/remosaic.v $(BYPASS_RTL_SYNTH)/remosaic.v
+	$(EQCHECK) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/eqcheck/rtl $(BYPASS_RTL_SYNTH) $(CANDIDATES) $(BYPASS_RTL)
+	$(EQCHECK_PAIR) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/synth/remosaic.v $(BYPASS)/eqcheck/synth
+	mkdir -p $(BYPASS)/eqcheck/layout
+	EQ_DB=$(BYPASS_ECO)/bypass_eco.odb EQ_NETLIST=$(BYPASS)/eqcheck/layout/netlist.v $(EQ_NETLIST) > $(BYPASS)/eqcheck/layout/netlist.log 2>&1 || (tail -20 $(BYPASS)/eqcheck/layout/netlist.log; false)
+	$(EQCHECK_PAIR) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/eqcheck/layout/netlist.v $(BYPASS)/eqcheck/layout
+
+# The layout netlist with one of the patch's gates swapped, which that proof must fail
+bypass-equivalence-selftest: $(BYPASS_ECO)/bypass_eco.odb $(BYPASS_RTL_SYNTH)/remosaic.v
+	mkdir -p $(BYPASS)/eqcheck/selftest
+	EQ_DB=$(BYPASS_ECO)/bypass_eco.odb EQ_NETLIST=$(BYPASS)/eqcheck/selftest/netlist.v $(EQ_NETLIST) > $(BYPASS)/eqcheck/selftest/netlist.log 2>&1 || (tail -20 $(BYPASS)/eqcheck/selftest/netlist.log; false)
+	$(EQCHECK_PAIR_SELFTEST) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/eqcheck/selftest/netlist.v $(BYPASS)/eqcheck/selftest
 
 .PHONY: bypass-bench bypass-xcheck
 

@@ -57,13 +57,15 @@ step kit-eco make kit-update kit-eco
 step eco-figures make kit-eco-figures
 
 # Bypass mode of release 1.1: the patched copy's design and bench, its four-state reset check,
-# the ECO on the ECO'd layout with its counts and timing, and last, sign-off's proofs of the
-# bypass netlist against the patched synthesis and the patched RTL
+# the ECO on the ECO'd layout with its counts and timing, the own proof of the bypass netlist
+# against the patched RTL with its failing copy, and last, sign-off's proofs of that netlist
+# against the patched synthesis and the patched RTL
 step bypass-src make bypass-src bypass-synth
 step bypass-rtl signoff_bypass_partial --only design,bench --out build/ci/signoff_bypass
 step bypass-xcheck make bypass-xcheck
 step bypass-eco make bypass-eco
 step bypass-figures make bypass-figures bypass-timing
+step bypass-equivalence make bypass-equivalence bypass-equivalence-selftest
 step bypass-proof signoff_bypass_partial --only equiv,rtl --out build/ci/signoff_bypass_proof
 
 echo "$passed passed, $failed failed"

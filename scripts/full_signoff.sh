@@ -56,9 +56,7 @@ step views-selftest make views-selftest
 step views-eco-selftest make views-eco-selftest
 
 # Bypass mode of release 1.1: the patched copy's bench, its ECO on the ECO'd layout, the own
-# checks on that layout, and its views. The project's own proof of the bypass netlist
-# (make bypass-equivalence) ends without an answer and is not run here (runs/bypass_eco.rst);
-# sign-off's equiv and rtl checks compare that netlist in the bypass block's whole run.
+# checks on that layout with the proof of its netlist against the patched RTL, and its views
 bypass_connections() {
     CONNECTIONS_DEF=build/bypass/eco/bypass_eco.def openroad -exit -no_splash scripts/check_connections.tcl
 }
@@ -69,6 +67,7 @@ step bypass-figures make bypass-figures
 step bypass-clock make bypass-clock
 step bypass-connections bypass_connections
 step bypass-scan-shift make bypass-scan-shift
+step bypass-equivalence make bypass-equivalence bypass-equivalence-selftest
 step views-bypass make -j 4 views-bypass
 step views-bypass-selftest make views-bypass-selftest
 
