@@ -5,6 +5,7 @@ module remosaic_tb;
 
     localparam int DEPTH = 1 << 17;
     localparam int LATENCY_LIMIT = 32;
+    localparam int CREDITS = 28;
     localparam int ERROR_LIMIT = 5;
     localparam int POWER_UP_RESET = 4;
     localparam int NEVER = 32'h3fff_ffff;
@@ -127,6 +128,11 @@ module remosaic_tb;
     int outputs_skipped = 0;
     int ready_count = 0;
     int ready_low_cycle = 0;
+    // Cycles with m_axis_tready high up to and including each cycle, so that a flush sample's latency is
+    // counted, as for any other sample, in those cycles from its virtual sample's transfer cycle
+    int ready_count_at [$];
+    // Transfer cycles of the output frame's samples, from its start-of-frame sample on
+    int frame_output_cycles [$];
     int idle_output_cycles = 0;
     int stall_left = 0;
     int tail_left = -1;
@@ -135,11 +141,74 @@ module remosaic_tb;
     logic [18:0] held_beat;
 
     int latency_checked = 0;
-    int latency_unchecked = 0;
+    int latency_unbound = 0;
     int latency_max = 0;
     int first_cycle_transfers = 0;
     longint samples_in = 0;
     longint sample_offer_cycles = 0;
+
+    // Frames and packets, followed from the beats at s_axis without the model. Frame records are kept in a
+    // ring, which holds enough because the credits keep the input close to the output.
+    localparam int RECORDS = 4;
+    localparam int REQUESTS = 64;
+    localparam int MAX_WIDTH = 8192;
+
+    localparam logic [1:0] REQUEST_FRAME = 2'd1;
+    localparam logic [1:0] REQUEST_PACKET = 2'd2;
+
+    int tracked_width = 8192;
+    int tracked_height = 6144;
+
+    bit packet_open = 1'b0;
+    bit packet_good = 1'b0;
+    int packet_address = 0;
+    bit input_active = 1'b0;
+    bit input_discard = 1'b0;
+    int input_row = 0;
+    int input_column = 0;
+
+    int records_opened = 0;
+    int records_closed = 0;
+    int record_width [RECORDS];
+    int record_height [RECORDS];
+    int record_lines [RECORDS];
+    int record_outputs [RECORDS];
+    int record_start [RECORDS];
+    bit record_whole [RECORDS];
+
+    // Status requests in the order of their causes at s_axis
+    int requests_made = 0;
+    int requests_answered = 0;
+    logic [1:0] request_kind [REQUESTS];
+    int status_beat = 0;
+    int frame_samples_checked = 0;
+    int status_packets_checked = 0;
+
+    // Credits and the held input at s_axis. A frame's output samples are counted as they stood at the end of
+    // the last two cycles, because a credit freed at m_axis reaches s_axis_tready in the second cycle after.
+    localparam int STEADY_LATENCY = 28;
+    int outputs_last_cycle = 0;
+    int outputs_cycle_before = 0;
+    int held_frame = -1;
+    int held_from = 0;
+    int credit_checks = 0;
+    int held_checks = 0;
+
+    // Next beat after a frame end, by the kind of frame
+    localparam int NEXT_BEAT_GAP = 32;
+    localparam int END_WHOLE = 0;
+    localparam int END_REPAIRED = 1;
+    localparam int END_PADDED = 2;
+    localparam int END_STALLED = 3;
+    bit last_line_padded = 1'b0;
+    int next_frame = -1;
+    int next_kind = 0;
+    int next_last = 0;
+    int next_due = 0;
+    int next_width = 0;
+    int frame_ends [4] = '{0, 0, 0, 0};
+    int next_latest [4] = '{-NEVER, -NEVER, -NEVER, -NEVER};
+    int stalled_after_output = -1;
 
     // Reporting
     task automatic report_error(input string message);
@@ -153,14 +222,38 @@ module remosaic_tb;
             end_run();
     endtask
 
+    task automatic report_next_beat(input int kind, input string frames, input string bound, input int lines);
+        if (frame_ends[kind] == 0)
+            $display("next beat after %s: none judged", frames);
+        else
+            $display("next beat after %s: %0d judged, bound %s, latest %0dW %s %0d", frames, frame_ends[kind], bound,
+                     lines, next_latest[kind] < 0 ? "-" : "+", next_latest[kind] < 0 ? -next_latest[kind] : next_latest[kind]);
+    endtask
+
     task automatic end_run();
         if (finished)
             return;
+        if (next_frame >= 0 && next_kind != END_STALLED) begin
+            next_frame = -1;
+            report_error("the run ended before s_axis_tready rose after the last frame end");
+            if (finished)
+                return;
+        end
         finished = 1'b1;
         $display("cycles %0d, input beats %0d of %0d, output beats %0d of %0d (%0d skipped at resets)",
                  cycle, beats_sent, beat_total, outputs_seen, expected_count - marker_total, outputs_skipped);
-        $display("latency checked on %0d samples (largest %0d), unchecked on %0d, transfers in the first cycle after reset %0d",
-                 latency_checked, latency_max, latency_unchecked, first_cycle_transfers);
+        $display("latency checked on %0d samples (largest %0d), %0d samples completed by a pad sample not bound, transfers in the first cycle after reset %0d",
+                 latency_checked, latency_max, latency_unbound, first_cycle_transfers);
+        $display("frames: %0d started, %0d samples placed and %0d status packets matched to their cause at s_axis",
+                 records_opened, frame_samples_checked, status_packets_checked);
+        $display("s_axis_tready checked against the credits in %0d cycles and held low after a frame end in %0d",
+                 credit_checks, held_checks);
+        report_next_beat(END_WHOLE, "frames of whole lines", "3W + 33 after the last sample", 3);
+        report_next_beat(END_REPAIRED, "frames with a repaired line ending at sample W-1", "3W + 33 after the last sample", 3);
+        report_next_beat(END_PADDED, "frames ending in a padded line or early", "4W + 33 after the ending beat", 4);
+        $display("next beat not judged after %0d frame ends with a link stall, for which the specification gives no bound", frame_ends[END_STALLED]);
+        if (stalled_after_output >= 0)
+            $display("after those frames s_axis_tready rose at most %0d cycles after the frame's last output sample", stalled_after_output);
         $display("FIGURE cycles %0d", cycle);
         if (figures && error_count == 0) begin
             if (sample_offer_cycles == 0 || latency_checked == 0) begin
@@ -493,6 +586,7 @@ module remosaic_tb;
                 end else begin
                     latency = ready_count - beat_ready_count[source_beat];
                     latency_checked++;
+                    check_steady_latency(latency);
                     if (latency > latency_max)
                         latency_max = latency;
                     if (latency > LATENCY_LIMIT)
@@ -500,15 +594,21 @@ module remosaic_tb;
                 end
             end
             2'd1: begin
-                // Flush references count from the frame's last sample, and only hold while the link layer kept up
+                // Virtual sample j of the flush is made in cycle t_last + 1 + j at the earliest, and not before the
+                // frame's sample C places earlier has left, since at most C samples are in flight. Its latency counts
+                // the cycles with m_axis_tready high after the later of the two.
+                completing = beat_cycle[source_beat] + 1 + int'(reference[31:0]);
+                if (frame_output_cycles.size() >= CREDITS && frame_output_cycles[frame_output_cycles.size() - CREDITS] > completing)
+                    completing = frame_output_cycles[frame_output_cycles.size() - CREDITS];
                 if (beat_cycle[source_beat] < 0) begin
                     report_error($sformatf("output beat %0d left before input beat %0d that ends its frame", expected_pointer, source_beat));
-                end else if (ready_low_cycle > beat_cycle[source_beat]) begin
-                    latency_unchecked++;
+                end else if (completing >= cycle) begin
+                    report_error($sformatf("output beat %0d left in cycle %0d, not after cycle %0d of flush shift %0d",
+                                           expected_pointer, cycle, completing, reference[31:0]));
                 end else begin
-                    completing = beat_cycle[source_beat] + 1 + int'(reference[31:0]);
-                    latency = cycle - completing;
+                    latency = ready_count - ready_count_at[completing];
                     latency_checked++;
+                    check_steady_latency(latency);
                     if (latency > latency_max)
                         latency_max = latency;
                     if (latency > LATENCY_LIMIT)
@@ -516,9 +616,18 @@ module remosaic_tb;
                                                expected_pointer, latency, reference[31:0], source_beat));
                 end
             end
+            2'd2: begin
+                if (m_axis_tuser[1] == 1'b0)
+                    latency_unbound++;
+            end
             default:
                 ;
         endcase
+        if (m_axis_tuser[1] == 1'b0) begin
+            if (m_axis_tuser[0] == 1'b1)
+                frame_output_cycles.delete();
+            frame_output_cycles.push_back(cycle);
+        end
         expected_pointer++;
     endtask
 
@@ -532,6 +641,314 @@ module remosaic_tb;
             expected_pointer++;
         else
             report_error("reset applied, but exp.hex has no marker left");
+    endtask
+
+    // Input side of the frame tracking, as the interface specification describes the stream
+    task automatic request_status(input logic [1:0] kind);
+        if (requests_made - requests_answered >= REQUESTS) begin
+            report_error("frame check: more status requests outstanding than the bench keeps");
+            return;
+        end
+        request_kind[requests_made % REQUESTS] = kind;
+        requests_made++;
+    endtask
+
+    task automatic write_register(input int address, input logic [15:0] value);
+        int width;
+        int height;
+        case (address)
+            0: begin
+                width = int'(value[13:0]) & ~3;
+                tracked_width = width < 96 ? 96 : width > MAX_WIDTH ? MAX_WIDTH : width;
+            end
+            1: begin
+                height = int'(value[13:0]);
+                tracked_height = height < 8 ? 8 : height;
+            end
+            default:
+                ;
+        endcase
+    endtask
+
+    task automatic end_input_frame(input bit early);
+        int record;
+        int lines;
+        record = (records_opened - 1) % RECORDS;
+        if (!early)
+            lines = record_height[record];
+        else if (input_column > 0)
+            lines = input_row - 2;
+        else
+            lines = input_row - 3;
+        record_lines[record] = lines < 0 ? 0 : lines;
+        input_active = 1'b0;
+        held_frame = records_opened - 1;
+        held_from = cycle + 2;
+        start_next_beat(record, early);
+        request_status(REQUEST_FRAME);
+    endtask
+
+    task automatic close_input_line();
+        input_row++;
+        input_column = 0;
+        if (input_row == record_height[(records_opened - 1) % RECORDS])
+            end_input_frame(1'b0);
+    endtask
+
+    task automatic start_input_frame();
+        int record;
+        if (records_opened - records_closed >= RECORDS) begin
+            report_error("frame check: more frames outstanding than the bench keeps");
+            return;
+        end
+        record = records_opened % RECORDS;
+        record_width[record] = tracked_width;
+        record_height[record] = tracked_height;
+        record_lines[record] = -1;
+        record_outputs[record] = 0;
+        record_start[record] = cycle;
+        record_whole[record] = 1'b1;
+        records_opened++;
+        input_active = 1'b1;
+        input_row = 0;
+        input_column = 0;
+    endtask
+
+    task automatic track_input_beat(input logic [15:0] data, input logic [1:0] user, input logic last);
+        int width;
+
+        // Configuration beats, whatever tuser[0] holds
+        if (user[1]) begin
+            if (!packet_open) begin
+                input_discard = 1'b0;
+                if (input_active)
+                    end_input_frame(1'b1);
+                packet_open = 1'b1;
+                packet_good = data[15:12] == 4'hc;
+                packet_address = int'(data[11:0]);
+            end else if (packet_good) begin
+                write_register(packet_address, data);
+                packet_address++;
+            end
+            if (last) begin
+                packet_open = 1'b0;
+                request_status(REQUEST_PACKET);
+            end
+            return;
+        end
+
+        // A sample beat closes an open packet and is then handled itself
+        if (packet_open) begin
+            packet_open = 1'b0;
+            request_status(REQUEST_PACKET);
+        end
+        if (user[0]) begin
+            input_discard = 1'b0;
+            if (input_active)
+                end_input_frame(1'b1);
+            start_input_frame();
+        end else if (input_discard) begin
+            input_discard = !last;
+            return;
+        end
+        if (!input_active)
+            return;
+
+        // Long lines end at sample W-1, short ones are padded with zeros
+        width = record_width[(records_opened - 1) % RECORDS];
+        input_column++;
+        last_line_padded = 1'b0;
+        if (input_column == width) begin
+            input_discard = !last;
+            if (!last)
+                record_whole[(records_opened - 1) % RECORDS] = 1'b0;
+            close_input_line();
+        end else if (last) begin
+            record_whole[(records_opened - 1) % RECORDS] = 1'b0;
+            last_line_padded = 1'b1;
+            input_column = width;
+            close_input_line();
+        end
+    endtask
+
+    // Output side: the position and flags of every sample, and the kind of every status packet
+    task automatic check_status_start();
+        int request;
+        int record;
+        if (requests_answered == requests_made) begin
+            report_error($sformatf("frame check: status packet %h with no request seen at s_axis", m_axis_tdata));
+            return;
+        end
+        request = requests_answered % REQUESTS;
+        requests_answered++;
+        if (m_axis_tdata[1:0] != request_kind[request])
+            report_error($sformatf("frame check: status beat 0 is %h, expected the answer to a %s", m_axis_tdata,
+                                   request_kind[request] == REQUEST_FRAME ? "frame end" : "configuration packet"));
+        else
+            status_packets_checked++;
+        if (request_kind[request] != REQUEST_FRAME)
+            return;
+
+        record = records_closed % RECORDS;
+        records_closed++;
+        if (record_outputs[record] != record_lines[record] * record_width[record])
+            report_error($sformatf("frame check: frame status after %0d samples, expected %0d lines of %0d",
+                                   record_outputs[record], record_lines[record], record_width[record]));
+    endtask
+
+    task automatic check_frame_output();
+        int record;
+        int row;
+        int column;
+
+        if (m_axis_tuser[1]) begin
+            if (status_beat == 0)
+                check_status_start();
+            status_beat = m_axis_tlast ? 0 : status_beat + 1;
+            return;
+        end
+        if (records_closed == records_opened) begin
+            report_error("frame check: output sample outside every frame seen at s_axis");
+            return;
+        end
+
+        record = records_closed % RECORDS;
+        row = record_outputs[record] / record_width[record];
+        column = record_outputs[record] % record_width[record];
+        record_outputs[record]++;
+        if (m_axis_tuser[0] !== (row == 0 && column == 0) || m_axis_tlast !== (column == record_width[record] - 1)) begin
+            report_error($sformatf("frame check: sample (%0d, %0d) of a frame %0d wide has tuser %b tlast %b",
+                                   row, column, record_width[record], m_axis_tuser, m_axis_tlast));
+            return;
+        end
+        frame_samples_checked++;
+    endtask
+
+    // Packets and frames cut by reset are lost, and no status is sent for them
+    task automatic reset_frame_check();
+        tracked_width = 8192;
+        tracked_height = 6144;
+        packet_open = 1'b0;
+        input_active = 1'b0;
+        input_discard = 1'b0;
+        records_closed = records_opened;
+        requests_answered = requests_made;
+        status_beat = 0;
+        held_frame = -1;
+        next_frame = -1;
+        outputs_last_cycle = 0;
+        outputs_cycle_before = 0;
+    endtask
+
+    // Output samples of the frame that s_axis is in, 0 while m_axis is still on an earlier frame
+    function automatic int input_frame_outputs();
+        if (records_opened == 0 || records_closed != records_opened - 1)
+            return 0;
+        return record_outputs[records_closed % RECORDS];
+    endfunction
+
+    // A sample of line 3 or later from column 5 on carries its own centre, and so do the samples before it in
+    // its line, so every earlier centre of the frame is in flight or has left. s_axis_tready is then high only
+    // while fewer than C are in flight, and high whenever fewer are in flight with the output samples counted
+    // up to the cycle before last.
+    task automatic check_credits();
+        int centre;
+        int in_flight;
+        if (s_axis_tvalid !== 1'b1 || s_axis_tuser !== 2'b00 || !input_active || input_discard || packet_open)
+            return;
+        if (input_row < 3 || input_column < 5 || reset_delay > 0 || reset_left > 0 || marker_pending || cycle <= reset_rise + 6)
+            return;
+        centre = (input_row - 3) * record_width[(records_opened - 1) % RECORDS] + input_column - 3;
+        in_flight = centre - outputs_last_cycle;
+        if (s_axis_tready === 1'b1 && in_flight >= CREDITS)
+            report_error($sformatf("s_axis_tready high with %0d samples in flight, at input sample (%0d, %0d)",
+                                   in_flight, input_row, input_column));
+        in_flight = centre - outputs_cycle_before;
+        if (s_axis_tready !== 1'b1 && in_flight < CREDITS)
+            report_error($sformatf("s_axis_tready low with %0d samples in flight, at input sample (%0d, %0d)",
+                                   in_flight, input_row, input_column));
+        credit_checks++;
+    endtask
+
+    // From the second cycle after a frame's last beat, or the beat that ends it early, s_axis_tready stays low
+    // through the padding, drain and flush until the frame's last output sample has left
+    task automatic check_held_input();
+        int record;
+        if (held_frame < 0 || cycle < held_from)
+            return;
+        record = held_frame % RECORDS;
+        if (record_lines[record] == 0 || records_closed > held_frame
+                || (records_closed == held_frame && record_outputs[record] >= record_lines[record] * record_width[record])) begin
+            held_frame = -1;
+            return;
+        end
+        if (reset_delay > 0 || reset_left > 0 || marker_pending)
+            return;
+        if (s_axis_tready !== 1'b0)
+            report_error($sformatf("s_axis_tready high after the end of a frame, %0d of its %0d output samples sent",
+                                   record_outputs[record], record_lines[record] * record_width[record]));
+        held_checks++;
+    endtask
+
+    // Next beat after a frame end. A source may leave 3W + 32 cycles after a frame's last sample, and a repair
+    // may hold the input one line time more, so with the link layer ready s_axis_tready must be high again by
+    // the cycle 3W + 33 after a last sample W-1, or 4W + 33 after a beat that pads the last line or ends the
+    // frame early. After a link stall nothing is due, and only the rise is measured.
+    task automatic start_next_beat(input int record, input bit early);
+        next_frame = records_opened - 1;
+        next_last = cycle;
+        next_width = record_width[record];
+        if (early || last_line_padded) begin
+            next_kind = END_PADDED;
+            next_due = cycle + 4 * next_width + NEXT_BEAT_GAP + 1;
+        end else begin
+            next_kind = record_whole[record] ? END_WHOLE : END_REPAIRED;
+            next_due = cycle + 3 * next_width + NEXT_BEAT_GAP + 1;
+        end
+    endtask
+
+    task automatic check_next_beat();
+        int lines;
+        int record;
+        if (next_frame < 0)
+            return;
+        if (reset_delay > 0 || reset_left > 0 || marker_pending) begin
+            next_frame = -1;
+            return;
+        end
+        record = next_frame % RECORDS;
+        if (ready_low_cycle >= record_start[record])
+            next_kind = END_STALLED;
+        lines = next_kind == END_PADDED ? 4 : 3;
+        if (cycle <= next_last + 1 || s_axis_tready !== 1'b1) begin
+            if (next_kind != END_STALLED && cycle >= next_due) begin
+                report_error($sformatf("s_axis_tready still low %0dW + %0d cycles after the %s of a frame %0d wide",
+                                       lines, cycle - next_last - lines * next_width,
+                                       next_kind == END_PADDED ? "beat that pads its last line or ends it" : "last sample", next_width));
+                next_frame = -1;
+            end
+            return;
+        end
+
+        frame_ends[next_kind]++;
+        if (next_kind == END_STALLED) begin
+            if (record_lines[record] > 0 && frame_output_cycles.size() > 0
+                    && cycle - frame_output_cycles[frame_output_cycles.size() - 1] > stalled_after_output)
+                stalled_after_output = cycle - frame_output_cycles[frame_output_cycles.size() - 1];
+        end else if (cycle - next_last - lines * next_width > next_latest[next_kind]) begin
+            next_latest[next_kind] = cycle - next_last - lines * next_width;
+        end
+        next_frame = -1;
+    endtask
+
+    // With m_axis_tready high since the frame began, the output FIFO stays empty, so a sample leaves D = 25
+    // cycles after its completing sample, or 28 after it at the end of a line
+    task automatic check_steady_latency(input int latency);
+        if (records_closed >= records_opened || ready_low_cycle >= record_start[records_closed % RECORDS])
+            return;
+        if (latency > STEADY_LATENCY)
+            report_error($sformatf("output beat %0d: latency %0d with the link layer ready since its frame began",
+                                   expected_pointer, latency));
     endtask
 
     // Scan and clock select, before the power-up reset of the run
@@ -627,6 +1044,9 @@ module remosaic_tb;
                 ready_count++;
             else
                 ready_low_cycle = cycle;
+            while (ready_count_at.size() < cycle)
+                ready_count_at.push_back(0);
+            ready_count_at.push_back(ready_count);
 
             // Throughput over the frames' sample beats
             if (s_axis_tvalid && !s_axis_tuser[1] && cycle > reset_rise + 5) begin
@@ -637,8 +1057,17 @@ module remosaic_tb;
 
             check_reset_window();
             check_output_protocol();
-            if (m_transfer)
+            check_credits();
+            check_held_input();
+            check_next_beat();
+            if (s_transfer)
+                track_input_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast);
+            if (m_transfer) begin
                 check_output_beat();
+                check_frame_output();
+            end
+            outputs_cycle_before = outputs_last_cycle;
+            outputs_last_cycle = input_frame_outputs();
             if (m_transfer || !source_done)
                 idle_output_cycles = 0;
             else if (m_axis_tready === 1'b1)
@@ -646,6 +1075,7 @@ module remosaic_tb;
             if (marker_pending && cycle >= reset_fall + 3) begin
                 marker_pending = 1'b0;
                 skip_to_marker();
+                reset_frame_check();
             end
 
             drive_source(s_transfer);
