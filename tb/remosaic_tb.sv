@@ -775,15 +775,18 @@ module remosaic_tb;
     task automatic check_status_start();
         int request;
         int record;
+        string cause;
         if (requests_answered == requests_made) begin
             report_error($sformatf("frame check: status packet %h with no request seen at s_axis", m_axis_tdata));
             return;
         end
         request = requests_answered % REQUESTS;
         requests_answered++;
+        cause = "configuration packet";
+        if (request_kind[request] == REQUEST_FRAME)
+            cause = "frame end";
         if (m_axis_tdata[1:0] != request_kind[request])
-            report_error($sformatf("frame check: status beat 0 is %h, expected the answer to a %s", m_axis_tdata,
-                                   request_kind[request] == REQUEST_FRAME ? "frame end" : "configuration packet"));
+            report_error($sformatf("frame check: status beat 0 is %h, expected the answer to a %s", m_axis_tdata, cause));
         else
             status_packets_checked++;
         if (request_kind[request] != REQUEST_FRAME)
@@ -910,6 +913,7 @@ module remosaic_tb;
     task automatic check_next_beat();
         int lines;
         int record;
+        string ending;
         if (next_frame < 0)
             return;
         if (reset_delay > 0 || reset_left > 0 || marker_pending) begin
@@ -922,9 +926,11 @@ module remosaic_tb;
         lines = next_kind == END_PADDED ? 4 : 3;
         if (cycle <= next_last + 1 || s_axis_tready !== 1'b1) begin
             if (next_kind != END_STALLED && cycle >= next_due) begin
-                report_error($sformatf("s_axis_tready still low %0dW + %0d cycles after the %s of a frame %0d wide",
-                                       lines, cycle - next_last - lines * next_width,
-                                       next_kind == END_PADDED ? "beat that pads its last line or ends it" : "last sample", next_width));
+                ending = "the last sample of";
+                if (next_kind == END_PADDED)
+                    ending = "the beat that padded or ended";
+                report_error($sformatf("s_axis_tready still low %0dW + %0d cycles after %s a frame %0d wide",
+                                       lines, cycle - next_last - lines * next_width, ending, next_width));
                 next_frame = -1;
             end
             return;

@@ -110,16 +110,16 @@
      task automatic check_status_start();
          int request;
          int record;
-@@ -784,6 +822,8 @@
+@@ -787,6 +825,8 @@
+             cause = "frame end";
          if (m_axis_tdata[1:0] != request_kind[request])
-             report_error($sformatf("frame check: status beat 0 is %h, expected the answer to a %s", m_axis_tdata,
-                                    request_kind[request] == REQUEST_FRAME ? "frame end" : "configuration packet"));
+             report_error($sformatf("frame check: status beat 0 is %h, expected the answer to a %s", m_axis_tdata, cause));
 +        else if (m_axis_tdata[11] !== request_bypass[request])
 +            report_error($sformatf("bypass check: status beat 0 is %h, expected BYPASS %b", m_axis_tdata, request_bypass[request]));
          else
              status_packets_checked++;
          if (request_kind[request] != REQUEST_FRAME)
-@@ -822,12 +862,27 @@
+@@ -825,12 +865,27 @@
              return;
          end
          frame_samples_checked++;
