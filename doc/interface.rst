@@ -64,6 +64,25 @@ Status packets have ``m_axis_tuser[1]`` high on every beat and
 for any time. The engine then holds the output and, once 28 beats or samples
 are in flight, stops taking input.
 
+Flow control
+------------
+
+A sample is in flight from its transfer at ``s_axis`` until its output sample
+is transferred at ``m_axis``. Pad samples and the shifts of the drain and the
+flush are counted in the same way (specification, "Credits"). While a frame
+is active and no line is being padded, ``s_axis_tready`` in cycle n is high
+only while fewer than C = 28 samples are in flight, and it is high whenever
+fewer than 28 would be in flight with every output sample transferred up to
+cycle n - 2 counted as gone. The credit of an output sample transferred in
+cycle k therefore reaches ``s_axis_tready`` in cycle k + 2 at the latest.
+Both the credit count and ``s_axis_tready`` are registered, which gives these
+two cycles, and the cycle is a property of the interface so that a source can
+size its buffer for link stalls on it.
+
+For example, in the middle of a line with 28 samples in flight and a sample
+offered in every cycle, an output sample taken in cycle 100 raises
+``s_axis_tready`` by cycle 102, and the sample offered then is taken.
+
 Configuration packet
 --------------------
 

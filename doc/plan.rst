@@ -388,9 +388,8 @@ after such a stall read 33 to 35 cycles in the nine runs with stalls before
 each stopped at its error limit (run ``bypass-bench-flush-a`` in the record
 "Bypass ECO on the ECO'd block"), because the cycles that the flush
 waited for credits after the stall count as cycles with ``m_axis_tready``
-high. The second term is new in release 1.1, and only the bypass block's
-copy of the testbench checks it; the released bench leaves the flush samples
-after such a stall unchecked.
+high. The second term is new in release 1.1. The testbench checks every
+flush sample against it, in the released bench as in the bypass block's copy.
 
 Every output sample of a well-formed frame leaves with a latency of at most 32
 cycles. The samples whose window a pad sample completes, after a repair, are
