@@ -33,12 +33,10 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
        as there are credits, which could exceed 32.
      - At most 28 samples in flight, a 25-cycle pipeline, and credits taken by
        the flush and drain shifts too. The worst latency is 31 cycles.
-     - ``test=stall`` checks against 32 the latency of every sample that an
-       input sample completes, and of the flush samples while the link kept
-       up after the frame's last input; the flush samples after a stall there
-       are not checked. The bypass block's copy of the bench (release 1.1)
-       checks every sample of its stall runs, largest 31 (run
-       ``bypass-bench-flush``).
+     - ``test=stall`` checks the latency of every sample against 32, the flush
+       samples after a stall included, largest 29 (run
+       ``bench-flush-released``). The bypass block's copy of the bench
+       reaches 31 in its stall runs (run ``bypass-bench-flush``).
    * - DR-3
      - serious
      - W = 24 with no blanking: word 0 of line r is read for line r+1 before
@@ -93,10 +91,11 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
      - A minimum vertical blanking of 3W + 32 cycles, and the figure taken over
        the frame's lines.
      - ``test=workload`` honours the blanking and prints
-       ``FIGURE samples_per_kcycle``. The bypass block's bench also requires
+       ``FIGURE samples_per_kcycle``. The bench also requires
        ``s_axis_tready`` high again by 3W + 33 cycles after the last sample of
-       each frame of whole lines while the link layer is ready: 44 frame ends
-       in 15 of its 25 runs, latest at 3W + 31 (run ``bypass-bench-next``).
+       each frame while the link layer is ready, 4W + 33 after a padded last
+       line or an early end: 26 frame ends in 8 of the 12 released runs,
+       latest at 3W + 31 (run ``bench-flush-released``).
    * - DR-9
      - minor
      - A delay-mapped 49:1 select and four INT8 multipliers may cost about

@@ -56,3 +56,18 @@ views-parasitics,2026-12-26,da04acf,views,,,,,,,,"make -j 4 views views-eco view
 eqcheck-bypass-4,2026-12-26,76f1c4c,equivalence,,,,,,,,"project equivalence script on the bypass netlist against the patched RTL with a guide from a fresh synthesis of the patched RTL (87,098 cells, 10 s): that synthesis proves EQUIVALENT in 40 s; the bypass netlist gives INCONCLUSIVE (exit 2) after 964 s, 23 points at the data inputs of u_axis_out.m_axis_tdata differ in states that no run carried to a port (bypass_eco.rst)"
 ci-1.5,2026-12-26,a8d54d4,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, with nothing else started on the machine: 21 of 21 steps passed in 1954 s; eco-figures 69 s and bypass-figures 81 s (40 and 57 s in ci-1.4) with the ECO change reports comparing wires as drawn; kit update 46,379 nets with other wires, bypass 56"
 ci-1.6,2026-12-26,65c43ab,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, with nothing else started on the machine (06:21 to 06:53 UTC): 21 of 21 steps passed in 1900 s; eco-figures 58 s, bypass-figures 52 s; flow 432 s and bypass-proof 523 s (502 and 474 s in ci-1.5)"
+bench-before,2026-12-26,739d0f3,bench,,,,,,,,"scripts/run_bench.sh verilator with the bench before the change: 12 of 12 pass; flush samples after a link stall left unchecked: 467 (stall), 1,476 (random), 576 (small_w with stalls), 462 (stall with long stalls); no next-beat check (released_bench.rst)"
+bench-flush-released,2026-12-26,b12ee47,bench,,,,,,,,"scripts/run_bench.sh verilator with the flush-latency, credit, held-input, steady-latency and next-beat checks in the released bench: 12 of 12 pass in 1.6 s; every sample judged (largest latency 30), 458 pad-completed samples counted as not bound; next beat judged after 26 frame ends (17 whole and 1 repaired at 3W + 31, 8 padded or early at 4W - 30 latest), 10 stalled frame ends not judged (released_bench.rst)"
+bypass-bench-released,2026-12-26,b12ee47,bench,,,,,,,,"make bypass-src bypass-bench with the regenerated patch (MODE, bypass sample compare, status bit 11 only): 25 of 25 pass in 3.7 s; bypass sample and status counts as before (released_bench.rst)"
+bench-flush-6,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, flush shifts only while fewer than 22 are in flight: bench of 739d0f3 fails 10 of 12, new bench 10 of 12, in the stall run with long stalls at a flush sample after a stall (latency 36) that the old bench left unchecked (released_bench.rst)"
+bench-flush-3,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, flush shifts only while fewer than 25 are in flight: old bench 10 of 12, new bench 9 of 12 (steady latency 29); the stall run with long stalls passes the new bench, whose flush reference is the specification's later-of rule (latency 30) (released_bench.rst)"
+bench-credit-late,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, sample_return one register later (credit at s_axis_tready in cycle k + 3): old bench 0 of 12, new bench 6 of 12 (s_axis_tready low with 27 samples in flight in the 4 stall runs) (released_bench.rst)"
+bench-held-flush,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, s_axis_tready allowed in the flush: old bench 0 of 12, new bench 12 of 12 (s_axis_tready high after the end of a frame) (released_bench.rst)"
+bench-fifo-always,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, every result through the output FIFO: old bench 0 of 12, new bench 10 of 12 (latency 29 with the link layer ready) (released_bench.rst)"
+bench-idle-4,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, WAIT_OUT four cycles longer: old bench 0 of 12, new bench 8 of 12 (s_axis_tready still low 3W + 33 cycles after the last sample, malformed_lines on its repaired frame) (released_bench.rst)"
+bench-pad-slow,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, pads of a short line only while fewer than 4 are in flight: old bench 0 of 12, new bench 2 of 12 (still low 4W + 33 cycles after the beat that padded or ended a frame) (released_bench.rst)"
+bench-status-kind,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, a frame's status coded as a packet answer: both benches 12 of 12, the new one also at frame check: status beat 0 (released_bench.rst)"
+bench-idle-4-stalled,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, WAIT_OUT four cycles longer only after a frame with a link stall: both benches pass 12 of 12, the specification fixing no gap there; rise 7 cycles after the last output sample against 3 (released_bench.rst)"
+signoff-bench-released,2026-12-26,bc3c9cc,signoff,,,,,,,,"signoff run signoff/remosaic.toml --only design,bench,coverage,mutants --out build/so_bench (08:01 to 08:07 UTC): SIGNOFF PARTIAL, 4 of 4 pass; bench 12 runs in 1.04 s of simulation (workload 0.64 s); coverage 99.62% lines, 99.11% branches; mutants 90% (27 of 30), 95% control (19 of 20), survivors 15, 22, 29, 95 as before (released_bench.rst)"
+signoff-bench-bypass,2026-12-26,bc3c9cc,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants --out build/so_bench_bypass after make bypass-src and make kit-update (08:11 to 08:18 UTC; a first attempt failed at once for want of build/kit_update): SIGNOFF PARTIAL, 4 of 4 pass; bench 12 runs, 1.83 s of simulation (workload 2.69 s walltime); coverage 99.62% lines, 99.12% branches (99.4/98.8% design runs alone); mutants 90% all, 95% control, survivors 15, 22, 29, 95 (released_bench.rst)"
+bench-ready-stuck,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, s_axis_tready never high again in idle once a frame has ended: old bench 11 of 12 (watchdog), passing workload; new bench 12 of 12, 8 at s_axis_tready still low 3W + 33 cycles after the last sample (released_bench.rst)"

@@ -48,6 +48,9 @@ bench checks more (commits 10e6091, 435bceb and 7b16c96), the views' SPEF
 comes from the extractor that sign-off runs (da04acf), so that views built
 now differ from the release's in their parasitics, models and constraints,
 and the ECO change report compares each net's routing as drawn (4a38464).
+The released bench now carries the checks that need no model (record
+"Released bench checks"), and the interface states the cycle in which a
+freed credit reaches `s_axis_tready`.
 Each is recorded with its runs in runs/.
 
 ## RTL freeze
@@ -165,7 +168,9 @@ Closed:
   ([doc/design_review.rst](doc/design_review.rst)).
 - Bit-exact reference model (model/) and generated test cases (tests/cases/).
 - Full RTL at K = 8, one module per file (rtl/), frozen.
-- Self-checking testbench with 12 runs, a four-state reset check
+- Self-checking testbench with 12 runs, which judges the latency of every
+  sample, the credits and the time to the next beat after a frame (record
+  "Released bench checks"), a four-state reset check
   (scripts/xcheck) and a scan shift simulation of the final netlists
   (scripts/scan_shift).
 - The flow from synthesis through scan, clock tree, routing, ECO, fill and
@@ -197,25 +202,19 @@ Open:
   `equiv` (against the released synthesis with the same patch) and `rtl`
   (against the patched RTL, with 1,023 compare points on random cycles)
   checks pass, in CI and in the whole run.
-- In runs with link stalls, the released bench does not check the latency of
-  a frame's flush samples once the link has stalled after the frame's last
-  input: 462 to 2,100 samples a run. The bypass block's copy of the bench
-  checks them all (largest 31, run `bypass-bench-flush`), against the plan's
-  latency definition as corrected for release 1.1 (runs/bypass_eco.rst).
-- The bypass bench holds the engine to the source's gap of 3W + 32 cycles
-  after a frame (`s_axis_tready` high again by 3W + 33) only in frames of
-  whole lines during which the link layer stayed ready. After a link stall
-  or a repaired line, the time to the next beat is not bounded. The released
-  bench has no such check (runs/bypass_eco.rst, "Time to the next beat").
+- The bench holds the engine to the gap that a source leaves after a frame
+  (3W + 33 after the last sample, 4W + 33 after a padded last line or an
+  early end) only in frames during which the link layer stayed ready. After
+  a link stall the specification fixes no gap, and the time to the next beat
+  is not bounded. An engine that waits four cycles more before going idle
+  after a stalled frame passes every run (run `bench-idle-4-stalled`, record
+  "Released bench checks").
 - The default draw of mutants put none into the bypass logic. Twelve more
   draws all pass the bars and catch both mutants that fell into the bypass
   logic. Of their 38 survivors in the released logic, six now have a better
   test in the bypass block's bench and six more in control logic are left
   with a reason. The other 26 have no better test. Most of them are of the
   kinds argued for the default draw (runs/mutant_draws.rst).
-- The bypass bench's credit check allows exactly one cycle for a freed
-  credit to reach `s_axis_tready`, as the RTL does. The specification gives
-  no such cycle count.
 - Four mutants survive the bench, within the bars (runs/signoff_k8_4.rst,
   runs/mutant_29.rst). Two change only `m_axis_tdata` while `m_axis_tvalid` is
   low, which the interface leaves open, and two cannot reach a port.
