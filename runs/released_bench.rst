@@ -28,7 +28,8 @@ Run                        What was run
 =========================  ============================================================
 
 ``bench-flush-released`` passes 12 of 12 in 1.6 s of simulation together, and
-``bypass-bench-released`` 25 of 25 in 3.7 s. Every sample is now judged. Those
+``bypass-bench-released`` 25 of 25 in 3.7 s. The four-state simulator
+(``scripts/run_bench.sh sim``) passes the same 12 runs with the new bench. Every sample is now judged. Those
 that a pad sample completes are counted apart, because the specification does
 not bind them. A run prints lines such as these (``stall`` with long stalls,
 then ``malformed_lines``)::
