@@ -235,3 +235,16 @@ documents.
      - Unlisted addresses are reserved and must be written as 0 or not at
        all (interface specification, Registers, and the integration notes).
      - ``test=config`` on the patched copy, in ``make bypass-bench``.
+   * - DR-22
+     - serious
+     - Sign-off's ``equiv`` compared the bypass netlist with the released
+       synthesis carrying the same patch script as the layout ECO. A gate
+       of that script on the wrong tap would sit in both netlists and pass,
+       and the ``rtl`` check left 1,023 points to random cycles, so nothing
+       proved the patch equal to the RTL change.
+     - The bypass netlist and that synthesis are each proved against a
+       synthesis of the patched RTL, register by register, and that
+       synthesis against the patched RTL.
+     - ``make bypass-equivalence`` in CI and ``make signoff`` (run
+       ``eqcheck-bypass-chain``); ``make bypass-equivalence-selftest`` fails
+       the proof with one patch gate swapped.

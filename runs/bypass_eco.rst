@@ -282,12 +282,14 @@ with their runs in the record "Mutant draws of the bypass sources".
 The project's own proof
 -----------------------
 
-``make bypass-equivalence`` runs the project's equivalence script on the
-bypass netlist against the patched RTL, with the released synthesis's middle
-netlists as the guide, since the patched copy of the synthesis has none of
-its own. It found and joined the 651 clock-gate copies, as on the ECO'd
-block, but the proof gave no answer. Four jobs were run
-at four threads, beside other runs:
+Sign-off's ``equiv`` compares the bypass netlist with ``files.synth``, the released synthesis
+with the same patch script that the layout ECO applies. A fault in that script (a gate on the
+wrong tap, say) would sit in both netlists and pass, so that check shows that the layout carries
+the patch, not that the patch is the RTL change. Its ``rtl`` check against the patched RTL leaves
+1,023 compare points to random cycles.
+
+The project's first proof compared the bypass netlist with the patched RTL directly. Four jobs
+were run at four threads, beside other runs, and none gave an answer:
 
 ======================================================  ==========================================
 Job                                                     Result
@@ -298,27 +300,47 @@ The same, with the reset pin named (4 cycles)           exit 2 after 701 s: sear
                                                         no relation found
 The same as the first, with no guide                    exit 2 after 753 s: search budget used up,
                                                         no relation found
-Guide from a synthesis of the patched RTL (run          exit 2 after 964 s: 23 points differ with
-``eqcheck-bypass-4``)                                   registers paired, the data inputs of
-                                                        ``u_axis_out.m_axis_tdata``, in states that
-                                                        no run carried to a port
+Guide from a synthesis of the patched RTL (run          exit 2 after 964 s: no relation found; the
+``eqcheck-bypass-4``)                                   diagnosis named the data inputs of
+                                                        ``u_axis_out.m_axis_tdata`` without a trace
 ======================================================  ==========================================
 
-The released blocks' proofs pass in about a minute with the same job, so the
-guide is what the proof rests on, and for the first three jobs the guide
-described the unpatched design. The fourth job synthesized the patched RTL
-with the project's synthesis script (87,098 cells, 10 s) only to give the
-proof a guide that holds the patch, by hand: the synthesis command of
-tools/tools.mk into a folder of its own, then tools/eqcheck.sh with that
-folder as the synthesis folder. That synthesis itself proves EQUIVALENT
-to the patched RTL in 40 s with the same job, so the guide is sound. The
-bypass netlist keeps the released synthesis's structure with the patch's
-cones copied in, though, and against it the search pairs the registers but
-finds the output data registers' inputs different under register values
-that may never occur together, with no invariant proved that rules them
-out. A guide that follows the bypass netlist's own structure was not
-written. This is a listed weakness: the project's own proof of the bypass
-netlist is open, and make signoff and CI do not run it. The bypass netlist
-is compared by sign-off's ``equiv`` check, against the released synthesis
-with the same patch, and by its ``rtl`` check, against the patched RTL, where
-1,023 compare points rest on random cycles rather than a proof.
+A fifth job by hand (run ``eqcheck-bypass-5``), with the guide of a synthesis told to build its
+operators as the released one did, ended the same way after 1,045 s. Sign-off's ``equiv`` was
+also run with a copy of the bypass configuration whose ``files.synth`` named a new synthesis of
+the patched RTL (run ``signoff-bypass-new-synth``, ``--only equiv`` with its own output folder).
+It proved 22,444 of the 22,668 registers and left 224 undecided after 733 s, all bits 3 to 16 of
+``u_similarity.pair_low`` and ``pair_high``. The new synthesis builds those 16 multiply-adds in another form than the released
+one (639 full adders in the unit against 665), and the check's solver does not decide them.
+
+Both netlists of a synthesis keep register names and polarity, though, so a new synthesis of the
+patched RTL pairs with the bypass netlist register by register. ``make bypass-equivalence`` now
+proves the bypass netlist equal to the patched RTL in three complete proofs of the project's
+equivalence tool (run ``eqcheck-bypass-chain``, commit 85b0a55, at four threads):
+
+==============================================================  ================================  =====
+Golden and candidate                                            Claim                             Time
+==============================================================  ================================  =====
+patched RTL and its synthesis by the released script            every power-up of the netlist     24 s
+                                                                acts as one of the RTL
+that synthesis and ``files.synth`` (released synthesis with     register by register, 54,510      19 s
+the patch)                                                      compare points
+that synthesis and the bypass layout netlist, 651 clock-gate    register by register, 54,510      21 s
+copies joined back                                              compare points
+==============================================================  ================================  =====
+
+Each ends EQUIVALENT with exit 0, in functional mode with ``scan_en`` and ``scan_mode`` held at
+0. With sign-off's ``equiv`` (bypass netlist against ``files.synth``), this makes two chains from
+the layout to the patched RTL. The whole target takes 2 minutes 10 s with the synthesis, and CI
+and ``make signoff`` run it.
+
+The proof fails where it should. ``make bypass-equivalence-selftest`` writes the layout netlist
+again and swaps the OR that puts the status bit into ``m_axis_tdata[11]`` (``bypass_data_bit``)
+for an AND. The third proof then ends with exit 2, naming
+``u_axis_out.m_axis_tdata[11]$_DFF_P_:data`` as a point that differs, and the self-test passes
+only on that verdict (28 s).
+
+The RTL patch and the ECO's gates were left as they are. The ECO's bit 11 is the OR of the old
+data input and the status bit taken at a new beat (``m_axis_tready`` high or ``m_axis_tvalid``
+low, status selected, beat 0, ``snap_bypass``), which is the patched RTL's next state of that bit
+in every register state, and the pair proofs confirm that.

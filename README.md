@@ -84,7 +84,7 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 | Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0 | 0 |
 | Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 | the same, router markers 0 |
 | Scan chains | 16, every flop | 16 of 16 flush | 16 of 16 flush | 16 of 16 flush |
-| Equivalence with the RTL | proved | final netlist, exit 0 (651 gate copies joined) | final netlist, exit 0 | sign-off's equiv and rtl pass; the project's own proof gives no answer (open) |
+| Equivalence with the RTL | proved | final netlist, exit 0 (651 gate copies joined) | final netlist, exit 0 | proved against the patched RTL through its synthesis, exit 0 in three proofs (run eqcheck-bypass-chain); sign-off's equiv and rtl pass |
 | Cells | about 84,000 | 86,779 synthesized, 108,255 placed | 110,855 placed | 110,876 placed (21 added) |
 | Starting utilization | 63% | 63.0% (65.3% final) | 65.5% | 65.5% |
 | Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors | the same bench | 90% and 95%, the same four survivors |
@@ -196,12 +196,6 @@ Closed:
 
 Open:
 
-- The project's own equivalence proof of the bypass netlist against the
-  patched RTL gives no answer in four jobs, the last with a guide
-  synthesized from the patched RTL (runs/bypass_eco.rst). Sign-off's
-  `equiv` (against the released synthesis with the same patch) and `rtl`
-  (against the patched RTL, with 1,023 compare points on random cycles)
-  checks pass, in CI and in the whole run.
 - The bench holds the engine to the gap that a source leaves after a frame
   (3W + 33 after the last sample, 4W + 33 after a padded last line or an
   early end) only in frames during which the link layer stayed ready. After
