@@ -30,7 +30,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],
@@ -51,7 +51,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +figures",
-      "+test=config",
+      "+test=config +scan_clock",
       "+test=small_w",
       "+test=stall +stall_after=1000 +stall_cycles=10 +stall_every=700",
       "+test=malformed_lines",

@@ -676,4 +676,127 @@ module remosaic_tb;
         end
     end
 
+
+    // Functional run on scan_clk (+scan_clock)
+    // Before the case's run, core_clk is held low and scan_mode selects scan_clk at 100 MHz for a
+    // reset, a configuration packet and a 96 x 8 frame with their status packets. After reset the
+    // weights are zero, so every output sample is its input sample. Pulses of scan_clk with
+    // scan_mode low must then leave the ports as they are. The bench's own processes see no
+    // core_clk edge meanwhile, and the case's run starts with its power-up reset as usual.
+    localparam real SCAN_HALF_PERIOD_NS = 5.0;
+    localparam int SCAN_WIDTH = 96;
+    localparam int SCAN_HEIGHT = 8;
+    localparam int SCAN_CANDIDATES = 8;
+    localparam int SCAN_RESET_CYCLES = 8;
+    localparam int SCAN_CYCLE_LIMIT = 4 * SCAN_WIDTH * SCAN_HEIGHT + 1000;
+    localparam int SCAN_QUIET_PULSES = 64;
+
+    logic [18:0] scan_source [$];
+    logic [18:0] scan_expected [$];
+    int scan_received = 0;
+
+    task automatic scan_clock_cycle();
+        bit s_transfer;
+        bit m_transfer;
+        logic [18:0] actual;
+
+        s_transfer = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
+        m_transfer = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
+        if (m_transfer) begin
+            actual = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+            if (scan_expected.size() == 0)
+                report_error($sformatf("scan clock run: beat %0d (%h) is beyond the expected", scan_received, actual));
+            else if (actual !== scan_expected[0])
+                report_error($sformatf("scan clock run: beat %0d is %h, expected %h", scan_received, actual, scan_expected[0]));
+            if (scan_expected.size() > 0)
+                void'(scan_expected.pop_front());
+            scan_received++;
+        end
+
+        #(SCAN_HALF_PERIOD_NS) scan_clk = 1'b1;
+        #(SCAN_HALF_PERIOD_NS) scan_clk = 1'b0;
+
+        if (s_transfer)
+            void'(scan_source.pop_front());
+        s_axis_tvalid = scan_source.size() > 0;
+        if (scan_source.size() > 0)
+            {s_axis_tuser, s_axis_tlast, s_axis_tdata} = scan_source[0];
+    endtask
+
+    task automatic scan_expect_status(input logic [2:0] code, input int frames, input int lines);
+        logic [15:0] words [9];
+        words = '{16'h5000 | 16'(code), 16'(SCAN_CANDIDATES), 16'(frames), 16'(lines), 0, 0, 0, 0, 0};
+        for (int beat = 0; beat < 9; beat++)
+            scan_expected.push_back({2'b10, beat == 8, words[beat]});
+    endtask
+
+    initial begin
+        if ($test$plusargs("scan_clock")) begin
+            logic [9:0] sample;
+            int cycles;
+
+            force core_clk = 1'b0;
+            scan_mode = 1'b1;
+
+            // Reset on scan_clk
+            core_rst_n = 1'b0;
+            repeat (SCAN_RESET_CYCLES) scan_clock_cycle();
+            core_rst_n = 1'b1;
+            repeat (6) scan_clock_cycle();
+            if (s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b0)
+                report_error($sformatf("scan clock run: s_axis_tready %b, m_axis_tvalid %b after reset",
+                                       s_axis_tready, m_axis_tvalid));
+
+            // Geometry packet, then a frame in which every sample passes through
+            scan_source.push_back({2'b10, 1'b0, 16'hc000});
+            scan_source.push_back({2'b10, 1'b0, 16'(SCAN_WIDTH)});
+            scan_source.push_back({2'b10, 1'b1, 16'(SCAN_HEIGHT)});
+            scan_expect_status(3'd2, 0, 0);
+            for (int line = 0; line < SCAN_HEIGHT; line++) begin
+                for (int column = 0; column < SCAN_WIDTH; column++) begin
+                    sample = 10'(line * 229 + column * 37 + 11);
+                    scan_source.push_back({1'b0, line == 0 && column == 0, column == SCAN_WIDTH - 1,
+                                           6'(line + column), sample});
+                    scan_expected.push_back({1'b0, line == 0 && column == 0, column == SCAN_WIDTH - 1, 6'd0, sample});
+                end
+            end
+            scan_expect_status(3'd1, 1, SCAN_HEIGHT);
+
+            m_axis_tready = 1'b1;
+            cycles = 0;
+            while (scan_expected.size() > 0 && cycles < SCAN_CYCLE_LIMIT) begin
+                scan_clock_cycle();
+                cycles++;
+            end
+            if (scan_expected.size() > 0)
+                report_error($sformatf("scan clock run: %0d of %0d beats missing after %0d scan_clk cycles",
+                                       scan_expected.size(), scan_expected.size() + scan_received, cycles));
+            repeat (50) scan_clock_cycle();
+            if (scan_expected.size() == 0 && scan_received != 18 + SCAN_WIDTH * SCAN_HEIGHT)
+                report_error($sformatf("scan clock run: %0d beats", scan_received));
+
+            // scan_clk with scan_mode low reaches nothing, though a packet is offered and the sink is ready
+            scan_mode = 1'b0;
+            {s_axis_tuser, s_axis_tlast, s_axis_tdata} = {2'b10, 1'b1, 16'hc000};
+            s_axis_tvalid = 1'b1;
+            #(SCAN_HALF_PERIOD_NS);
+            repeat (SCAN_QUIET_PULSES) begin
+                #(SCAN_HALF_PERIOD_NS) scan_clk = 1'b1;
+                #(SCAN_HALF_PERIOD_NS) scan_clk = 1'b0;
+                if (s_axis_tready !== 1'b1 || m_axis_tvalid !== 1'b0)
+                    report_error($sformatf("scan clock run: s_axis_tready %b, m_axis_tvalid %b while scan_clk pulses with scan_mode low",
+                                           s_axis_tready, m_axis_tvalid));
+            end
+            $display("scan clock run: %0d beats checked on scan_clk, %0d pulses with scan_mode low",
+                     scan_received, SCAN_QUIET_PULSES);
+
+            // Pins as the case's run expects them
+            s_axis_tvalid = 1'b0;
+            {s_axis_tuser, s_axis_tlast, s_axis_tdata} = '0;
+            m_axis_tready = 1'b0;
+            core_rst_n = 1'b0;
+            release core_clk;
+        end
+    end
+
 endmodule

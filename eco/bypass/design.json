@@ -30,7 +30,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10,
       "target_ns": 10
     }
   ],
@@ -51,7 +51,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +figures",
-      "+test=config_sweep",
+      "+test=config_sweep +scan_clock",
       "+test=malformed_frames",
       "+test=reset_mid +reset_stall=8",
       "+test=random +gap=20 +stall=20 +seed=7",
