@@ -209,4 +209,22 @@ include flow/kit_update.mk
 # Bypass mode of release 1.1, a functional ECO on the ECO'd layout
 include flow/bypass.mk
 
+# Clock gates of the released and the bypass RTL, checked in every run of their design descriptions
+.PHONY: gating-check gating-check-bypass mutant-check mutant-check-selftest
+gating-check:
+	BENCH_DIR=build/gating/rtl scripts/gating_check.sh design.json
+gating-check-bypass: $(BYPASS_SRC)/patched
+	BENCH_DIR=build/gating/bypass scripts/gating_check.sh eco/bypass/design.json
+
+# Each mutant of tests/cases/mutants against the check that its table names, on copies of the bypass sources
+mutant-check: $(BYPASS_SRC)/patched
+	scripts/mutant_check.sh --table tests/cases/mutants/checks.tsv
+
+# The mutant check must refuse a patch that does not apply and a mutant that its check lets pass
+mutant-check-selftest: $(BYPASS_SRC)/patched
+	! scripts/mutant_check.sh tests/cases/mutant_check/stale.patch gating "+test=config"
+	! scripts/mutant_check.sh tests/cases/mutant_check/harmless.patch gating "+test=config"
+	! scripts/mutant_check.sh tests/cases/mutants/seed2_mutant18.patch nothing "+test=config"
+	@echo "mutant check: the three bad inputs were refused"
+
 FORCE:

@@ -6,7 +6,7 @@ gating=${2:-}
 [ -f "$log" ] || { echo "no log $log"; exit 2; }
 
 awk -v gating="$gating" '
-    /^BENCH (PASS|FAIL)/ { bench = $2 }
+    /^BENCH (PASS|FAIL)/ { bench = $2; bench_line = $0 }
     /^%Error/ { simulator_errors++ }
     /^GATING ERROR/ { gating_errors++; if (first == "") first = $0 }
     /^gating: instance / { instances++ }
@@ -27,6 +27,7 @@ awk -v gating="$gating" '
             }
         }
         print summary
+        if (bench != "PASS") print bench_line
         if (first != "") print first
         if (bench != "PASS" || simulator_errors > 0 || gating_errors > 0 || errors > 0) exit 1
         exit 0
