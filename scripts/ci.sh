@@ -56,11 +56,13 @@ step equivalence make equivalence LAST_DB=build/flow/14_final.odb
 step kit-eco make kit-update kit-eco
 step eco-figures make kit-eco-figures
 
-# Bypass mode of release 1.1: the patched copy's design and bench, its four-state reset check,
+# Bypass mode of release 1.1: the patched copy's design and bench, the clock-gate check of the
+# released and the patched RTL with the mutant check's self-test, the four-state reset check,
 # the ECO on the ECO'd layout with its counts and timing, and last, sign-off's proofs of the
 # bypass netlist against the patched synthesis and the patched RTL
 step bypass-src make bypass-src bypass-synth
 step bypass-rtl signoff_bypass_partial --only design,bench --out build/ci/signoff_bypass
+step gating make gating-check gating-check-bypass mutant-check-selftest
 step bypass-xcheck make bypass-xcheck
 step bypass-eco make bypass-eco
 step bypass-figures make bypass-figures bypass-timing

@@ -15,6 +15,7 @@ module gating_gate (
 
     localparam int PRINT_LIMIT = 3;
 
+    string path;
     realtime clock_rise = -1.0;
     realtime gate_rise = -1.0;
     int  rises = 0;
@@ -32,8 +33,11 @@ module gating_gate (
     task automatic report(input string message);
         errors++;
         if (errors <= PRINT_LIMIT)
-            $display("GATING ERROR %0t %m: %s", $realtime, message);
+            $display("GATING ERROR %0t %s: %s", $realtime, path, message);
     endtask
+
+    initial
+        path = $sformatf("%m");
 
     always @(posedge clk)
         clock_rise = $realtime;
