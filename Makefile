@@ -220,11 +220,13 @@ gating-check-bypass: $(BYPASS_SRC)/patched
 mutant-check: $(BYPASS_SRC)/patched
 	scripts/mutant_check.sh --table tests/cases/mutants/checks.tsv
 
-# The mutant check must refuse a patch that does not apply and a mutant that its check lets pass
+# The mutant check must refuse a patch that does not apply, a mutant that its check lets pass, an
+# unknown check and a run that cannot start
 mutant-check-selftest: $(BYPASS_SRC)/patched
 	! scripts/mutant_check.sh tests/cases/mutant_check/stale.patch gating "+test=config"
 	! scripts/mutant_check.sh tests/cases/mutant_check/harmless.patch gating "+test=config"
 	! scripts/mutant_check.sh tests/cases/mutants/seed2_mutant18.patch nothing "+test=config"
-	@echo "mutant check: the three bad inputs were refused"
+	! scripts/mutant_check.sh tests/cases/mutants/seed2_mutant6.patch gating "+test=no_such_case"
+	@echo "mutant check: the four bad inputs were refused"
 
 FORCE:
