@@ -25,7 +25,9 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
        the shifted pattern, so ``m_axis_tvalid`` is X.
      - Every clock gate's enable includes the reset, the minimum length covers
        the gate's cycle, and ready and valid are released last.
-     - Four-state reset check (scripts/xcheck), ``test=reset_mid``.
+     - Four-state reset check (scripts/xcheck), ``test=reset_mid``, and the
+       clock-gate check, which requires every gate to pulse in each reset
+       cycle (``make gating-check``, testbench README, "Clock-gate check").
    * - DR-2
      - serious
      - ``m_axis_tready`` low for 10 cycles mid-frame with the source always

@@ -56,3 +56,16 @@ views-parasitics,2026-12-26,da04acf,views,,,,,,,,"make -j 4 views views-eco view
 eqcheck-bypass-4,2026-12-26,76f1c4c,equivalence,,,,,,,,"project equivalence script on the bypass netlist against the patched RTL with a guide from a fresh synthesis of the patched RTL (87,098 cells, 10 s): that synthesis proves EQUIVALENT in 40 s; the bypass netlist gives INCONCLUSIVE (exit 2) after 964 s, 23 points at the data inputs of u_axis_out.m_axis_tdata differ in states that no run carried to a port (bypass_eco.rst)"
 ci-1.5,2026-12-26,a8d54d4,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, with nothing else started on the machine: 21 of 21 steps passed in 1954 s; eco-figures 69 s and bypass-figures 81 s (40 and 57 s in ci-1.4) with the ECO change reports comparing wires as drawn; kit update 46,379 nets with other wires, bypass 56"
 ci-1.6,2026-12-26,65c43ab,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, with nothing else started on the machine (06:21 to 06:53 UTC): 21 of 21 steps passed in 1900 s; eco-figures 58 s, bypass-figures 52 s; flow 432 s and bypass-proof 523 s (502 and 474 s in ci-1.5)"
+signoff-bench-scan-rtl,2026-12-26,0298750,signoff,,,,,,,,"signoff run signoff/remosaic.toml --only lock,design,bench with its own output folder, config run with +scan_clock and scan_clk at 10 ns: SIGNOFF PARTIAL, design 14 of 14, bench 16 of 16, lock not applicable, 19 s (mutant_survivors.rst)"
+signoff-bench-scan-bypass,2026-12-26,0298750,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench with its own output folder, config_sweep run with +scan_clock: SIGNOFF PARTIAL, design 14 of 14, bench 16 of 16, 19 s; with scan_clk's period still null the bench check had failed (period_ns is null; the runs applied 10.0 ns) (mutant_survivors.rst)"
+mutants-bypass-c1,2026-12-26,0298750,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants, default draw, bench with +scan_clock: PASS, 90% all, 95% control, survivors 15, 22, 29; 95 as before; 283 s (mutant_survivors.rst)"
+mutants-bypass-c9,2026-12-26,0298750,signoff,,,,,,,,"the same with --seed 9: 93.3% all (was 90%), 95% control; scan_mode stuck at 1 at the mux (18) caught by test=config_sweep,scan_clock; survivors 21, 23; 101; 330 s (mutant_survivors.rst)"
+mutants-bypass-c13,2026-12-26,0298750,signoff,,,,,,,,"the same with --seed 13: 93.3% all (was 90%), 95% control; scan_mode stuck at 0 at the mux (16) caught by test=config_sweep,scan_clock; survivors 2, 15; 103; 310 s (mutant_survivors.rst)"
+mutants-bypass-c2,2026-12-26,0298750,signoff,,,,,,,,"the same with --seed 2: 96.7% all (was 93.3%), 90% control; scan_clk stuck at 1 at the mux (18) caught by test=config_sweep,scan_clock; survivors 6; 91, 97; 356 s (mutant_survivors.rst)"
+mutants-bypass-c4,2026-12-26,0298750,signoff,,,,,,,,"the same with --seed 4: 90% all (was 86.7%), 90% control; scan_clk stuck at 0 at the mux (18) caught by test=config_sweep,scan_clock; survivors 2, 6, 12; 93, 97; 384 s (mutant_survivors.rst)"
+mutant-check-1,2026-12-26,55a8d8c,bench,,,,,,,,"make mutant-check: 18 of 18 survivor patches caught on copies of the bypass sources, 14 by the clock-gate check in run test=config and 4 scan mux mutants by the bench in test=config_sweep,scan_clock, each passing on the unmutated copy; 4 min 24 s with 4 threads (mutant_survivors.rst)"
+mutant-check-selftest-1,2026-12-26,55a8d8c,bench,,,,,,,,"make mutant-check-selftest: a stale patch, a harmless patch, an unknown check and a missing case are each refused, 4 of 4, 33 s (mutant_survivors.rst)"
+gating-check-rtl,2026-12-26,c4061b0,bench,,,,,,,,"make gating-check: released bench with the clock-gate check bound in, 12 of 12 runs of design.json pass in Verilator, 81 of 81 gates, gate-cycles a run: 1,215 to 3,807 reset, 83,789 to 3,563,761 load, 129,222 to 2,567,054 idle, no gate error (mutant_survivors.rst)"
+gating-check-bypass,2026-12-26,c4061b0,bench,,,,,,,,"make gating-check-bypass: the same on the patched copy, 12 of 12 runs of eco/bypass/design.json pass, 81 of 81 gates, 1,215 to 3,807 reset, 84,272 to 3,563,761 load, 148,352 to 2,567,054 idle gate-cycles a run (mutant_survivors.rst)"
+gating-check-rtl-sim,2026-12-26,c4061b0,bench,,,,,,,,"SIMULATOR=sim scripts/gating_check.sh design.json: 12 of 12 pass in the four-state simulator, 1,053 to 3,645 reset gate-cycles a run, load and idle as in Verilator, 3.6 s (mutant_survivors.rst)"
+gating-check-bypass-sim,2026-12-26,c4061b0,bench,,,,,,,,"SIMULATOR=sim scripts/gating_check.sh eco/bypass/design.json: 12 of 12 pass in the four-state simulator, 6.4 s (mutant_survivors.rst)"

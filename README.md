@@ -211,8 +211,11 @@ Open:
   draws all pass the bars and catch both mutants that fell into the bypass
   logic. Of their 38 survivors in the released logic, six now have a better
   test in the bypass block's bench and six more in control logic are left
-  with a reason. The other 26 have no better test. Most of them are of the
-  kinds argued for the default draw (runs/mutant_draws.rst).
+  with a reason. Of the other 26, the 16 in a clock gate's enable or clock
+  pin and in the scan clock mux are now caught, the gate mutants by the
+  project's clock-gate check, which sign-off's bench cannot run, and the mux
+  mutants by the bench's `+scan_clock` case, also in sign-off's draws
+  (runs/mutant_survivors.rst). The rest have no better test yet.
 - The bypass bench's credit check allows exactly one cycle for a freed
   credit to reach `s_axis_tready`, as the RTL does. The specification gives
   no such cycle count.
@@ -257,7 +260,8 @@ layout figures, the floorplan and scan check, `signoff run --early` on the
 placed design, the equivalence check of the final netlist against the RTL,
 the kit-update ECO with its banned and changed instance counts, and for the
 bypass block of release 1.1 the patched copy's design and bench runs
-(`signoff run signoff/remosaic_bypass.toml --only design,bench`), its
+(`signoff run signoff/remosaic_bypass.toml --only design,bench`), the
+clock-gate check of both RTLs with the mutant check's self-test, its
 four-state reset check, the bypass ECO with its change counts and timing, and
 sign-off's `equiv` and `rtl` checks of its netlist. It ends with a count of
 passed and failed steps. On a clean clone of 57d910b, alone on the machine,
@@ -283,6 +287,8 @@ The flow is driven by make, one database and DEF a stage under build/flow/:
     make bypass-eco bypass-gds bypass-synth bypass-timing bypass-figures bypass-clock bypass-scan-shift
     make views-bypass views-bypass-selftest
     make signoff        # all of the above from the committed sources, and the three whole sign-off runs
+    make gating-check gating-check-bypass    # clock gates of the released and the patched RTL
+    make mutant-check mutant-check-selftest  # survivor patches in tests/cases/mutants against their checks
 
 `make signoff` runs scripts/full_signoff.sh: the layout, the project's own
 checks (router markers and slack, connections, floorplan and scan targets,
