@@ -67,6 +67,13 @@ applied 10.0 ns"), which is now 10 ns in both. ``signoff run --only lock,design,
 released block (run ``signoff-bench-scan-rtl``) and ``--only design,bench`` on the bypass block
 (run ``signoff-bench-scan-bypass``) pass, with 16 of 16 bench items each.
 
+Sign-off's gate-level check will run the case on netlists too. We ran ``+test=config
++scan_clock`` on a fresh synthesis of the released RTL (86,821 cells, ``make synth``) in the
+four-state simulator with the kit's cell models, from unknown and from two random start states
+(run ``netsim-scan-clock-synth``). All three printed ``BENCH PASS`` with 786 beats checked on
+``scan_clk``. The layout netlists, whose chains then shift with ``scan_en`` low, were not built
+here and were not simulated.
+
 Survivors and their tests
 -------------------------
 

@@ -69,3 +69,4 @@ gating-check-rtl,2026-12-26,c4061b0,bench,,,,,,,,"make gating-check: released be
 gating-check-bypass,2026-12-26,c4061b0,bench,,,,,,,,"make gating-check-bypass: the same on the patched copy, 12 of 12 runs of eco/bypass/design.json pass, 81 of 81 gates, 1,215 to 3,807 reset, 84,272 to 3,563,761 load, 148,352 to 2,567,054 idle gate-cycles a run (mutant_survivors.rst)"
 gating-check-rtl-sim,2026-12-26,c4061b0,bench,,,,,,,,"SIMULATOR=sim scripts/gating_check.sh design.json: 12 of 12 pass in the four-state simulator, 1,053 to 3,645 reset gate-cycles a run, load and idle as in Verilator, 3.6 s (mutant_survivors.rst)"
 gating-check-bypass-sim,2026-12-26,c4061b0,bench,,,,,,,,"SIMULATOR=sim scripts/gating_check.sh eco/bypass/design.json: 12 of 12 pass in the four-state simulator, 6.4 s (mutant_survivors.rst)"
+netsim-scan-clock-synth,2026-12-26,bc18008,bench,,,,,,86821,102565,"bench run +test=config +scan_clock on make synth's netlist of the released RTL in the four-state simulator with the kit's cell models and flop wrappers, from unknown and from random starts 1 and 2: BENCH PASS each, 786 beats on scan_clk; layout netlists not simulated (mutant_survivors.rst)"
