@@ -676,7 +676,6 @@ module remosaic_tb;
         end
     end
 
-
     // Functional run on scan_clk (+scan_clock)
     // Before the case's run, core_clk is held low and scan_mode selects scan_clk at 100 MHz for a
     // reset, a configuration packet and a 96 x 8 frame with their status packets. After reset the
