@@ -97,13 +97,14 @@ $(FLOW)/10_cts_repair.odb: $(FLOW)/10_cts_repair.key $(FLOW)/9_cts.odb
 	$(LAYOUT) flow/cts_repair.tcl > $(FLOW)/cts_repair.log 2>&1 || (tail -20 $(FLOW)/cts_repair.log; false)
 
 # Insertion delay and skew at every flop and macro clock pin, before routing on estimated
-# wires and on the final layout's parasitics; each run fails above the limits
+# wires and on the final layout's parasitics from sign-off's extractor; each run fails above
+# the limits
 CLOCK_REPORT = openroad -exit -no_splash scripts/clock_tree_report.tcl
 $(FLOW)/reports/clock_tree_%.rpt: $(FLOW)/10_cts_repair.odb scripts/clock_tree_report.tcl
 	CLOCK_DEF=$(FLOW)/10_cts_repair.def CLOCK_CORNER=$* CLOCK_REPORT=$@ $(CLOCK_REPORT) > $(FLOW)/clock_tree_$*.log 2>&1 || (tail -20 $(FLOW)/clock_tree_$*.log; false)
 	@tail -1 $@
-$(FLOW)/reports/clock_final_%.rpt: $(FLOW)/14_final.odb scripts/clock_tree_report.tcl
-	CLOCK_DEF=$(FLOW)/14_final.def CLOCK_SPEF=$(FLOW)/14_final.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ $(CLOCK_REPORT) > $(FLOW)/clock_final_$*.log 2>&1 || (tail -20 $(FLOW)/clock_final_$*.log; false)
+$(FLOW)/reports/clock_final_%.rpt: $(FLOW)/14_final.odb $(FLOW)/14_final_rcx.spef scripts/clock_tree_report.tcl
+	CLOCK_DEF=$(FLOW)/14_final.def CLOCK_SPEF=$(FLOW)/14_final_rcx.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ $(CLOCK_REPORT) > $(FLOW)/clock_final_$*.log 2>&1 || (tail -20 $(FLOW)/clock_final_$*.log; false)
 	@tail -1 $@
 
 # Routing, the ECO on the routed design, and the final layout
@@ -126,6 +127,16 @@ $(FLOW)/14_final.key: $(FLOW)/13_eco.key FORCE
 	@$(KEY) $@ $< $(FLOW_COMMON) flow/final.tcl
 $(FLOW)/14_final.odb: $(FLOW)/14_final.key $(FLOW)/13_eco.odb
 	$(LAYOUT) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; false)
+
+# Parasitics of the final layout from its DEF, in the open extractor that sign-off runs, for the
+# clock report and the views. The flow's own 14_final.spef still serves its slack reports.
+SPEF_EXTRACTOR = openroad -exit -no_splash -no_init -threads 2
+FINAL_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+$(FLOW)/14_final_rcx.key: $(FLOW)/14_final.key FORCE
+	@$(KEY) $@ $< $(FINAL_RULES) scripts/extract_spef.tcl
+$(FLOW)/14_final_rcx.spef: $(FLOW)/14_final_rcx.key $(FLOW)/14_final.odb
+	SPEF_DEF=$(FLOW)/14_final.def SPEF_RULES=$(FINAL_RULES) SPEF_OUT=$@ $(SPEF_EXTRACTOR) scripts/extract_spef.tcl \
+		> $(FLOW)/rcx.log 2>&1 || (tail -20 $(FLOW)/rcx.log; false)
 
 # GDS of the final layout with the kit's cell layouts merged in
 $(FLOW)/remosaic.gds: $(FLOW)/14_final.odb flow/merge_gds.py

@@ -67,9 +67,16 @@ bypass-figures: $(BYPASS_ECO)/bypass_eco.odb scripts/eco_changes.py scripts/layo
 	FIGURES_DEF=$(BYPASS_ECO)/bypass_eco.def FIGURES_REPORT=$(BYPASS_ECO)/reports/layout_figures.rpt openroad -exit -no_splash scripts/layout_figures.tcl > $(BYPASS_ECO)/layout_figures.log 2>&1 || (tail -20 $(BYPASS_ECO)/layout_figures.log; false)
 	@tail -1 $(BYPASS_ECO)/reports/layout_figures.rpt
 
+# Parasitics of the bypass layout with the update's rules, in sign-off's extractor
+$(BYPASS_ECO)/bypass_eco_rcx.key: $(BYPASS_ECO)/bypass_eco.key FORCE
+	@$(KEY) $@ $< scripts/extract_spef.tcl
+$(BYPASS_ECO)/bypass_eco_rcx.spef: $(BYPASS_ECO)/bypass_eco_rcx.key $(BYPASS_ECO)/bypass_eco.odb $(KIT_UPDATE)/kit_cells.tcl
+	SPEF_DEF=$(BYPASS_ECO)/bypass_eco.def SPEF_RULES=$(KIT_RULES) SPEF_OUT=$@ $(SPEF_EXTRACTOR) scripts/extract_spef.tcl \
+		> $(BYPASS_ECO)/rcx.log 2>&1 || (tail -20 $(BYPASS_ECO)/rcx.log; false)
+
 # Insertion delay and skew on the bypass layout's parasitics; each run fails above the limits
-$(BYPASS_ECO)/reports/clock_bypass_%.rpt: $(BYPASS_ECO)/bypass_eco.odb scripts/clock_tree_report.tcl
-	CLOCK_DEF=$(BYPASS_ECO)/bypass_eco.def CLOCK_SPEF=$(BYPASS_ECO)/bypass_eco.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ $(CLOCK_REPORT) > $(BYPASS_ECO)/clock_bypass_$*.log 2>&1 || (tail -20 $(BYPASS_ECO)/clock_bypass_$*.log; false)
+$(BYPASS_ECO)/reports/clock_bypass_%.rpt: $(BYPASS_ECO)/bypass_eco.odb $(BYPASS_ECO)/bypass_eco_rcx.spef scripts/clock_tree_report.tcl
+	CLOCK_DEF=$(BYPASS_ECO)/bypass_eco.def CLOCK_SPEF=$(BYPASS_ECO)/bypass_eco_rcx.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ $(CLOCK_REPORT) > $(BYPASS_ECO)/clock_bypass_$*.log 2>&1 || (tail -20 $(BYPASS_ECO)/clock_bypass_$*.log; false)
 	@tail -1 $@
 
 # Flush of every chain of the bypass netlist, on the chain list that the ECO writes
@@ -110,7 +117,7 @@ bypass-xcheck: $(BYPASS_SRC)/patched
 # Hand-off views of the bypass block, built and read back like the others
 VIEWS_BYPASS ?= build/views_bypass
 VIEW_BYPASS_VARIABLES = VIEW_LAYOUT=$(BYPASS_ECO) VIEW_STAGE=bypass_eco VIEW_GDS=$(BYPASS_ECO)/remosaic.gds \
-	VIEW_RULES=$(VIEW_ECO_RULES) VIEWS=$(VIEWS_BYPASS) VIEWS_TEST=$(VIEWS_BYPASS)_test
+	VIEWS=$(VIEWS_BYPASS) VIEWS_TEST=$(VIEWS_BYPASS)_test
 
 .PHONY: views-bypass views-bypass-selftest
 

@@ -75,9 +75,18 @@ kit-eco-figures: $(ECO)/kit_eco.odb scripts/eco_changes.py scripts/kit_update.py
 	FIGURES_DEF=$(ECO)/kit_eco.def FIGURES_REPORT=$(ECO)/reports/layout_figures.rpt openroad -exit -no_splash scripts/layout_figures.tcl > $(ECO)/layout_figures.log 2>&1 || (tail -20 $(ECO)/layout_figures.log; false)
 	@tail -1 $(ECO)/reports/layout_figures.rpt
 
+# Parasitics of the ECO'd layout with the update's rules, in sign-off's extractor. The ECO's
+# key covers the kit update's, and with it the rules.
+KIT_RULES = $(KIT_UPDATE)/rcx_patterns_update.rules
+$(ECO)/kit_eco_rcx.key: $(ECO)/kit_eco.key FORCE
+	@$(KEY) $@ $< scripts/extract_spef.tcl
+$(ECO)/kit_eco_rcx.spef: $(ECO)/kit_eco_rcx.key $(ECO)/kit_eco.odb $(KIT_UPDATE)/kit_cells.tcl
+	SPEF_DEF=$(ECO)/kit_eco.def SPEF_RULES=$(KIT_RULES) SPEF_OUT=$@ $(SPEF_EXTRACTOR) scripts/extract_spef.tcl \
+		> $(ECO)/rcx.log 2>&1 || (tail -20 $(ECO)/rcx.log; false)
+
 # Insertion delay and skew on the ECO'd layout with its updated parasitics; each run fails above the limits
-$(ECO)/reports/clock_eco_%.rpt: $(ECO)/kit_eco.odb scripts/clock_tree_report.tcl
-	CLOCK_DEF=$(ECO)/kit_eco.def CLOCK_SPEF=$(ECO)/kit_eco.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ $(CLOCK_REPORT) > $(ECO)/clock_eco_$*.log 2>&1 || (tail -20 $(ECO)/clock_eco_$*.log; false)
+$(ECO)/reports/clock_eco_%.rpt: $(ECO)/kit_eco.odb $(ECO)/kit_eco_rcx.spef scripts/clock_tree_report.tcl
+	CLOCK_DEF=$(ECO)/kit_eco.def CLOCK_SPEF=$(ECO)/kit_eco_rcx.spef CLOCK_CORNER=$* CLOCK_REPORT=$@ $(CLOCK_REPORT) > $(ECO)/clock_eco_$*.log 2>&1 || (tail -20 $(ECO)/clock_eco_$*.log; false)
 	@tail -1 $@
 
 # Flush of every scan chain of the ECO'd netlist; the ECO keeps the frozen chains

@@ -3,14 +3,12 @@
 VIEW_LAYOUT ?= $(FLOW)
 VIEW_STAGE ?= 14_final
 VIEW_GDS ?= $(VIEW_LAYOUT)/remosaic.gds
-VIEW_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 VIEWS ?= build/views
 
-# The ECO'd block, extracted with the kit update's rules
+# The ECO'd block, whose layout folder extracts it with the kit update's rules
 VIEW_ECO_LAYOUT ?= build/eco
 VIEW_ECO_STAGE ?= kit_eco
 VIEW_ECO_GDS ?= $(VIEW_ECO_LAYOUT)/remosaic.gds
-VIEW_ECO_RULES ?= build/kit_update/rcx_patterns_update.rules
 VIEWS_ECO ?= build/views_eco
 VIEWS_TEST ?= build/views_test
 
@@ -34,6 +32,7 @@ icg-models-selftest: icg-models
 VIEW_DB = $(VIEW_LAYOUT)/$(VIEW_STAGE).odb
 VIEW_DEF = $(VIEW_LAYOUT)/$(VIEW_STAGE).def
 VIEW_NETLIST = $(VIEW_LAYOUT)/$(VIEW_STAGE).v
+VIEW_PARASITICS = $(VIEW_LAYOUT)/$(VIEW_STAGE)_rcx.spef
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),remosaic_$(mode)_$(corner).lib))
@@ -46,29 +45,29 @@ CHECK_VIEWS = openroad -exit -no_init -no_splash scripts/check_views.tcl
 PLAIN_TIMER = sta -no_init -no_splash -exit
 # The reference and the block's own slack are taken in the timer that sign-off uses
 SDC_TIMER = openroad -exit -no_splash -threads 2
-SPEF_EXTRACTOR = openroad -exit -no_splash -no_init -threads 2
 
 .PHONY: views views-eco views-selftest views-eco-selftest
 
 views: $(VIEWS)/MANIFEST
 
 VIEW_ECO_VARIABLES = VIEW_LAYOUT=$(VIEW_ECO_LAYOUT) VIEW_STAGE=$(VIEW_ECO_STAGE) VIEW_GDS=$(VIEW_ECO_GDS) \
-	VIEW_RULES=$(VIEW_ECO_RULES) VIEWS=$(VIEWS_ECO) VIEWS_TEST=$(VIEWS_ECO)_test
+	VIEWS=$(VIEWS_ECO) VIEWS_TEST=$(VIEWS_ECO)_test
 views-eco:
 	$(MAKE) views $(VIEW_ECO_VARIABLES)
 views-eco-selftest:
 	$(MAKE) views-selftest $(VIEW_ECO_VARIABLES)
 
 # The layout's files are keyed by content and never made from here, so a view build cannot
-# start the flow in the layout's folder.
-VIEW_PRESENT = for file in $(VIEW_DB) $(VIEW_DEF) $(VIEW_NETLIST) $(VIEW_GDS) $(VIEW_RULES); do \
+# start the flow in the layout's folder. The parasitics come from the extraction that the
+# layout's clock report reads (make final, kit-eco-clock or bypass-clock).
+VIEW_PRESENT = for file in $(VIEW_DB) $(VIEW_DEF) $(VIEW_NETLIST) $(VIEW_GDS) $(VIEW_PARASITICS); do \
 	test -s $$file || { echo "views: no $$file; build that layout first"; exit 1; }; done
 $(VIEWS)/layout.key: FORCE
 	@$(VIEW_PRESENT)
 	@$(KEY) $@ $(VIEW_DB) scripts/views_layout.tcl
 $(VIEWS)/parasitics.key: FORCE
 	@$(VIEW_PRESENT)
-	@$(KEY) $@ $(VIEW_DEF) $(VIEW_RULES) scripts/views_spef.tcl
+	@$(KEY) $@ $(VIEW_PARASITICS)
 $(VIEWS)/copies.key: FORCE
 	@$(VIEW_PRESENT)
 	@$(KEY) $@ $(VIEW_GDS) $(VIEW_NETLIST)
@@ -80,12 +79,10 @@ $(VIEWS)/remosaic.lef $(VIEWS)/remosaic_pins.csv &: $(VIEWS)/layout.key
 		> $(VIEWS)/logs/layout.log 2>&1 || (tail -20 $(VIEWS)/logs/layout.log; false)
 	@tail -1 $(VIEWS)/logs/layout.log
 
-# Parasitics from the DEF, in the extractor that sign-off uses
+# Parasitics, copied from the extraction in sign-off's extractor that the layout's clock report reads
 $(VIEWS)/remosaic.spef: $(VIEWS)/parasitics.key
 	mkdir -p $(VIEWS)/logs
-	VIEW_DEF=$(VIEW_DEF) VIEW_RULES=$(VIEW_RULES) VIEWS=$(VIEWS) $(SPEF_EXTRACTOR) scripts/views_spef.tcl \
-		> $(VIEWS)/logs/parasitics.log 2>&1 || (tail -20 $(VIEWS)/logs/parasitics.log; false)
-	@tail -1 $(VIEWS)/logs/parasitics.log
+	cp $(VIEW_PARASITICS) $@
 
 $(VIEWS)/remosaic_%.spef: $(VIEWS)/remosaic.spef
 	ln -sf remosaic.spef $@
@@ -130,7 +127,7 @@ $(VIEWS)/check.rpt: $(addprefix $(VIEWS)/,$(VIEW_FILES) $(VIEW_SLACKS)) scripts/
 	@tail -1 $@
 
 $(VIEWS)/MANIFEST: $(VIEWS)/check.rpt
-	{ echo "Views of $(VIEW_DB), parasitics from $(VIEW_RULES)"; \
+	{ echo "Views of $(VIEW_DB), parasitics from $(VIEW_PARASITICS)"; \
 	  echo "$$(tail -1 $<) ($$(grep -c '^PASS .*:' $<) checks, check.rpt)"; \
 	  printf '%-24s %12s  %s\n' file bytes sha256; \
 	  for file in $(VIEW_FILES); do \
