@@ -19,8 +19,8 @@ read the final layout only, so they never start the flow. Each build ends with
 a read-back of every view against the layout's DEF, and build/views/MANIFEST
 lists the files with their sizes and hashes. The views are built, never
 committed. The ECO'd block is taken from build/eco (``kit_eco.odb`` and the
-files beside it) with the rules in build/kit_update, and ``VIEW_ECO_LAYOUT``,
-``VIEW_ECO_STAGE`` and ``VIEW_ECO_RULES`` name other ones.
+files beside it), and ``VIEW_ECO_LAYOUT`` and ``VIEW_ECO_STAGE`` name other
+ones.
 
 =======================  =====================================================================
 File                     Content
@@ -39,9 +39,13 @@ The kit has one set of extraction rules for every corner, so there is one
 extraction and the three corner names point to the same SPEF. It is extracted
 from the final DEF by the same open extractor that sign-off runs, with the same
 rules and the platform's via resistances, so the views time the block as
-sign-off does. The mean clock arrival for the frozen block in mode ``func`` at
-SS is 296.1 ps on both, and the worst port slacks on the views are sign-off's
-(run ``views-parasitics``, runs/views_parasitics.rst). Up to release 1.1 the
+sign-off does. The extraction is made in the layout's folder
+(``14_final_rcx.spef``, ``kit_eco_rcx.spef``, ``bypass_eco_rcx.spef``) by
+``make final``, ``make kit-eco-clock`` or ``make bypass-clock``, because the
+block's clock report reads the same file, and the views copy it. The mean
+clock arrival for the frozen block in mode ``func`` at SS is 296.1 ps on both,
+and the worst port slacks on the views are sign-off's (run
+``views-parasitics``, runs/views_parasitics.rst). Up to release 1.1 the
 SPEF came from the layout tool's own extractor, on which the clock arrived
 about 6 ps earlier and port slacks differed by up to 4.5 ps. The ECO'd block
 is extracted with the kit update's rules, which carry 12% more coupling and
@@ -173,12 +177,12 @@ FF      ``scan_clk``    157.6 / 201.2 / 173.9 ps                   162.1 / 206.5
 
 The block's own clock report (``make final``) measures insertion with the
 constraints' ``BUFx2_ASAP7_75t_L`` driving ``core_clk``. That driver's delay
-lands on the first wire inside the pin, so its figures are 26 to 44 ps larger
-at SS, although it reads the layout tool's extraction, on which the clock
-arrives about 6 ps earlier: 272.2 to 314.7 ps with 42.5 ps of skew at SS, and 175.2 to
-211.4 ps with 36.2 ps of skew at FF, on the frozen block, and 282.5 to
-326.4 ps (skew 43.8 ps) at SS and 181.4 to 218.6 ps (skew 37.2 ps) at FF on
-the ECO'd block. The limit of 380 ps from the pin is judged on those larger
+lands on the first wire inside the pin, so its figures are 33 to 49 ps larger
+at SS. On the same extraction as the views (run ``clock-rcx``) it gives
+277.3 to 321.4 ps with 44.1 ps of skew at SS, and 179.9 to 216.4 ps with
+36.4 ps of skew at FF, on the frozen block, and 287.6 to 333.3 ps (skew
+45.7 ps) at SS and 185.7 to 223.5 ps (skew 37.7 ps) at FF on the ECO'd and
+the bypass block. The limit of 380 ps from the pin is judged on those larger
 figures. The clock report covers SS and FF only, so the TT row comes from the
 model alone. The parent's timer adds its real driver's delay to the models'
 figures.
@@ -308,7 +312,7 @@ M1 to M7 wire capacitance             450.9 pF              505.1 pF (12% more c
 Changed instances                                           32,321 (27,662 swapped, 2,011 remapped)
 Setup slack at SS                     +43.8 ps (sign-off)   +12.4 ps (sign-off)
 Hold slack at FF                      +3.5 ps (sign-off)    +12.5 ps (sign-off)
-Clock insertion at SS (clock report)  314.7 ps              326.4 ps
+Clock insertion at SS, ``clock-rcx``  321.4 ps              333.3 ps
 Models, SPEF and insertion table      build/views           build/views_eco
 ====================================  ====================  =========================================
 

@@ -47,7 +47,8 @@ Changes after release 1.1 leave the layouts as they are. The bypass block's
 bench checks more (commits 10e6091, 435bceb and 7b16c96), the views' SPEF
 comes from the extractor that sign-off runs (da04acf), so that views built
 now differ from the release's in their parasitics, models and constraints,
-and the ECO change report compares each net's routing as drawn (4a38464).
+the ECO change report compares each net's routing as drawn (4a38464), and the
+clock script reads the same extraction as the views (e573105).
 Each is recorded with its runs in runs/.
 
 ## RTL freeze
@@ -73,8 +74,8 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 | Hold at FF | 0 ps | +3.5 ps (shift), +12.3 ps (func) | +12.5 ps (both modes) | +12.5 ps (both modes) |
 | Throughput | 1000 samples per kcycle | 1000, bench `test=workload` | 1000, the same bench (netlist proved equal) | 1000 in both modes, bench `test=workload` and `test=bypass_full` |
 | Latency | at most 32 cycles | 28 in the workload, 29 under link stalls | the same | 28 in both modes, 31 at most under link stalls with every flush sample checked (`make bypass-bench`) |
-| Clock insertion (clock script) | at most 380 ps | 314.7 ps at SS, 211.4 ps at FF | 326.4 ps at SS, 218.6 ps at FF | 326.3 ps at SS, 218.6 ps at FF |
-| Clock skew (clock script) | at most 60 ps | 42.5 ps at SS, 36.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF | 43.8 ps at SS, 37.2 ps at FF |
+| Clock insertion (clock script) | at most 380 ps | 321.4 ps at SS, 216.4 ps at FF, `clock-rcx` | 333.3 ps at SS, 223.5 ps at FF, `clock-rcx` | 333.3 ps at SS, 223.5 ps at FF, `clock-rcx` |
+| Clock skew (clock script) | at most 60 ps | 44.1 ps at SS, 36.4 ps at FF, `clock-rcx` | 45.7 ps at SS, 37.7 ps at FF, `clock-rcx` | 45.7 ps at SS, 37.7 ps at FF, `clock-rcx` |
 | Static IR drop | at most 3% per rail | 1.42% (8.95 mV) on VSS, 1.07% on VDD | 1.42% (8.97 mV) on VSS, 1.07% on VDD | 1.42% (8.97 mV) on VSS, 1.07% on VDD |
 | Power at SS, workload | no limit | 142.2 mW (SRAM macros 105.5 mW) | 143.8 mW (SRAM macros 105.6 mW) | 143.8 mW (SRAM macros 105.6 mW) |
 | SLVT share | at most 35% | 24.72% | 24.88% | 24.87% |
@@ -88,9 +89,10 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 | Coverage | 90% lines and branches | 99.6% and 99.1% | the same bench | 99.4% and 98.8% (design runs alone, as counted at a release) |
 
 Sign-off figures come from the three runs of `release-1.1`, clock insertion
-and skew from the project's clock script in the same make call, and bench
-figures from sign-off's bench check. The release's layouts are the same as
-those of `final-k8-6` (the same final DEF), `kit-eco-k8-6` (the same counts
+and skew from the project's clock script on the release's final layouts, read
+with sign-off's extraction (run `clock-rcx`, runs/clock_extraction.rst), and
+bench figures from sign-off's bench check. The release's layouts are the same
+as those of `final-k8-6` (the same final DEF), `kit-eco-k8-6` (the same counts
 and figures) and `bypass-eco-1` (the same final DEF). Runs are listed in [runs/runs.csv](runs/runs.csv) with a record of
 each in runs/. The closure of the frozen block (setup margin and insertion) is
 in runs/frozen_closure.rst, the ECO in runs/kit_eco.rst.
@@ -142,13 +144,15 @@ each mode's worst port slacks at each corner to those of the block's own
 constraints on the same views. They agree to the last digit in both blocks.
 
 The SPEF is extracted from the final DEF by the open extractor that sign-off
-runs, with the same rules and via resistances (scripts/views_spef.tcl). The
-views then give sign-off's figures: the frozen block's shift hold at FF is
-+3.45 ps, the ECO'd block's input setup at SS +12.4 ps and the bypass
-block's +14.1 ps, with sign-off's reference registers (run
-`views-parasitics`, runs/views_parasitics.rst). Up to release 1.1 the views
-took the layout tool's own extraction, on which the clock arrived about 6 ps
-earlier. The size table above is from that earlier build, apart from the
+runs, with the same rules and via resistances (scripts/extract_spef.tcl), in
+the layout's folder, where the clock report reads it too. The views copy it,
+so a view build needs the block's clock report first (`make final`,
+`make kit-eco-clock` or `make bypass-clock`). The views then give sign-off's
+figures: the frozen block's shift hold at FF is +3.45 ps, the ECO'd block's
+input setup at SS +12.4 ps and the bypass block's +14.1 ps, with sign-off's
+reference registers (run `views-parasitics`, runs/views_parasitics.rst). Up
+to release 1.1 the views took the layout tool's own extraction, on which the
+clock arrived about 6 ps earlier. The size table above is from that earlier build, apart from the
 SPEF, which is from `views-parasitics`.
 
 [doc/integration.rst](doc/integration.rst) gives the top-level owner the
@@ -225,10 +229,6 @@ Open:
 - Hold in the shift mode at FF is +3.45 ps in the frozen block, from
   `scan_in[10]` to the scan input of a register behind a clock gate
   (`u_window.g_column[2].column_entries[212]`).
-- The project's clock script reads the layout tool's extraction, on which
-  the clock arrives about 6 ps earlier than on sign-off's. Its 314.7 ps at SS
-  on the frozen block (326.4 ps on the ECO'd block) leaves 53 ps or more to
-  the 380 ps limit.
 - Mode `shift` holds the clock gates' test enable at 1, and the kit's ICG
   model then passes no clock in a plain timer. The views are written and
   read back with a build-time copy of the kit's sequential Liberty without
@@ -266,7 +266,9 @@ proofs (run `ci-1.2`), and on 435bceb, beside a sign-off run, in 31 minutes
 (run `ci-1.3`). On a8d54d4, with nothing else started on the machine, it took
 32.6 minutes (run `ci-1.5`), and on 65c43ab, whose ECO change reports parse
 only the nets whose routing text differs, 31.7 minutes (run `ci-1.6`). The
-flow and the bypass proofs vary by a minute or more from run to run.
+flow and the bypass proofs vary by a minute or more from run to run. Since
+e573105 the flow step also extracts the frozen block for its clock report,
+which adds 1.5 to 3 minutes (run `clock-rcx`). CI has not been run since.
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
