@@ -76,6 +76,8 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
        tree builder with a bounded skew, insertion and skew measured per tap.
      - Insertion and skew script after the tree and on the final layout. Run
        ``final-k8-6``: 314.7 ps and 42.5 ps at SS, 211.4 ps and 36.2 ps at FF.
+       On sign-off's extraction of the same layout (run ``clock-rcx``):
+       321.4 ps and 44.1 ps at SS, 216.4 ps and 36.4 ps at FF.
    * - DR-7
      - serious
      - Sparse M5 to M7 straps over a band of about 1.5 W/mm2 exceed the 3%
