@@ -40,10 +40,11 @@ also the same as the SS SPEF of a whole sign-off run on the same DEF, whose outp
 release's build folder (SIGNOFF PASS, ended 2026-12-25 21:54, by its date and verdict run
 ``signoff-bypass-1``). That run's SS, TT and FF files are identical.
 
-We rebuilt the frozen block's views on the copied file with ``make -j 2 views`` (797 s). They
-read back in 13 checks, and every timing model, SDC, the pin order and the clock table are byte
-for byte those of ``views-parasitics``. Only the manifest's first line, which now names the
-SPEF in place of the rules, and the SPEF's date differ.
+We rebuilt the views of all three blocks on the copied files with ``make -j 2 views``,
+``views-eco`` and ``views-bypass`` (797, 735 and 671 s). Each reads back in 13 checks, and
+every timing model, SDC, abstract, pin order and clock table is byte for byte that of
+``views-parasitics``. Only the manifest's first line, which now names the SPEF in place of the
+rules, and the SPEF's date differ.
 
 Run ``clock-rcx``
 -----------------
@@ -139,8 +140,7 @@ Not checked
 
 - The whole CI was not run on a clean clone, since its flow needs more threads than this run
   had. Its added time is the extraction's, measured here, not a CI figure.
-- Only the frozen block's views were rebuilt on the copied SPEF and read back. The ECO'd and
-  bypass views were not rebuilt, and no view self-test was run.
+- No view self-test was run (``make views-selftest`` and the others).
 - The flow's own slack reports, the kit-update trial and the ECO's timing reports still read the
   layout tool's extraction. Their figures are the flow's, and sign-off's timing stands for the
   limits.

@@ -56,4 +56,4 @@ views-parasitics,2026-12-26,da04acf,views,,,,,,,,"make -j 4 views views-eco view
 eqcheck-bypass-4,2026-12-26,76f1c4c,equivalence,,,,,,,,"project equivalence script on the bypass netlist against the patched RTL with a guide from a fresh synthesis of the patched RTL (87,098 cells, 10 s): that synthesis proves EQUIVALENT in 40 s; the bypass netlist gives INCONCLUSIVE (exit 2) after 964 s, 23 points at the data inputs of u_axis_out.m_axis_tdata differ in states that no run carried to a port (bypass_eco.rst)"
 ci-1.5,2026-12-26,a8d54d4,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, with nothing else started on the machine: 21 of 21 steps passed in 1954 s; eco-figures 69 s and bypass-figures 81 s (40 and 57 s in ci-1.4) with the ECO change reports comparing wires as drawn; kit update 46,379 nets with other wires, bypass 56"
 ci-1.6,2026-12-26,65c43ab,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, with nothing else started on the machine (06:21 to 06:53 UTC): 21 of 21 steps passed in 1900 s; eco-figures 58 s, bypass-figures 52 s; flow 432 s and bypass-proof 523 s (502 and 474 s in ci-1.5)"
-clock-rcx,2026-12-26,e573105,clock,,,,,,,,"make -j 2 of the three blocks' clock reports with -o on the final databases of release 1.1 (554 s, three extractions and six reports), SPEF from the final DEF in the open extractor that sign-off runs: every report passes; insertion and skew frozen 321.4 and 44.1 ps at SS (was 314.7 and 42.5), 216.4 and 36.4 ps at FF (211.4 and 36.2); ECO'd and bypass 333.3 and 45.7 ps at SS (326.4 or 326.3 and 43.8), 223.5 and 37.7 ps at FF (218.6 and 37.2); mean over all sinks at SS 296.1 and 307.3 ps, sign-off's mean arrival; core_clk net with ten times its capacitance gives FAIL at 561.7 ps and exit 1 (clock_extraction.rst)"
+clock-rcx,2026-12-26,e573105,clock,,,,,,,,"make -j 2 of the three blocks' clock reports with -o on the final databases of release 1.1 (554 s, three extractions and six reports), SPEF from the final DEF in the open extractor that sign-off runs: every report passes; insertion and skew frozen 321.4 and 44.1 ps at SS (was 314.7 and 42.5), 216.4 and 36.4 ps at FF (211.4 and 36.2); ECO'd and bypass 333.3 and 45.7 ps at SS (326.4 or 326.3 and 43.8), 223.5 and 37.7 ps at FF (218.6 and 37.2); mean over all sinks at SS 296.1 and 307.3 ps, sign-off's mean arrival; core_clk net with ten times its capacitance gives FAIL at 561.7 ps and exit 1; views of the three blocks rebuilt on the copied SPEF read back in 13 checks each, models and SDCs byte for byte those of views-parasitics (clock_extraction.rst)"
