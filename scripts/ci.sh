@@ -42,8 +42,9 @@ step signoff-rtl signoff_partial --only lock,design,bench,mutants --out build/ci
 step xcheck scripts/xcheck
 
 # Flow at full size to the final layout, its router markers and slack against the pending
-# list, then the floorplan targets, early sign-off and equivalence
-step flow make final gds
+# list, then the floorplan targets, early sign-off and equivalence. The stages run one after the
+# other; two jobs let the GDS merge, the extraction and the clock reports at the end overlap.
+step flow make -j 2 final gds
 step route python3 scripts/check_route.py
 step connections make check-connections
 step scan-shift make scan-shift
