@@ -89,3 +89,4 @@ gating-check-rtl-sim,2026-12-26,c4061b0,bench,,,,,,,,"SIMULATOR=sim scripts/gati
 gating-check-bypass-sim,2026-12-26,c4061b0,bench,,,,,,,,"SIMULATOR=sim scripts/gating_check.sh eco/bypass/design.json: 12 of 12 pass in the four-state simulator, 6.4 s (mutant_survivors.rst)"
 netsim-scan-clock-synth,2026-12-26,bc18008,bench,,,,,,86821,102565,"bench run +test=config +scan_clock on make synth's netlist of the released RTL in the four-state simulator with the kit's cell models and flop wrappers, from unknown and from random starts 1 and 2: BENCH PASS each, 786 beats on scan_clk; layout netlists not simulated (mutant_survivors.rst)"
 clock-rcx,2026-12-26,e573105,clock,,,,,,,,"make -j 2 of the three blocks' clock reports with -o on the final databases of release 1.1 (554 s, three extractions and six reports), SPEF from the final DEF in the open extractor that sign-off runs: every report passes; insertion and skew frozen 321.4 and 44.1 ps at SS (was 314.7 and 42.5), 216.4 and 36.4 ps at FF (211.4 and 36.2); ECO'd and bypass 333.3 and 45.7 ps at SS (326.4 or 326.3 and 43.8), 223.5 and 37.7 ps at FF (218.6 and 37.2); mean over all sinks at SS 296.1 and 307.3 ps, sign-off's mean arrival; core_clk net with ten times its capacitance gives FAIL at 561.7 ps and exit 1; views of the three blocks rebuilt on the copied SPEF read back in 13 checks each, models and SDCs byte for byte those of views-parasitics (clock_extraction.rst)"
+ci-1.7,2026-12-26,f6a1d28,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone, empty HOME, beside a sign-off function run: 23 of 23 passed in 36.3 min; flow at make -j 2 431 s with the final extraction, gating 108 s, bypass-equivalence 153 s, bypass-proof (sign-off equiv and rtl) 542 s, which later commits take out of CI"

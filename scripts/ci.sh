@@ -59,9 +59,9 @@ step eco-figures make kit-eco-figures
 
 # Bypass mode of release 1.1: the patched copy's design and bench, the clock-gate check of the
 # released and the patched RTL with the mutant check's self-test, the four-state reset check,
-# the ECO on the ECO'd layout with its counts and timing, the own proof of the bypass netlist
-# against the patched RTL with its failing copy, and last, sign-off's proofs of that netlist
-# against the patched synthesis and the patched RTL
+# the ECO on the ECO'd layout with its counts and timing, and the own proof of the bypass
+# netlist against the patched RTL with its failing copy. Sign-off's equiv and rtl checks of that
+# netlist (9 minutes) run in its whole run alone, since the own proof now covers it in CI.
 step bypass-src make bypass-src bypass-synth
 step bypass-rtl signoff_bypass_partial --only design,bench --out build/ci/signoff_bypass
 step gating make gating-check gating-check-bypass mutant-check-selftest
@@ -69,7 +69,6 @@ step bypass-xcheck make bypass-xcheck
 step bypass-eco make bypass-eco
 step bypass-figures make bypass-figures bypass-timing
 step bypass-equivalence make bypass-equivalence bypass-equivalence-selftest
-step bypass-proof signoff_bypass_partial --only equiv,rtl --out build/ci/signoff_bypass_proof
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

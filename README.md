@@ -256,16 +256,21 @@ bypass block of release 1.1 the patched copy's design and bench runs
 (`signoff run signoff/remosaic_bypass.toml --only design,bench`), the
 clock-gate check of both RTLs with the mutant check's self-test, its
 four-state reset check, the bypass ECO with its change counts and timing, and
-sign-off's `equiv` and `rtl` checks of its netlist. It ends with a count of
-passed and failed steps. On a clean clone of 57d910b, alone on the machine,
+the project's proof of its netlist against the patched RTL with the failing
+copy. It ends with a count of passed and failed steps. On a clean clone of 57d910b, alone on the machine,
 it passed 21 of 21 steps in 26.7 minutes, 7.1 of them in the bypass block's
 proofs (run `ci-1.2`), and on 435bceb, beside a sign-off run, in 31 minutes
 (run `ci-1.3`). On a8d54d4, with nothing else started on the machine, it took
 32.6 minutes (run `ci-1.5`), and on 65c43ab, whose ECO change reports parse
 only the nets whose routing text differs, 31.7 minutes (run `ci-1.6`). The
-flow and the bypass proofs vary by a minute or more from run to run. Since
-e573105 the flow step also extracts the frozen block for its clock report,
-which adds 1.5 to 3 minutes (run `clock-rcx`). CI has not been run since.
+flow and the bypass proofs vary by a minute or more from run to run. On
+f6a1d28, with the bench's new checks, the clock-gate check, the project's
+proof of the bypass netlist and the flow step's extraction for its clock
+report (at two make jobs, so the flow step took 431 s as before), it passed
+23 of 23 in 36.3 minutes, 9.0 of them in sign-off's `equiv` and `rtl` checks
+of the bypass netlist (run `ci-1.7`). Those two checks now run only in the
+bypass block's whole sign-off run, since the project's proof covers that
+netlist in CI in 2.6 minutes.
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
