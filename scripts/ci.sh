@@ -33,6 +33,7 @@ signoff_bypass_partial() {
 # Reference model and generated cases
 step model python3 model/test_model.py
 step cases python3 model/gen_cases.py --check
+step counter-cases python3 model/gen_counter_cases.py --check
 
 # The SRAM macros' sign-off models, which the sign-off configurations name
 step macro-models make macro-models macro-models-selftest
