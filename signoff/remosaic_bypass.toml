@@ -40,7 +40,8 @@ keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 except = ["u_config.cfg_bypass$_DFF_P_", "u_axis_out.snap_bypass$_DFF_P_"]
 reason = "bypass-mode ECO on the ECO'd final layout: the MODE register and the status snapshot bit are new sinks of their neighbours' leaf nets"
 
-# The released runs and the bypass runs that the twelve of the design description leave out
+# The released runs and the bypass runs that the twelve of the design description leave out, and
+# the cases that hold the dropped-beat counter at 65535 and write offset entries one a packet
 [[extra_bench]]
 top = "remosaic_tb"
 files = ["build/bypass/src/tb/remosaic_tb.sv"]
@@ -58,6 +59,8 @@ plusargs = [
     "+test=bypass_malformed",
     "+test=bypass_modes",
     "+test=bypass_reset",
+    "+test=idle_drops",
+    "+test=offsets_off",
 ]
 
 # Modes
