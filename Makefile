@@ -210,3 +210,6 @@ include flow/kit_update.mk
 include flow/bypass.mk
 
 FORCE:
+
+# Survivors of the mutant draws
+include scripts/survivors.mk
