@@ -7,6 +7,8 @@ proc
 flatten
 expose -evert t:fakeram7_256x256
 expose w:input_shift w:boundary w:vector_index w:landing w:landing_load w:standby_load
+expose w:boundary_next w:line_end_next w:current_word w:fetch_ahead w:fetch_wraps w:read_due
+expose w:request_enable w:request_write w:request_address w:u_sram_*.launch_enable w:u_sram_*.launch_write w:u_sram_*.launch_address
 opt_clean
 setundef -zero -init
 rename rmx_feat_slot TOP
