@@ -57,7 +57,7 @@ eqcheck-bypass-4,2026-12-26,76f1c4c,equivalence,,,,,,,,"project equivalence scri
 ci-1.5,2026-12-26,a8d54d4,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, with nothing else started on the machine: 21 of 21 steps passed in 1954 s; eco-figures 69 s and bypass-figures 81 s (40 and 57 s in ci-1.4) with the ECO change reports comparing wires as drawn; kit update 46,379 nets with other wires, bypass 56"
 ci-1.6,2026-12-26,65c43ab,ci,,,,,,,,".ci/run on a clean clone with an empty HOME, with nothing else started on the machine (06:21 to 06:53 UTC): 21 of 21 steps passed in 1900 s; eco-figures 58 s, bypass-figures 52 s; flow 432 s and bypass-proof 523 s (502 and 474 s in ci-1.5)"
 mutants-bypass-c1..c13,2026-12-26,739d0f3,mutants,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only mutants, the default draw and --seed 2 3 4 6 7 8 11 12 13, one at a time with own output folders: 10 of 10 pass (all 86.7 to 96.7%, control 90 to 100%), 127 to 374 s each; every draw names the survivors of mutants-bypass-b* (mutant_survivors_control.rst)"
-mutant-cases-1,2026-12-26,5bd759d,bench,,,,,,,,"new cases on the bypass copy: idle_drops and offsets_off pass unmutated (0.4 and 0.1 s); idle_drops fails on (12, 26) with status beat ffff read as efff and on (8, 21) with a status packet that no request explains, offsets_off fails on (7, 31) at output beat 311, each as a patch and as sign-off's mutated design; the other sixteen patches pass both cases, and the fourteen with no bench check also pass workload, reset_mid, bypass_reset, config_sweep, random, malformed_lines and the stalled bypass_malformed, as survivors should (mutant_survivors_control.rst)"
+mutant-cases-1,2026-12-26,5bd759d,bench,,,,,,,,"new cases on the bypass copy: idle_drops and offsets_off pass unmutated (0.4 and 0.1 s); idle_drops fails on (12, 26) with status beat ffff read as efff and on (8, 21) with a status packet that no request explains, offsets_off fails on (7, 31) at output beat 311, each as a patch and as sign-off's mutated design; the thirteen patches (2, 97), (1, 22), (6, 96), (1, 29), (4, 6), (11, 25), (12, 7), (4, 12), (4, 93), (4, 97), (3, 13), (7, 100) and (13, 103) pass both cases and workload, reset_mid, bypass_reset, config_sweep, random, malformed_lines and the stalled bypass_malformed, as survivors should, and (4, 2) passes both cases in Verilator (mutant_survivors_control.rst)"
 counters-bench-1,2026-12-26,29eddcf,bench,,,,,,,,"make bypass-counters-bench: 8 frames of 8200 one-sample lines at W = 96, 6,431,657 cycles, 9 status packets and 6,297,600 samples checked, BENCH PASS in 41 s with the build; the (2, 91) patch and sign-off's mutated design with mutant 91 fail on status packet 8 beat 4 (0040 for ffff) (mutant_survivors_control.rst)"
 four-state-config-1,2026-12-26,29eddcf,bench,,,,,,,,"config in the four-state simulator: sign-off's mutated design of seed 4 with mutant 2 and the (4, 2) patch fail at output beat 117 (tdata 0Xxx), the design without a mutant and the unmutated copy pass; make bypass-bench-four-state passes config and config_sweep (mutant_survivors_control.rst)"
 mutant-proofs-1,2026-12-26,9a4811d,proof,,,,,,,,"make mutant-proofs on the bypass copy, 5 proofs in 5.0 min: feat_slot (2, 97) 92 s and (1, 22) 47 s by abc pdr, reset_hold (3, 13) under 1 s by abc pdr, axis_out (4, 97) 104 s and (8, 27) 113 s by k-induction of depth 24 on smtbmc z3, all PASS; the harnesses fail on their broken patches (fetch_wraps_lost 5 s, reset_hold_short, fifo_data_bit 2 s, beat_last_set in the bounded step); input_group on (4, 12) undecided (abc pdr no answer in 15 min, induction of depth 24 fails on an unreachable start), so (4, 12) stays open (mutant_survivors_control.rst)"
