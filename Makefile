@@ -241,3 +241,6 @@ mutant-check-selftest: $(BYPASS_SRC)/patched
 	@echo "mutant check: the four bad inputs were refused"
 
 FORCE:
+
+# Survivors of the mutant draws
+include scripts/survivors.mk

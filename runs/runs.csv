@@ -90,3 +90,8 @@ gating-check-bypass-sim,2026-12-26,c4061b0,bench,,,,,,,,"SIMULATOR=sim scripts/g
 netsim-scan-clock-synth,2026-12-26,bc18008,bench,,,,,,86821,102565,"bench run +test=config +scan_clock on make synth's netlist of the released RTL in the four-state simulator with the kit's cell models and flop wrappers, from unknown and from random starts 1 and 2: BENCH PASS each, 786 beats on scan_clk; layout netlists not simulated (mutant_survivors.rst)"
 clock-rcx,2026-12-26,e573105,clock,,,,,,,,"make -j 2 of the three blocks' clock reports with -o on the final databases of release 1.1 (554 s, three extractions and six reports), SPEF from the final DEF in the open extractor that sign-off runs: every report passes; insertion and skew frozen 321.4 and 44.1 ps at SS (was 314.7 and 42.5), 216.4 and 36.4 ps at FF (211.4 and 36.2); ECO'd and bypass 333.3 and 45.7 ps at SS (326.4 or 326.3 and 43.8), 223.5 and 37.7 ps at FF (218.6 and 37.2); mean over all sinks at SS 296.1 and 307.3 ps, sign-off's mean arrival; core_clk net with ten times its capacitance gives FAIL at 561.7 ps and exit 1; views of the three blocks rebuilt on the copied SPEF read back in 13 checks each, models and SDCs byte for byte those of views-parasitics (clock_extraction.rst)"
 ci-1.7,2026-12-26,f6a1d28,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone, empty HOME, beside a sign-off function run: 23 of 23 passed in 36.3 min; flow at make -j 2 431 s with the final extraction, gating 108 s, bypass-equivalence 153 s, bypass-proof (sign-off equiv and rtl) 542 s, which later commits take out of CI"
+mutants-bypass-c1..c13,2026-12-26,739d0f3,mutants,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only mutants, the default draw and --seed 2 3 4 6 7 8 11 12 13, one at a time with own output folders: 10 of 10 pass (all 86.7 to 96.7%, control 90 to 100%), 127 to 374 s each; every draw names the survivors of mutants-bypass-b* (mutant_survivors_control.rst)"
+mutant-cases-1,2026-12-26,5bd759d,bench,,,,,,,,"new cases on the bypass copy: idle_drops and offsets_off pass unmutated (0.4 and 0.1 s); idle_drops fails on (12, 26) with status beat ffff read as efff and on (8, 21) with a status packet that no request explains, offsets_off fails on (7, 31) at output beat 311, each as a patch and as sign-off's mutated design; the thirteen patches (2, 97), (1, 22), (6, 96), (1, 29), (4, 6), (11, 25), (12, 7), (4, 12), (4, 93), (4, 97), (3, 13), (7, 100) and (13, 103) pass both cases and workload, reset_mid, bypass_reset, config_sweep, random, malformed_lines and the stalled bypass_malformed, as survivors should, and (4, 2) passes both cases in Verilator (mutant_survivors_control.rst)"
+counters-bench-1,2026-12-26,29eddcf,bench,,,,,,,,"make bypass-counters-bench: 8 frames of 8200 one-sample lines at W = 96, 6,431,657 cycles, 9 status packets and 6,297,600 samples checked, BENCH PASS in 41 s with the build; the (2, 91) patch and sign-off's mutated design with mutant 91 fail on status packet 8 beat 4 (0040 for ffff) (mutant_survivors_control.rst)"
+four-state-config-1,2026-12-26,29eddcf,bench,,,,,,,,"config in the four-state simulator: sign-off's mutated design of seed 4 with mutant 2 and the (4, 2) patch fail at output beat 117 (tdata 0Xxx), the design without a mutant and the unmutated copy pass; make bypass-bench-four-state passes config and config_sweep (mutant_survivors_control.rst)"
+mutant-proofs-1,2026-12-26,9a4811d,proof,,,,,,,,"make mutant-proofs on the bypass copy, 5 proofs in 5.0 min: feat_slot (2, 97) 92 s and (1, 22) 47 s by abc pdr, reset_hold (3, 13) under 1 s by abc pdr, axis_out (4, 97) 104 s and (8, 27) 113 s by k-induction of depth 24 on smtbmc z3, all PASS; the harnesses fail on their broken patches (fetch_wraps_lost 5 s, reset_hold_short, fifo_data_bit 2 s, beat_last_set in the bounded step); input_group on (4, 12) undecided (abc pdr no answer in 15 min, induction of depth 24 fails on an unreachable start), so (4, 12) stays open (mutant_survivors_control.rst)"

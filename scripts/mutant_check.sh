@@ -25,8 +25,18 @@ if [ "${1:-}" = --table ]; then
     mkdir -p "$root/logs"
     rows=0
     caught=0
+    elsewhere=0
     while IFS='	' read -r patch check plusargs; do
         case "$patch" in ''|'#'*) continue ;; esac
+
+        # Proofs, other benches and open survivors are judged elsewhere and only listed here
+        case "$check" in
+            gating|bench) ;;
+            proof|make|bench-four-state|open)
+                elsewhere=$((elsewhere + 1))
+                echo "$(basename "$patch" .patch): $check $plusargs, not run by this script"
+                continue ;;
+        esac
         rows=$((rows + 1))
         log=$root/logs/$(basename "$patch" .patch).log
         if "$0" "$folder/$patch" "$check" "$plusargs" > "$log" 2>&1; then
@@ -36,7 +46,7 @@ if [ "${1:-}" = --table ]; then
         fi
         tail -n 1 "$log"
     done < "$table"
-    echo "mutant check: $caught of $rows mutants caught"
+    echo "mutant check: $caught of $rows mutants caught, $elsewhere listed for other checks"
     [ "$rows" -gt 0 ] || status=1
     exit $status
 fi
