@@ -51,7 +51,10 @@ the ECO change report compares each net's routing as drawn (4a38464), and the
 clock script reads the same extraction as the views (e573105). The released
 bench now carries the checks that need no model (record "Released bench
 checks"), and the interface states the cycle in which a freed credit reaches
-`s_axis_tready`.
+`s_axis_tready`. The bypass netlist is proved equal to the patched RTL
+through a synthesis of that RTL (85b0a55), and the clock-gate check, the
+scan clock case, two new cases, a counter bench and unit proofs answer 28 of
+the 36 surviving mutants (record "Better tests for the surviving mutants").
 Each is recorded with its runs in runs/.
 
 ## RTL freeze
@@ -207,18 +210,19 @@ Open:
   is not bounded. An engine that waits four cycles more before going idle
   after a stalled frame passes every run (run `bench-idle-4-stalled`, record
   "Released bench checks").
-- The default draw of mutants put none into the bypass logic. Twelve more
-  draws all pass the bars and catch both mutants that fell into the bypass
-  logic. Of their 38 survivors in the released logic, six now have a better
-  test in the bypass block's bench and six more in control logic are left
-  with a reason. Of the other 26, the 16 in a clock gate's enable or clock
-  pin and in the scan clock mux are now caught, the gate mutants by the
-  project's clock-gate check, which sign-off's bench cannot run, and the mux
-  mutants by the bench's `+scan_clock` case, also in sign-off's draws
-  (runs/mutant_survivors.rst). The rest have no better test yet.
-- Four mutants survive the bench, within the bars (runs/signoff_k8_4.rst,
-  runs/mutant_29.rst). Two change only `m_axis_tdata` while `m_axis_tvalid` is
-  low, which the interface leaves open, and two cannot reach a port.
+- Of the 36 mutants that survived the default draw and twelve more draws on
+  the bypass sources, 23 are now caught by a test and 5 are proved to change
+  no port. The 14 in clock-gate enables are caught only by the project's
+  clock-gate check, which sign-off's bench may not run, so sign-off's
+  mutants check still counts them. Eight have neither a test nor a proof:
+  four change only rows that the edge masks make invalid, one only the raw
+  macros' stored bits, one loads a flag without a transfer (its proof gave
+  no answer), one gives a credit too many after a padded line's drain
+  shift, and one raises `s_axis_tready` a cycle later at a frame end, which
+  the specification allows (runs/mutant_survivors.rst).
+- The views handed over with release 1.1 carry the layout tool's
+  extraction. Views built now carry sign-off's (runs/views_parasitics.rst);
+  the next release hands them over.
 - The clock wires of the eight outer feature macros run 64 um over a raw
   group's corner, and their route depends on congestion there
   (runs/frozen_closure.rst).
