@@ -32,9 +32,9 @@ Survivor (seed, mutant)                    Cause                                
                                                                                   ``bypass_small_w``
 ``rmx_frame_ctrl.v:438``, ``PACKET_END``   ``s_axis_tready`` high in the flush,   caught by a new held-input
 inverted (5, 96)                           which nothing checked                  check in most runs
-``rmx_frame_ctrl.v:228``, ``~status_wait`` a frame with no output ends while an   caught by
-stuck at 1 (7, 97)                         earlier status waits; no run stalled   ``bypass_malformed`` with
-                                           the link long enough                   a 500-cycle stall
+``rmx_frame_ctrl.v:228``,                  a frame with no output ends while an   caught by
+``~status_wait`` stuck at 1                earlier status waits; no run stalled   ``bypass_malformed`` with
+(7, 97)                                    the link long enough                   a 500-cycle stall
 ``rmx_axis_out.v:69``, result bypass of    every result takes the FIFO, one       caught by a new steady
 the FIFO stuck at 0 (7, 13)                cycle later, still under 32            latency bound of 28
 ``rmx_config.v:62``, ``~address[12]``      no packet ran 4,096 beats past 0xFFF   caught by ``config_sweep``
@@ -149,4 +149,75 @@ Survivors: 32
 * seed 13, mutant 2 (all): ``rtl/rmx_config.v:144``: u_aggregate.rst inverted in 'bank_write | rst', in the logic of u_config.g_weight_bank[1].u_gate.enable
 * seed 13, mutant 15 (all): ``rtl/rmx_clock_gate.v:9``: u_aggregate.gate[0].u_gate.clk inverted at pin CLK of u_config.g_offset_bank[14].u_gate.u_icg
 * seed 13, mutant 16 (all): ``rtl/rmx_clock_mux.v:12``: u_clock_mux.scan_mode stuck at 0 at pin B2 of u_clock_mux.u_mux
+* seed 13, mutant 103 (control): ``rtl/rmx_frame_ctrl.v:439``: 'state == WAIT_OUT' stuck at 0, in the logic of u_frame_ctrl.ready_state
+
+
+Draws on the bench of release 1.1.1
+-----------------------------------
+
+The default draw and the twelve draws ran again on commit f3ef26a (runs ``mutants-bypass-d1`` to
+``mutants-bypass-d13``, three at a time with ``-j 4``, 274 to 374 s each). That bench has the
+released bench's new checks, the ``+scan_clock`` case in ``config_sweep``, and the cases
+``idle_drops`` and ``offsets_off`` in the extra bench. The draw depends only on the RTL's text, so
+each seed drew the same mutants. Every draw passes its bars. The default draw gives 90% of all and
+95% of control, with the same four survivors (15, 22, 29 and 95). The twelve extra draws leave 25
+survivors where they left 32, since the scan clock case catches the four in the clock mux and the
+two new cases catch (12, 26), (8, 21) and (7, 31). The others are answered outside sign-off's
+mutants check, or stay open, in the record "Better tests for the surviving mutants".
+
+The rest of this section is written by scripts/mutant_draws.py from the twelve runs' output
+folders::
+
+    scripts/mutant_draws.py eco/bypass/rtl.patch 2=FOLDER ... 13=FOLDER
+
+Scores of each draw (all, control):
+
+=====  ======  ===========================  ===========================
+Seed   Check   All                          Control
+=====  ======  ===========================  ===========================
+2      PASS    96.667 %, 29 of 30 caught    90 %, 18 of 20 caught      
+3      PASS    96.667 %, 29 of 30 caught    100 %, 20 of 20 caught     
+4      PASS    90 %, 27 of 30 caught        90 %, 18 of 20 caught      
+5      PASS    100 %, 30 of 30 caught       95 %, 19 of 20 caught      
+6      PASS    96.667 %, 29 of 30 caught    90 %, 18 of 20 caught      
+7      PASS    100 %, 30 of 30 caught       95 %, 19 of 20 caught      
+8      PASS    96.667 %, 29 of 30 caught    100 %, 20 of 20 caught     
+9      PASS    93.333 %, 28 of 30 caught    95 %, 19 of 20 caught      
+10     PASS    100 %, 30 of 30 caught       100 %, 20 of 20 caught     
+11     PASS    96.667 %, 29 of 30 caught    95 %, 19 of 20 caught      
+12     PASS    96.667 %, 29 of 30 caught    95 %, 19 of 20 caught      
+13     PASS    93.333 %, 28 of 30 caught    95 %, 19 of 20 caught      
+=====  ======  ===========================  ===========================
+
+Mutants on lines that the patch adds: 2
+
+* seed 5, mutant 10 (all), caught: ``rtl/rmx_axis_out.v:140``: the case match for '4'd0: status_word = {4'h5, snap_bypass, 8'h00, snap_code};' inverted, in the logic of u_axis_out.status_word
+* seed 12, mutant 108 (control), caught: ``rtl/rmx_config.v:126``: u_config.mode_write stuck at 0 as the condition of 'cfg_bypass <= stage_data[0];', in the logic of u_config.cfg_bypass
+
+Survivors: 25
+
+* seed 2, mutant 6 (all): ``rtl/rmx_softmax.v:55``: u_aggregate.rst stuck at 1 in '(g == 0 ? score_valid : valid[g-1]) | rst', in the logic of u_softmax.gate[9].u_gate.enable
+* seed 2, mutant 91 (control): ``rtl/rmx_frame_ctrl.v:483``: 'count_short != 16'hFFFF' stuck at 1, in the logic of u_frame_ctrl.count_short
+* seed 2, mutant 97 (control): ``rtl/rmx_feat_slot.v:75``: u_feat_slot_4.boundary stuck at 1 as the condition of 'if (boundary) begin', in the logic of u_feat_slot_4.fetch_wraps
+* seed 3, mutant 13 (all): ``rtl/remosaic.v:68``: reset_stage_one[0] stuck at 0 in '~reset_n_sync | reset_stage_one[AXIS_IN]', in the logic of in_port_hold
+* seed 4, mutant 2 (all): ``rtl/rmx_candidates.v:50``: bit 10 of '7*(early_phase*K+k)' inverted in 'cfg_offsets[7*(early_phase*K+k) +: 7]', in the logic of u_candidates.offset (Yosys's $shiftx, pin B, bit 10 of 12)
+* seed 4, mutant 6 (all): ``rtl/rmx_feat_slot.v:117``: bit 175 of a constant inverted in 'vector_index[2] ? packed_word : packed_word >> 128', in the logic of u_feat_slot_2.finished_word (Yosys's $mux, pin A, bit 175 of 256)
+* seed 4, mutant 12 (all): ``rtl/rmx_axis_in.v:61``: u_axis_in.in_transfer stuck at 1 as the condition of 'end else if (in_transfer) begin', in the logic of u_axis_in.beat_last
+* seed 4, mutant 93 (control): ``rtl/rmx_feature.v:29``: u_feature.sum_valid stuck at 1
+* seed 4, mutant 97 (control): ``rtl/rmx_axis_out.v:104``: u_aggregate.result_valid stuck at 1 in 'result_valid & (write_pointer == entry)', in the logic of u_axis_out.fifo
+* seed 5, mutant 95 (control): ``rtl/rmx_feature.v:101``: u_aggregate.rst stuck at 0 in 'tap_valid | rst', in the logic of u_feature.u_sum_gate.enable
+* seed 6, mutant 0 (all): ``rtl/rmx_candidates.v:60``: u_aggregate.rst stuck at 0 in 'early_valid | rst', in the logic of u_candidates.u_decode_gate.enable
+* seed 6, mutant 90 (control): ``rtl/rmx_candidates.v:121``: u_aggregate.rst inverted in 'picked_valid | rst', in the logic of u_candidates.u_output_gate.enable
+* seed 6, mutant 96 (control): ``rtl/rmx_feat_slot.v:64``: u_aggregate.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_feat_slot_5.current_word
+* seed 7, mutant 100 (control): ``rtl/rmx_frame_ctrl.v:420``: the case match for '3'b100: credit_after_idle = in_flight < CREDITS - 5'd1;' stuck at 0, in the logic of u_frame_ctrl.credit_after_idle
+* seed 8, mutant 27 (all): ``rtl/rmx_axis_out.v:104``: u_aggregate.result_valid stuck at 1 in 'result_valid & (write_pointer == entry)', in the logic of u_axis_out.fifo
+* seed 9, mutant 21 (all): ``rtl/rmx_candidates.v:96``: u_candidates.token_valid stuck at 1 in 'token_valid | rst', in the logic of u_candidates.u_select_gate.enable
+* seed 9, mutant 23 (all): ``rtl/rmx_feature.v:54``: u_aggregate.rst stuck at 0 in 'in_valid | rst', in the logic of u_feature.u_tap_gate.enable
+* seed 9, mutant 101 (control): ``rtl/rmx_aggregate.v:51``: u_aggregate.rst stuck at 1 in '(g == 0 ? weight_valid : valid[g-1]) | rst', in the logic of u_aggregate.gate[2].u_gate.enable
+* seed 11, mutant 25 (all): ``rtl/rmx_raw_slot.v:88``: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_raw_slot_1.read_due
+* seed 11, mutant 92 (control): ``rtl/rmx_softmax.v:55``: u_aggregate.rst stuck at 0 in '(g == 0 ? score_valid : valid[g-1]) | rst', in the logic of u_softmax.gate[2].u_gate.enable
+* seed 12, mutant 7 (all): ``rtl/rmx_raw_slot.v:146``: u_raw_slot_1.standby_word[16] inverted (Yosys's $dff, pin Q, bit 16 of 120)
+* seed 12, mutant 101 (control): ``rtl/rmx_config.v:201``: u_aggregate.rst inverted in 'bank_write | rst', in the logic of u_config.g_offset_bank[5].u_gate.enable
+* seed 13, mutant 2 (all): ``rtl/rmx_config.v:144``: u_aggregate.rst inverted in 'bank_write | rst', in the logic of u_config.g_weight_bank[1].u_gate.enable
+* seed 13, mutant 15 (all): ``rtl/rmx_clock_gate.v:9``: u_aggregate.gate[0].u_gate.clk inverted at pin CLK of u_config.g_offset_bank[14].u_gate.u_icg
 * seed 13, mutant 103 (control): ``rtl/rmx_frame_ctrl.v:439``: 'state == WAIT_OUT' stuck at 0, in the logic of u_frame_ctrl.ready_state

@@ -5,12 +5,17 @@ The twelve extra draws of sign-off's mutants check on the bypass sources (record
 the bypass sources") left 32 survivors, and the default draw four more. Each is now written as a
 patch of the patched sources in ``tests/cases/mutants`` with the check that answers it in
 ``checks.tsv``. Of the 36, 23 are caught by a test, 5 are proved to change no port, and 8 stay open
-with their reasons:
+with their reasons. ``make mutant-check`` runs every row of the table whose check is the bench or
+the clock-gate check, 21 in all, and in run ``mutant-check-2`` (commit 0317bc2 with the table
+merged, 5 min 28 s at 4 threads) it caught 21 of 21, each check passing on the unmutated copy. The
+draws on the new bench (record "Mutant draws of the bypass sources", runs ``mutants-bypass-d1``
+to ``d13``) leave 25 survivors of the twelve extra draws and the default draw's four, and every
+one of them is in the table below or in its sections:
 
 ============================================================================  =====  ===============================================
 Answer                                                                        Count  Where
 ============================================================================  =====  ===============================================
-Clock-gate check (``tb/gating_check.sv``), outside sign-off                   14     ``make mutant-check``, run ``mutant-check-1``
+Clock-gate check (``tb/gating_check.sv``), outside sign-off                   14     ``make mutant-check``, run ``mutant-check-2``
 Bench case ``+scan_clock``, also in sign-off's draws                          4      ``make mutant-check``, sign-off's draws
 New bench cases ``idle_drops`` and ``offsets_off``, also in sign-off's draws  3      ``make mutant-check``, run ``mutant-cases-1``
 Counter saturation bench, outside sign-off                                    1      run ``counters-bench-1``

@@ -95,3 +95,17 @@ mutant-cases-1,2026-12-26,5bd759d,bench,,,,,,,,"new cases on the bypass copy: id
 counters-bench-1,2026-12-26,29eddcf,bench,,,,,,,,"make bypass-counters-bench: 8 frames of 8200 one-sample lines at W = 96, 6,431,657 cycles, 9 status packets and 6,297,600 samples checked, BENCH PASS in 41 s with the build; the (2, 91) patch and sign-off's mutated design with mutant 91 fail on status packet 8 beat 4 (0040 for ffff) (mutant_survivors_control.rst)"
 four-state-config-1,2026-12-26,29eddcf,bench,,,,,,,,"config in the four-state simulator: sign-off's mutated design of seed 4 with mutant 2 and the (4, 2) patch fail at output beat 117 (tdata 0Xxx), the design without a mutant and the unmutated copy pass; make bypass-bench-four-state passes config and config_sweep (mutant_survivors_control.rst)"
 mutant-proofs-1,2026-12-26,9a4811d,proof,,,,,,,,"make mutant-proofs on the bypass copy, 5 proofs in 5.0 min: feat_slot (2, 97) 92 s and (1, 22) 47 s by abc pdr, reset_hold (3, 13) under 1 s by abc pdr, axis_out (4, 97) 104 s and (8, 27) 113 s by k-induction of depth 24 on smtbmc z3, all PASS; the harnesses fail on their broken patches (fetch_wraps_lost 5 s, reset_hold_short, fifo_data_bit 2 s, beat_last_set in the bounded step); input_group on (4, 12) undecided (abc pdr no answer in 15 min, induction of depth 24 fails on an unreachable start), so (4, 12) stays open (mutant_survivors_control.rst)"
+mutants-bypass-d1,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d2,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 2 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d3,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 3 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d4,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 4 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d5,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 5 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d6,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 6 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d7,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 7 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d8,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 8 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d9,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 9 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d10,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 10 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d11,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 11 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d12,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 12 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutants-bypass-d13,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants --seed 13 with its own output folder, three draws side by side: PASS (mutant_draws.rst, Draws on the bench of release 1.1.1)"
+mutant-check-2,2026-12-26,0317bc2,bench,,,,,,,,"make mutant-check with the merged table: 21 of 21 bench and clock-gate rows caught (14 gating, 4 +scan_clock, 2 idle_drops, 1 offsets_off), 15 rows listed for proofs, other benches or open; 5 min 28 s at 4 threads (mutant_survivors.rst)"
