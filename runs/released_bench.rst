@@ -203,6 +203,30 @@ SIGNOFF FAIL, because the build folder held no kit update and the
 configuration's SS corner reads ``build/kit_update/rcx_patterns_update.rules``.
 After ``make kit-update`` (14 s) it ran as above.
 
+With the later changes
+----------------------
+
+After the clock-gate check, the ``+scan_clock`` case and the two new cases were merged, sign-off's
+function checks ran once more on each configuration, this time with its gate-level check, each
+with an output folder of its own. The released block ran on commit f6a1d28 (run
+``signoff-fn-released``) and the bypass block on commit 8427847 (run ``signoff-fn-bypass``), whose
+extra bench has ``idle_drops`` and ``offsets_off``:
+
+======================================  ===========================  ===========================
+Check                                   Released block               Bypass block
+======================================  ===========================  ===========================
+Design and bench                        14 of 14, 16 of 16           14 of 14, 16 of 16
+Simulation (sign-off's figure)          1.75 s                       1.96 s
+Coverage, lines and branches            99.62%, 99.11%               99.62%, 99.12%
+Mutants, all and control                90%, 95%                     90%, 95%
+Survivors                               15, 22, 29, 95               15, 22, 29, 95
+Gate-level runs                         24 of 24 (709 s)             24 of 24 (681 s)
+======================================  ===========================  ===========================
+
+The gate-level runs include ``+scan_clock`` on the synthesized and the final netlists, from three
+random starts and from all ones. ``bench_cycles`` (91,174), ``samples_per_kcycle`` (1000) and
+``latency_cycles`` (28) are those of runs/signoff.csv, so that file is unchanged.
+
 Open
 ----
 
