@@ -250,5 +250,5 @@ documents.
        synthesis of the patched RTL, register by register, and that
        synthesis against the patched RTL.
      - ``make bypass-equivalence`` in CI and ``make signoff`` (run
-       ``eqcheck-bypass-chain``); ``make bypass-equivalence-selftest`` fails
+       ``proof-bypass-chain``); ``make bypass-equivalence-selftest`` fails
        the proof with one patch gate swapped.

@@ -116,17 +116,17 @@ $(BYPASS_RTL_SYNTH)/remosaic.v: $(BYPASS_RTL_SYNTH)/remosaic.key $(BYPASS_SRC)/p
 .PHONY: bypass-equivalence bypass-equivalence-selftest
 
 bypass-equivalence: $(BYPASS_ECO)/bypass_eco.odb $(BYPASS)/synth/remosaic.v $(BYPASS_RTL_SYNTH)/remosaic.v
-	$(EQCHECK) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/eqcheck/rtl $(BYPASS_RTL_SYNTH) $(CANDIDATES) $(BYPASS_RTL)
-	$(EQCHECK_PAIR) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/synth/remosaic.v $(BYPASS)/eqcheck/synth
-	mkdir -p $(BYPASS)/eqcheck/layout
-	EQ_DB=$(BYPASS_ECO)/bypass_eco.odb EQ_NETLIST=$(BYPASS)/eqcheck/layout/netlist.v $(EQ_NETLIST) > $(BYPASS)/eqcheck/layout/netlist.log 2>&1 || (tail -20 $(BYPASS)/eqcheck/layout/netlist.log; false)
-	$(EQCHECK_PAIR) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/eqcheck/layout/netlist.v $(BYPASS)/eqcheck/layout
+	$(EQCHECK) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/equivalence/rtl $(BYPASS_RTL_SYNTH) $(CANDIDATES) $(BYPASS_RTL)
+	$(EQCHECK_PAIR) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/synth/remosaic.v $(BYPASS)/equivalence/synth
+	mkdir -p $(BYPASS)/equivalence/layout
+	EQ_DB=$(BYPASS_ECO)/bypass_eco.odb EQ_NETLIST=$(BYPASS)/equivalence/layout/netlist.v $(EQ_NETLIST) > $(BYPASS)/equivalence/layout/netlist.log 2>&1 || (tail -20 $(BYPASS)/equivalence/layout/netlist.log; false)
+	$(EQCHECK_PAIR) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/equivalence/layout/netlist.v $(BYPASS)/equivalence/layout
 
 # The layout netlist with one of the patch's gates swapped, which that proof must fail
 bypass-equivalence-selftest: $(BYPASS_ECO)/bypass_eco.odb $(BYPASS_RTL_SYNTH)/remosaic.v
-	mkdir -p $(BYPASS)/eqcheck/selftest
-	EQ_DB=$(BYPASS_ECO)/bypass_eco.odb EQ_NETLIST=$(BYPASS)/eqcheck/selftest/netlist.v $(EQ_NETLIST) > $(BYPASS)/eqcheck/selftest/netlist.log 2>&1 || (tail -20 $(BYPASS)/eqcheck/selftest/netlist.log; false)
-	$(EQCHECK_PAIR_SELFTEST) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/eqcheck/selftest/netlist.v $(BYPASS)/eqcheck/selftest
+	mkdir -p $(BYPASS)/equivalence/selftest
+	EQ_DB=$(BYPASS_ECO)/bypass_eco.odb EQ_NETLIST=$(BYPASS)/equivalence/selftest/netlist.v $(EQ_NETLIST) > $(BYPASS)/equivalence/selftest/netlist.log 2>&1 || (tail -20 $(BYPASS)/equivalence/selftest/netlist.log; false)
+	$(EQCHECK_PAIR_SELFTEST) $(BYPASS_RTL_SYNTH)/remosaic.v $(BYPASS)/equivalence/selftest/netlist.v $(BYPASS)/equivalence/selftest
 
 .PHONY: bypass-bench bypass-xcheck
 

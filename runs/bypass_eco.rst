@@ -305,7 +305,7 @@ Guide from a synthesis of the patched RTL (run          exit 2 after 964 s: no r
                                                         ``u_axis_out.m_axis_tdata`` without a trace
 ======================================================  ==========================================
 
-A fifth job by hand (run ``eqcheck-bypass-5``), with the guide of a synthesis told to build its
+A fifth job by hand (run ``proof-bypass-5``), with the guide of a synthesis told to build its
 operators as the released one did, ended the same way after 1,045 s. Sign-off's ``equiv`` was
 also run with a copy of the bypass configuration whose ``files.synth`` named a new synthesis of
 the patched RTL (run ``signoff-bypass-new-synth``, ``--only equiv`` with its own output folder).
@@ -316,7 +316,7 @@ one (639 full adders in the unit against 665), and the check's solver does not d
 Both netlists of a synthesis keep register names and polarity, though, so a new synthesis of the
 patched RTL pairs with the bypass netlist register by register. ``make bypass-equivalence`` now
 proves the bypass netlist equal to the patched RTL in three complete proofs of the project's
-equivalence tool (run ``eqcheck-bypass-chain``, commit 85b0a55, at four threads):
+equivalence tool (run ``proof-bypass-chain``, commit 85b0a55, at four threads):
 
 ==============================================================  ================================  =====
 Golden and candidate                                            Claim                             Time

@@ -71,9 +71,9 @@ bench-idle-4-stalled,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, WAIT_OUT
 signoff-bench-released,2026-12-26,bc3c9cc,signoff,,,,,,,,"signoff run signoff/remosaic.toml --only design,bench,coverage,mutants --out build/so_bench (08:01 to 08:07 UTC): SIGNOFF PARTIAL, 4 of 4 pass; bench 12 runs in 1.04 s of simulation (workload 0.64 s); coverage 99.62% lines, 99.11% branches; mutants 90% (27 of 30), 95% control (19 of 20), survivors 15, 22, 29, 95 as before (released_bench.rst)"
 signoff-bench-bypass,2026-12-26,bc3c9cc,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants --out build/so_bench_bypass after make bypass-src and make kit-update (08:11 to 08:18 UTC; a first attempt failed at once for want of build/kit_update): SIGNOFF PARTIAL, 4 of 4 pass; bench 12 runs, 1.83 s of simulation (workload 2.69 s walltime); coverage 99.62% lines, 99.12% branches (99.4/98.8% design runs alone); mutants 90% all, 95% control, survivors 15, 22, 29, 95 (released_bench.rst)"
 bench-ready-stuck,2026-12-26,b12ee47,bench,,,,,,,,"hand-made defect, s_axis_tready never high again in idle once a frame has ended: old bench 11 of 12 (watchdog), passing workload; new bench 12 of 12, 8 at s_axis_tready still low 3W + 33 cycles after the last sample (released_bench.rst)"
-eqcheck-bypass-5,2026-12-26,739d0f3,equivalence,,,,,,,,"by hand: project equivalence script on the bypass netlist against the patched RTL, guide from a synthesis of the patched RTL built with the released synthesis's operator choices (133 of 149 operators followed): INCONCLUSIVE (exit 2) after 1,045 s, no relation between the registers (bypass_eco.rst)"
+proof-bypass-5,2026-12-26,739d0f3,equivalence,,,,,,,,"by hand: project equivalence script on the bypass netlist against the patched RTL, guide from a synthesis of the patched RTL built with the released synthesis's operator choices (133 of 149 operators followed): INCONCLUSIVE (exit 2) after 1,045 s, no relation between the registers (bypass_eco.rst)"
 signoff-bypass-new-synth,2026-12-26,739d0f3,signoff,,,,,,,,"signoff run --only equiv on a copy of signoff/remosaic_bypass.toml with files.synth = a new synthesis of the patched RTL: FAIL, 224 of 22,668 registers undecided after 733 s (u_similarity.pair_low/pair_high bits 3 to 16, multiply-adds built in another form); files.synth stays the released synthesis with the patch (bypass_eco.rst)"
-eqcheck-bypass-chain,2026-12-26,85b0a55,equivalence,,,,,,,,"make bypass-equivalence at 4 threads, 130 s: patched RTL against its synthesis by tools/synth.tcl EQUIVALENT (mode replace, 24 s); that synthesis against files.synth EQUIVALENT (registers paired, strict, 54,510 points, 19 s); that synthesis against the bypass layout netlist (651 gate copies joined) EQUIVALENT (strict, 54,510 points, 21 s); make bypass-equivalence-selftest: bypass_data_bit OR2 swapped for AND2 gives exit 2 naming u_axis_out.m_axis_tdata[11] (28 s) (bypass_eco.rst)"
+proof-bypass-chain,2026-12-26,85b0a55,equivalence,,,,,,,,"make bypass-equivalence at 4 threads, 130 s: patched RTL against its synthesis by tools/synth.tcl EQUIVALENT (mode replace, 24 s); that synthesis against files.synth EQUIVALENT (registers paired, strict, 54,510 points, 19 s); that synthesis against the bypass layout netlist (651 gate copies joined) EQUIVALENT (strict, 54,510 points, 21 s); make bypass-equivalence-selftest: bypass_data_bit OR2 swapped for AND2 gives exit 2 naming u_axis_out.m_axis_tdata[11] (28 s) (bypass_eco.rst)"
 signoff-bench-scan-rtl,2026-12-26,0298750,signoff,,,,,,,,"signoff run signoff/remosaic.toml --only lock,design,bench with its own output folder, config run with +scan_clock and scan_clk at 10 ns: SIGNOFF PARTIAL, design 14 of 14, bench 16 of 16, lock not applicable, 19 s (mutant_survivors.rst)"
 signoff-bench-scan-bypass,2026-12-26,0298750,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench with its own output folder, config_sweep run with +scan_clock: SIGNOFF PARTIAL, design 14 of 14, bench 16 of 16, 19 s; with scan_clk's period still null the bench check had failed (period_ns is null; the runs applied 10.0 ns) (mutant_survivors.rst)"
 mutants-bypass-c1,2026-12-26,0298750,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml -j 4 --only mutants, default draw, bench with +scan_clock: PASS, 90% all, 95% control, survivors 15, 22, 29; 95 as before; 283 s (mutant_survivors.rst)"

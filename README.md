@@ -88,7 +88,7 @@ and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 | Banned cells (xp33, SLVT sequential) | 0 after the update | 29,673 xp33, 0 SLVT flops | 0 | 0 |
 | Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 | the same, router markers 0 |
 | Scan chains | 16, every flop | 16 of 16 flush | 16 of 16 flush | 16 of 16 flush |
-| Equivalence with the RTL | proved | final netlist, exit 0 (651 gate copies joined) | final netlist, exit 0 | proved against the patched RTL through its synthesis, exit 0 in three proofs (run eqcheck-bypass-chain); sign-off's equiv and rtl pass |
+| Equivalence with the RTL | proved | final netlist, exit 0 (651 gate copies joined) | final netlist, exit 0 | proved against the patched RTL through its synthesis, exit 0 in three proofs (run proof-bypass-chain); sign-off's equiv and rtl pass |
 | Cells | about 84,000 | 86,779 synthesized, 108,255 placed | 110,855 placed | 110,876 placed (21 added) |
 | Starting utilization | 63% | 63.0% (65.3% final) | 65.5% | 65.5% |
 | Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors | the same bench | 90% and 95%, the same four survivors |
