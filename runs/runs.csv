@@ -111,3 +111,4 @@ mutants-bypass-d13,2026-12-26,f3ef26a,signoff,,,,,,,,"signoff run signoff/remosa
 mutant-check-2,2026-12-26,0317bc2,bench,,,,,,,,"make mutant-check with the merged table: 21 of 21 bench and clock-gate rows caught (14 gating, 4 +scan_clock, 2 idle_drops, 1 offsets_off), 15 rows listed for proofs, other benches or open; 5 min 28 s at 4 threads (mutant_survivors.rst)"
 signoff-fn-released,2026-12-26,f6a1d28,signoff,,,,,,,,"signoff run signoff/remosaic.toml --only design,bench,coverage,mutants,gatesim with its own output folder: PARTIAL, 5 of 5 pass; coverage 99.62/99.11%, mutants 90/95% (survivors 15, 22, 29, 95), gatesim 24 of 24 in 709 s (released_bench.rst)"
 signoff-fn-bypass,2026-12-26,8427847,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants,gatesim with its own output folder: PARTIAL, 5 of 5 pass; coverage 99.62/99.12%, mutants 90/95% (survivors 15, 22, 29, 95), gatesim 24 of 24 in 681 s (released_bench.rst)"
+ci-1.8,2026-12-26,8427847,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone, empty HOME, alone on the machine: 23 of 23 passed in 27.6 min; flow 423 s, gating 88 s, bypass-equivalence 170 s, no sign-off equiv/rtl of the bypass netlist"

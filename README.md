@@ -274,7 +274,8 @@ report (at two make jobs, so the flow step took 431 s as before), it passed
 23 of 23 in 36.3 minutes, 9.0 of them in sign-off's `equiv` and `rtl` checks
 of the bypass netlist (run `ci-1.7`). Those two checks now run only in the
 bypass block's whole sign-off run, since the project's proof covers that
-netlist in CI in 2.6 minutes.
+netlist in CI in 2.6 minutes. On 8427847, without them, CI passed 23 of 23
+in 27.6 minutes (run `ci-1.8`).
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
