@@ -299,15 +299,18 @@ The flow is driven by make, one database and DEF a stage under build/flow/:
 checks (router markers and slack, connections, floorplan and scan targets,
 layout figures, feed points of the drop run, four-state reset check, scan
 shift simulation, equivalence of the final netlist), then the ECO and its own
-checks, the views of both blocks with their read-back and its self-test, the
-the bypass block's bench, ECO, own checks and views, the SRAM macros'
+checks, the views of both blocks with their read-back and its self-test,
+the bypass block's bench, ECO, own checks (with the proof of its netlist
+against the patched RTL) and views, the SRAM macros'
 sign-off models, and last `signoff run signoff/remosaic.toml`,
 `signoff run signoff/remosaic_eco.toml` and
 `signoff run signoff/remosaic_bypass.toml`, one after the other. Two whole
 runs side by side do not fit in the machine's 47 GB (runs/release_1_0_1.rst).
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv, and
 `make signoff SIGNOFF_ARGS=--release` applies the release bars to every run,
-as releases 1.0 and 1.0.1 did. A stage reruns
+as releases 1.0 and 1.0.1 did. On a clean clone of 6b5f84b its 30 own
+checks passed in 61.7 minutes, and that run was stopped before the whole
+sign-off runs (run `own-checks-1.1.1`). A stage reruns
 only when the content of its inputs changes. build/ is meant to be a link to a
 cache folder outside the checkout.
 
