@@ -113,3 +113,4 @@ signoff-fn-released,2026-12-26,f6a1d28,signoff,,,,,,,,"signoff run signoff/remos
 signoff-fn-bypass,2026-12-26,8427847,signoff,,,,,,,,"signoff run signoff/remosaic_bypass.toml --only design,bench,coverage,mutants,gatesim with its own output folder: PARTIAL, 5 of 5 pass; coverage 99.62/99.12%, mutants 90/95% (survivors 15, 22, 29, 95), gatesim 24 of 24 in 681 s (released_bench.rst)"
 ci-1.8,2026-12-26,8427847,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone, empty HOME, alone on the machine: 23 of 23 passed in 27.6 min; flow 423 s, gating 88 s, bypass-equivalence 170 s, no sign-off equiv/rtl of the bypass netlist"
 own-checks-1.1.1,2026-12-26,6b5f84b,signoff,,,,,,,,"scripts/full_signoff.sh on a clean clone with build/ linked to an empty cache folder and HOME=/tmp, stopped by hand once its own checks were done and the first whole sign-off run had started: 30 of 30 own checks passed in 61.7 min (flow 601 s, views 325/339/360 s, view self-tests pass, bypass-equivalence 140 s); the three whole sign-off runs were not made, they are the release run still to come"
+ci-1.9,2026-12-26,9590bb3,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone, empty HOME: 23 of 23 passed in 28.6 min; later commits change only the README and the run table"

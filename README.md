@@ -275,7 +275,8 @@ report (at two make jobs, so the flow step took 431 s as before), it passed
 of the bypass netlist (run `ci-1.7`). Those two checks now run only in the
 bypass block's whole sign-off run, since the project's proof covers that
 netlist in CI in 2.6 minutes. On 8427847, without them, CI passed 23 of 23
-in 27.6 minutes (run `ci-1.8`).
+in 27.6 minutes (run `ci-1.8`), and on 9590bb3 in 28.6 minutes (run
+`ci-1.9`).
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
