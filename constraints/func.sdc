@@ -49,7 +49,7 @@ set_input_delay {*}$outside -min 0 $test_in
 set_output_delay {*}$outside -max 360 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# scan_in only reaches the test inputs of the first flop of each chain, a falling-edge one.
+# scan_in only reaches the scan input of the first flop of each chain.
 # With scan_en at 0 a scan flop loads D and never SI (next state SE ? SI : D in its Liberty
 # function), so these paths are false in this mode. The timer keeps the SI check regardless.
 set_false_path -from [get_ports {scan_in[*]}]

@@ -132,6 +132,7 @@ module remosaic #(
     wire        token_last;
 
     wire        sample_return;
+    wire        status_return;
     wire        status_busy;
     wire        status_request;
     wire [2:0]  status_code;
@@ -178,6 +179,7 @@ module remosaic #(
         .token_first          (token_first),
         .token_last           (token_last),
         .sample_return        (sample_return),
+        .status_return        (status_return),
         .status_busy          (status_busy),
         .status_request       (status_request),
         .status_code          (status_code),
@@ -641,6 +643,7 @@ module remosaic #(
         .count_rejected (count_rejected),
         .status_busy    (status_busy),
         .sample_return  (sample_return),
+        .status_return  (status_return),
         .m_axis_tdata   (m_axis_tdata),
         .m_axis_tuser   (m_axis_tuser),
         .m_axis_tlast   (m_axis_tlast),

@@ -2,7 +2,7 @@
 // A result goes straight into the output register when the FIFO is empty and the
 // register is free, otherwise it waits in the FIFO. A requested status packet goes
 // ahead of any sample in the FIFO and sends the counters as they stood at the request.
-// Every sample transfer returns one credit to frame control.
+// Every transfer, of a sample or a status beat, returns one credit to frame control.
 module rmx_axis_out #(
     parameter CANDIDATES = 16
 ) (
@@ -27,6 +27,7 @@ module rmx_axis_out #(
     input  wire [15:0] count_rejected,
     output wire        status_busy,
     output reg         sample_return,
+    output reg         status_return,
 
     output reg  [15:0] m_axis_tdata,
     output reg  [1:0]  m_axis_tuser,
@@ -202,10 +203,13 @@ module rmx_axis_out #(
     end
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             sample_return <= 1'b0;
-        else
+            status_return <= 1'b0;
+        end else begin
             sample_return <= m_axis_tvalid & m_axis_tready & ~m_axis_tuser[1];
+            status_return <= m_axis_tvalid & m_axis_tready & m_axis_tuser[1];
+        end
     end
 
 endmodule

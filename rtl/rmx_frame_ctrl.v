@@ -44,6 +44,7 @@ module rmx_frame_ctrl (
     output reg         token_last,
 
     input  wire        sample_return,
+    input  wire        status_return,
     input  wire        status_busy,
     output reg         status_request,
     output reg  [2:0]  status_code,
@@ -64,6 +65,7 @@ module rmx_frame_ctrl (
     localparam [2:0] PACKET_END    = 3'd5;
 
     localparam [4:0] CREDITS = 5'd28;
+    localparam [4:0] STATUS_BEATS = 5'd9;
 
     // Frame state
     reg [2:0]  state;
@@ -119,8 +121,12 @@ module rmx_frame_ctrl (
     wire col_zero = col == 13'd0;
     wire col_ge3 = col >= 13'd3;
 
+    // A status packet leaves ahead of every waiting sample, so its beats take credits too.
+    // They are charged in the cycle after the request, when no sample of a frame is in flight.
+    wire [4:0] limit = status_request ? CREDITS - STATUS_BEATS : CREDITS;
+
     // An engine-made shift needs a credit, keeping one back for a beat that s_axis may deliver
-    wire room = in_ready ? (in_flight < CREDITS - 5'd1) : (in_flight < CREDITS);
+    wire room = in_ready ? (in_flight < limit - 5'd1) : (in_flight < limit);
 
     // Actions of this cycle
     wire take_sample = (in_idle & ~packet_open & head_start) | (in_active & ~padding & ~discard & head_plain);
@@ -401,34 +407,37 @@ module rmx_frame_ctrl (
         config_close <= close_packet;
     end
 
-    // Credits, from the s_axis transfer or the engine's own shift to the m_axis transfer.
-    // Both outcomes of s_axis_tvalid are prepared, so the port only drives the final selects.
+    // Credits, from the s_axis transfer, the engine's own shift or the status request to the
+    // m_axis transfer. Both outcomes of s_axis_tvalid are prepared, so the port only drives the
+    // final selects.
     wire credit_up = (pad | self_shift) & token;
     wire frame_return = (take_sample & ~token) | drop | take_config;
-    wire [1:0] credit_down = {1'b0, frame_return} + {1'b0, sample_return};
-    wire [4:0] flight_base = in_flight + {4'd0, credit_up} - {3'd0, credit_down};
-    wire [4:0] flight_plus = in_flight + 5'd1 + {4'd0, credit_up} - {3'd0, credit_down};
+    wire beat_return = sample_return | status_return;
+    wire [1:0] credit_down = {1'b0, frame_return} + {1'b0, beat_return};
+    wire [4:0] status_charge = status_request ? STATUS_BEATS : 5'd0;
+    wire [4:0] flight_base = in_flight + status_charge + {4'd0, credit_up} - {3'd0, credit_down};
+    wire [4:0] flight_plus = in_flight + status_charge + 5'd1 + {4'd0, credit_up} - {3'd0, credit_down};
 
     reg credit_after_idle;
     reg credit_after_transfer;
 
     always @* begin
         case ({credit_up, credit_down})
-            3'b000: credit_after_idle = in_flight < CREDITS;
-            3'b001: credit_after_idle = in_flight < CREDITS + 5'd1;
-            3'b010: credit_after_idle = in_flight < CREDITS + 5'd2;
-            3'b100: credit_after_idle = in_flight < CREDITS - 5'd1;
-            3'b101: credit_after_idle = in_flight < CREDITS;
-            default: credit_after_idle = in_flight < CREDITS + 5'd1;
+            3'b000: credit_after_idle = in_flight < limit;
+            3'b001: credit_after_idle = in_flight < limit + 5'd1;
+            3'b010: credit_after_idle = in_flight < limit + 5'd2;
+            3'b100: credit_after_idle = in_flight < limit - 5'd1;
+            3'b101: credit_after_idle = in_flight < limit;
+            default: credit_after_idle = in_flight < limit + 5'd1;
         endcase
 
         case ({credit_up, credit_down})
-            3'b000: credit_after_transfer = in_flight < CREDITS - 5'd1;
-            3'b001: credit_after_transfer = in_flight < CREDITS;
-            3'b010: credit_after_transfer = in_flight < CREDITS + 5'd1;
-            3'b100: credit_after_transfer = in_flight < CREDITS - 5'd2;
-            3'b101: credit_after_transfer = in_flight < CREDITS - 5'd1;
-            default: credit_after_transfer = in_flight < CREDITS;
+            3'b000: credit_after_transfer = in_flight < limit - 5'd1;
+            3'b001: credit_after_transfer = in_flight < limit;
+            3'b010: credit_after_transfer = in_flight < limit + 5'd1;
+            3'b100: credit_after_transfer = in_flight < limit - 5'd2;
+            3'b101: credit_after_transfer = in_flight < limit - 5'd1;
+            default: credit_after_transfer = in_flight < limit;
         endcase
     end
 
