@@ -8,7 +8,7 @@
      wire [511:0] cfg_weights;
      wire [127:0] cfg_exp;
      wire [7*16*CANDIDATES-1:0] cfg_offsets;
-@@ -207,6 +208,7 @@
+@@ -209,6 +210,7 @@
          .cfg_height        (cfg_height),
          .cfg_feature_shift (cfg_feature_shift),
          .cfg_score_shift   (cfg_score_shift),
@@ -16,7 +16,7 @@
          .cfg_weights       (cfg_weights),
          .cfg_exp           (cfg_exp),
          .cfg_offsets       (cfg_offsets)
-@@ -610,6 +612,7 @@
+@@ -612,6 +614,7 @@
          .weight_last          (weight_last),
          .weight_centre_sample (weight_centre_sample),
          .weight_fallback      (weight_fallback),
@@ -24,7 +24,7 @@
          .weight_sample        (weight_sample),
          .weight_value         (weight_value),
          .result_valid         (result_valid),
-@@ -632,6 +635,7 @@
+@@ -634,6 +637,7 @@
          .result_last    (result_last),
          .status_request (status_request),
          .status_code    (status_code),
@@ -70,7 +70,7 @@
      input  wire [15:0] count_frames,
      input  wire [15:0] count_lines,
      input  wire [15:0] count_short,
-@@ -49,6 +50,7 @@
+@@ -50,6 +51,7 @@
      reg        status_sending;
      reg [3:0]  status_beat;
      reg [2:0]  snap_code;
@@ -78,7 +78,7 @@
      reg [15:0] snap_frames;
      reg [15:0] snap_lines;
      reg [15:0] snap_short;
-@@ -118,6 +120,7 @@
+@@ -119,6 +121,7 @@
      // The gate alone selects the load, so status_request drives no data enables
      always @(posedge snap_clk) begin
          snap_code <= status_code;
@@ -86,7 +86,7 @@
          snap_frames <= count_frames;
          snap_lines <= count_lines;
          snap_short <= count_short;
-@@ -134,7 +137,7 @@
+@@ -135,7 +138,7 @@
  
      always @* begin
          case (beat_number)
