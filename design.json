@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload +figures",
       "+test=config +scan_clock",
-      "+test=small_w",
+      "+test=status_wait +stall_after=1563 +stall_cycles=2000 +stall_every=1554",
       "+test=stall +stall_after=1000 +stall_cycles=10 +stall_every=700",
       "+test=malformed_lines",
       "+test=malformed_frames",

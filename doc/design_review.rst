@@ -45,7 +45,8 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
        its write has landed, so the first features of the line are wrong.
      - Smallest W raised to 96, and a word of line r is read for line r+1 only
        after its write.
-     - ``test=small_w`` (W = 96, no horizontal blanking) against the model.
+     - ``test=status_wait``, whose case opens with the ``small_w`` stream
+       (W = 96, no horizontal blanking), against the model.
    * - DR-4
      - serious
      - A 10 um pin channel of a north-row pair would have to hold 532 launch

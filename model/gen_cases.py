@@ -590,6 +590,30 @@ def case_config_sweep():
     return stream
 
 
+def status_waits(stream, rng):
+    """A configuration packet's status, then a frame's status, left waiting ahead of samples.
+
+    The status_wait runs hold m_axis_tready low from output beat STATUS_WAIT_STALLS[0],
+    before the one-beat packet, and again from STATUS_WAIT_STALLS[1], after frame A's last
+    sample, so that the next frame's first lines arrive while the status packet waits."""
+    width, height = 96, 8
+    stream.idle(STATUS_GAP)
+    stream.packet(0x000, [])
+    stream.frame(scene(rng, width, height))
+    stream.idle(blanking(width))
+
+    # frame A, then frame B after the minimum blanking
+    for _ in range(2):
+        stream.frame(scene(rng, width, height))
+        stream.idle(blanking(width))
+    return stream
+
+
+def case_status_wait():
+    """The small_w stream, then the two waiting status packets."""
+    return status_waits(case_small_w(), random.Random(1011))
+
+
 # Bypass cases of release 1.1
 
 def case_bypass_full(mode=1):
@@ -823,6 +847,11 @@ def case_bypass_reset():
     return stream
 
 
+def case_bypass_status_wait(mode=1):
+    """The bypass_small_w stream, then the two waiting status packets in bypass."""
+    return status_waits(case_bypass_small_w(mode), random.Random(1108))
+
+
 CASES = {
     "workload": case_workload,
     "config": case_config,
@@ -835,19 +864,27 @@ CASES = {
     "pause": case_pause,
     "random": case_random,
     "config_sweep": case_config_sweep,
+    "status_wait": case_status_wait,
     "bypass_full": case_bypass_full,
     "bypass_small_w": case_bypass_small_w,
     "bypass_stall": case_bypass_stall,
     "bypass_malformed": case_bypass_malformed,
     "bypass_modes": case_bypass_modes,
     "bypass_reset": case_bypass_reset,
+    "bypass_status_wait": case_bypass_status_wait,
 }
 
 # cases allowed to break the minimum vertical blanking
 SHORT_BLANKING = {"malformed_frames", "bypass_malformed", "bypass_modes"}
 
 # bypass cases whose twin in the normal mode must give mostly other samples
-CONTRAST = {"bypass_full", "bypass_small_w", "bypass_stall"}
+CONTRAST = {"bypass_full", "bypass_small_w", "bypass_stall", "bypass_status_wait"}
+
+# Output beats taken before each link stall of the status_wait runs (+stall_after=1563
+# +stall_every=1554): the small_w part, then that and the first waiting status up to frame A's
+# last sample
+STATUS_WAIT = {"status_wait", "bypass_status_wait"}
+STATUS_WAIT_STALLS = (1563, 3117)
 
 
 # Stream rules
@@ -896,6 +933,8 @@ def build(name):
     check_stream(name, stream.words, engine)
     if name in CONTRAST:
         check_contrast(name, engine)
+    if name in STATUS_WAIT:
+        check_status_wait(name, engine)
     return stream.words, engine
 
 
@@ -913,6 +952,20 @@ def check_contrast(name, engine):
     if len(normal) != len(bypass) or 2 * differ < len(bypass):
         raise ValueError("%s: only %d of %d samples differ from the normal mode" % (name, differ, len(bypass)))
     print("%-17s %d of %d samples differ from the normal mode" % (name, differ, len(bypass)))
+
+
+def check_status_wait(name, engine):
+    """Each stall of the run must begin right ahead of the status packet that it holds."""
+    outputs = [word for word, _ in engine.outputs]
+    first, second = STATUS_WAIT_STALLS
+    status = 1 << 18
+    last = 1 << 16
+    if outputs[first - 1] & (status | last) != status | last or outputs[first] & (status | 0x7003) != status | 0x5002:
+        raise ValueError("%s: output beat %d does not start the packet's status" % (name, first))
+    if outputs[second - 1] & (status | last) != last or outputs[second] & (status | 0x7003) != status | 0x5001:
+        raise ValueError("%s: output beat %d does not start frame A's status" % (name, second))
+    if len(outputs) >= 2 * second - first:
+        raise ValueError("%s: a third stall would fall inside the stream" % name)
 
 
 def summary(name, words, engine):

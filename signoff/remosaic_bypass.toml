@@ -47,13 +47,13 @@ top = "remosaic_tb"
 files = ["build/bypass/src/tb/remosaic_tb.sv"]
 plusargs = [
     "+test=config",
-    "+test=small_w",
+    "+test=status_wait +stall_after=1563 +stall_cycles=2000 +stall_every=1554",
     "+test=stall +stall_after=1000 +stall_cycles=10 +stall_every=700",
     "+test=malformed_lines",
     "+test=edges",
     "+test=pause",
     "+test=small_w +stall=30 +seed=3",
-    "+test=bypass_small_w",
+    "+test=bypass_status_wait +stall_after=1563 +stall_cycles=2000 +stall_every=1554",
     "+test=bypass_stall +stall_after=1000 +stall_cycles=10 +stall_every=700",
     "+test=bypass_stall +stall=30 +seed=9",
     "+test=bypass_malformed",

@@ -548,6 +548,16 @@ module remosaic_tb;
         held_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
     endtask
 
+    // Line and column of the output sample at m_axis, as the frame tracking places it
+    function automatic string output_place();
+        int record;
+        if (m_axis_tuser[1] !== 1'b0 || records_closed == records_opened)
+            return "";
+        record = records_closed % RECORDS;
+        return $sformatf(", sample (%0d, %0d)", record_outputs[record] / record_width[record],
+                         record_outputs[record] % record_width[record]);
+    endfunction
+
     // Output beats against exp.hex, and latency against lat.hex. m_axis_tdata is judged on transfers only,
     // because with m_axis_tvalid low it shows the unreset result register, which the interface leaves open.
     task automatic check_output_beat();
@@ -590,7 +600,8 @@ module remosaic_tb;
                     if (latency > latency_max)
                         latency_max = latency;
                     if (latency > LATENCY_LIMIT)
-                        report_error($sformatf("output beat %0d: latency %0d after input beat %0d", expected_pointer, latency, source_beat));
+                        report_error($sformatf("output beat %0d%s: latency %0d after input beat %0d",
+                                               expected_pointer, output_place(), latency, source_beat));
                 end
             end
             2'd1: begin
@@ -612,8 +623,8 @@ module remosaic_tb;
                     if (latency > latency_max)
                         latency_max = latency;
                     if (latency > LATENCY_LIMIT)
-                        report_error($sformatf("output beat %0d: latency %0d after flush shift %0d of the frame ending at input beat %0d",
-                                               expected_pointer, latency, reference[31:0], source_beat));
+                        report_error($sformatf("output beat %0d%s: latency %0d after flush shift %0d of the frame ending at input beat %0d",
+                                               expected_pointer, output_place(), latency, reference[31:0], source_beat));
                 end
             end
             2'd2: begin
