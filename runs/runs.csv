@@ -114,3 +114,4 @@ signoff-fn-bypass,2026-12-26,8427847,signoff,,,,,,,,"signoff run signoff/remosai
 ci-1.8,2026-12-26,8427847,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone, empty HOME, alone on the machine: 23 of 23 passed in 27.6 min; flow 423 s, gating 88 s, bypass-equivalence 170 s, no sign-off equiv/rtl of the bypass netlist"
 own-checks-1.1.1,2026-12-26,6b5f84b,signoff,,,,,,,,"scripts/full_signoff.sh on a clean clone with build/ linked to an empty cache folder and HOME=/tmp, stopped by hand once its own checks were done and the first whole sign-off run had started: 30 of 30 own checks passed in 61.7 min (flow 601 s, views 325/339/360 s, view self-tests pass, bypass-equivalence 140 s); the three whole sign-off runs were not made, they are the release run still to come"
 ci-1.9,2026-12-26,9590bb3,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone, empty HOME: 23 of 23 passed in 28.6 min; later commits change only the README and the run table"
+bench-status-wait,2026-12-26,3434810,bench,,,,,,,,"scripts/run_bench.sh verilator: 11 of 12 pass with unchanged cycle counts; test=status_wait fails, samples (0, 23) to (0, 27) behind the waiting status of packet 0xC000 leave at latencies 33 to 37 (the run stops at its fifth error); +stall_after=3117 +stall_cycles=2000 alone gives the same five samples of frame B at 33 to 37; the four-state simulator agrees; make bypass-bench: 25 of 27 pass, status_wait and bypass_status_wait fail the same way; signoff --only design,bench: design passes, bench fails on this run alone"
