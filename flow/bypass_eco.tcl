@@ -10,13 +10,8 @@ report_stage bypass_start
 set before [snapshot]
 global_route -start_incremental
 
-# The drivers that the patch reads in this layout, and the scan flop
-array set bypass_taps {
-    reset {rebuffer28 Y}
-    ready_n {u_axis_out._1409_ Y}
-    valid {rebuffer7965 Y}
-    flop SDFHx1_ASAP7_75t_L
-}
+# The flop cell of the patch in this layout
+set bypass_taps(flop) SDFHx1_ASAP7_75t_L
 source [file join [file dirname [info script]] bypass_logic.tcl]
 
 # Scan: each new flop joins a chain of the shorter length next to it, between two rising-edge

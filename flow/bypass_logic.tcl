@@ -53,16 +53,90 @@ proc take_pin {inst_name pin net} {
     return $old
 }
 
-# Nets the patch reads. The caller names the drivers of the reset, of m_axis_tready inverted and
-# of m_axis_tvalid, which differ between the synthesized netlist and the layout, and the flop cell.
-set reset [pin_net {*}$bypass_taps(reset)]
+# Buffers and inverters, by master name
+proc is_buffer {inst} {
+    regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc is_inverter {inst} {
+    regexp {^INV} [[$inst getMaster] getName]
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    error "bypass eco: [$inst getName] drives no net"
+}
+
+# The net and its copies through buffers
+proc buffered_copies {net} {
+    set copies [list $net]
+    for {set index 0} {$index < [llength $copies]} {incr index} {
+        foreach iterm [net_loads [lindex $copies $index]] {
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} { lappend copies [output_net $inst] }
+        }
+    }
+    return $copies
+}
+
+# The first inverter, by name, that reads the net or one of its buffered copies, and its output
+proc inverted_net {net what} {
+    set inverters {}
+    foreach copy [buffered_copies $net] {
+        foreach iterm [net_loads $copy] {
+            set inst [$iterm getInst]
+            if {[is_inverter $inst]} { lappend inverters [list [$inst getName] $inst] }
+        }
+    }
+    if {![llength $inverters]} { error "bypass eco: no inverter of $what" }
+    output_net [lindex [lsort -index 0 $inverters] 0 1]
+}
+
+# The driving net of an output port, behind the port's buffers, so that the port keeps a
+# buffer of its own; in a netlist without port buffers the port's own net
+proc port_source {port} {
+    global block
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "bypass eco: no port $port" }
+    set net [$bterm getNet]
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [is_buffer $driver]} {
+        set net [[$driver findITerm A] getNet]
+        if {![llength [$net getBTerms]]} { return $net }
+        set driver [net_driver $net]
+    }
+    return $net
+}
+
+# Nets the patch reads, found by function since their drivers' names differ between the
+# synthesized netlist and the layout and from one synthesis to the next: the configuration
+# unit's reset (the inverse of its reset stage's QN), m_axis_tready inverted and m_axis_tvalid.
+# The caller names the flop cell.
+set reset [inverted_net [flop_output {reset_stage_two[2]}] "the configuration unit's reset"]
 set write_n [flop_output u_config.stage_write]
 set data_n [flop_output {u_config.stage_data[0]}]
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 11} {
     set address_n($bit) [flop_output "u_config.stage_address\[$bit\]"]
 }
-set ready_n [pin_net {*}$bypass_taps(ready_n)]
-set valid [pin_net {*}$bypass_taps(valid)]
+set ready_n [inverted_net [[$block findBTerm m_axis_tready] getNet] m_axis_tready]
+set valid [port_source m_axis_tvalid]
 set sending_n [flop_output u_axis_out.status_sending]
 set pending_n [flop_output u_axis_out.status_pending]
 foreach bit {0 1 2 3} {

@@ -7,13 +7,8 @@ read_verilog $netlist
 link_design remosaic
 set block [ord::get_db_block]
 
-# The drivers that the patch reads in this netlist, and its plain flop
-array set bypass_taps {
-    reset {u_config._2397_ Y}
-    ready_n {u_axis_out._1409_ Y}
-    valid {_6153_ Y}
-    flop DFFHQNx1_ASAP7_75t_L
-}
+# The flop cell of the patch in this netlist
+set bypass_taps(flop) DFFHQNx1_ASAP7_75t_L
 source [file join [file dirname [info script]] bypass_logic.tcl]
 
 write_verilog $patched
