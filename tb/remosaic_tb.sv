@@ -184,14 +184,23 @@ module remosaic_tb;
     int frame_samples_checked = 0;
     int status_packets_checked = 0;
 
-    // Credits and the held input at s_axis. A frame's output samples are counted as they stood at the end of
-    // the last two cycles, because a credit freed at m_axis reaches s_axis_tready in the second cycle after.
+    // Credits and the held input at s_axis. A frame's output samples and the status beats sent are counted as
+    // they stood at the end of the last two cycles, because a credit freed at m_axis reaches s_axis_tready in the
+    // second cycle after.
     localparam int STEADY_LATENCY = 28;
+    localparam int STATUS_BEATS = 9;
     int outputs_last_cycle = 0;
     int outputs_cycle_before = 0;
+    int status_charged = 0;
+    int status_sent = 0;
+    int status_sent_last_cycle = 0;
+    int status_sent_cycle_before = 0;
+    int status_due [$];
     int held_frame = -1;
     int held_from = 0;
     int credit_checks = 0;
+    int status_checks = 0;
+    int status_most = 0;
     int held_checks = 0;
 
     // Next beat after a frame end, by the kind of frame
@@ -254,6 +263,7 @@ module remosaic_tb;
         $display("next beat not judged after %0d frame ends with a link stall, for which the specification gives no bound", frame_ends[END_STALLED]);
         if (stalled_after_output >= 0)
             $display("after those frames s_axis_tready rose at most %0d cycles after the frame's last output sample", stalled_after_output);
+        $display("status beats in flight in %0d of the credit checks, at most %0d", status_checks, status_most);
         $display("FIGURE cycles %0d", cycle);
         if (figures && error_count == 0) begin
             if (sample_offer_cycles == 0 || latency_checked == 0) begin
@@ -656,6 +666,12 @@ module remosaic_tb;
 
     // Input side of the frame tracking, as the interface specification describes the stream
     task automatic request_status(input logic [1:0] kind);
+        // The engine requests a packet's status once it handles the packet, which can be well after the packet's
+        // end here if the header waits behind an earlier status packet. We count the beats from the end here. The
+        // frame behind waits in the input stage until the packet is answered, so no credit check runs before the
+        // request, and the early count can only excuse a low s_axis_tready, never fault a high one.
+        if (kind == REQUEST_PACKET)
+            status_charged += STATUS_BEATS;
         if (requests_made - requests_answered >= REQUESTS) begin
             report_error("frame check: more status requests outstanding than the bench keeps");
             return;
@@ -697,6 +713,11 @@ module remosaic_tb;
         held_from = cycle + 2;
         start_next_beat(record, early);
         request_status(REQUEST_FRAME);
+
+        // A frame that owes no output sample gets its status without waiting for m_axis, so its beats count from
+        // here, early as for a packet
+        if (record_outputs[record] == record_lines[record] * record_width[record])
+            status_charged += STATUS_BEATS;
     endtask
 
     task automatic close_input_line();
@@ -819,6 +840,7 @@ module remosaic_tb;
             if (status_beat == 0)
                 check_status_start();
             status_beat = m_axis_tlast ? 0 : status_beat + 1;
+            status_sent++;
             return;
         end
         if (records_closed == records_opened) begin
@@ -830,6 +852,11 @@ module remosaic_tb;
         row = record_outputs[record] / record_width[record];
         column = record_outputs[record] % record_width[record];
         record_outputs[record]++;
+
+        // Status request 2 cycles after the frame's last output sample
+        if (record_outputs[record] == record_lines[record] * record_width[record])
+            status_due.push_back(cycle + 2);
+
         if (m_axis_tuser[0] !== (row == 0 && column == 0) || m_axis_tlast !== (column == record_width[record] - 1)) begin
             report_error($sformatf("frame check: sample (%0d, %0d) of a frame %0d wide has tuser %b tlast %b",
                                    row, column, record_width[record], m_axis_tuser, m_axis_tlast));
@@ -852,6 +879,11 @@ module remosaic_tb;
         next_frame = -1;
         outputs_last_cycle = 0;
         outputs_cycle_before = 0;
+        status_charged = 0;
+        status_sent = 0;
+        status_sent_last_cycle = 0;
+        status_sent_cycle_before = 0;
+        status_due.delete();
     endtask
 
     // Output samples of the frame that s_axis is in, 0 while m_axis is still on an earlier frame
@@ -862,26 +894,34 @@ module remosaic_tb;
     endfunction
 
     // A sample of line 3 or later from column 5 on carries its own centre, and so do the samples before it in
-    // its line, so every earlier centre of the frame is in flight or has left. s_axis_tready is then high only
-    // while fewer than C are in flight, and high whenever fewer are in flight with the output samples counted
-    // up to the cycle before last.
+    // its line, so every earlier centre of the frame is in flight or has left. The beats of a requested status
+    // packet are in flight as well until each is sent. s_axis_tready is then high only while fewer than C
+    // samples and status beats are in flight, and high whenever fewer are in flight with the beats at m_axis
+    // counted up to the cycle before last.
     task automatic check_credits();
         int centre;
-        int in_flight;
+        int samples;
+        int status;
         if (s_axis_tvalid !== 1'b1 || s_axis_tuser !== 2'b00 || !input_active || input_discard || packet_open)
             return;
         if (input_row < 3 || input_column < 5 || reset_delay > 0 || reset_left > 0 || marker_pending || cycle <= reset_rise + 6)
             return;
         centre = (input_row - 3) * record_width[(records_opened - 1) % RECORDS] + input_column - 3;
-        in_flight = centre - outputs_last_cycle;
-        if (s_axis_tready === 1'b1 && in_flight >= CREDITS)
-            report_error($sformatf("s_axis_tready high with %0d samples in flight, at input sample (%0d, %0d)",
-                                   in_flight, input_row, input_column));
-        in_flight = centre - outputs_cycle_before;
-        if (s_axis_tready !== 1'b1 && in_flight < CREDITS)
-            report_error($sformatf("s_axis_tready low with %0d samples in flight, at input sample (%0d, %0d)",
-                                   in_flight, input_row, input_column));
+        samples = centre - outputs_last_cycle;
+        status = status_charged - status_sent_last_cycle;
+        if (s_axis_tready === 1'b1 && samples + status >= CREDITS)
+            report_error($sformatf("s_axis_tready high with %0d in flight (%0d samples, %0d status beats), at input sample (%0d, %0d)",
+                                   samples + status, samples, status, input_row, input_column));
+        samples = centre - outputs_cycle_before;
+        status = status_charged - status_sent_cycle_before;
+        if (s_axis_tready !== 1'b1 && samples + status < CREDITS)
+            report_error($sformatf("s_axis_tready low with %0d in flight (%0d samples, %0d status beats), at input sample (%0d, %0d)",
+                                   samples + status, samples, status, input_row, input_column));
         credit_checks++;
+        if (status > 0)
+            status_checks++;
+        if (status > status_most)
+            status_most = status;
     endtask
 
     // From the second cycle after a frame's last beat, or the beat that ends it early, s_axis_tready stays low
@@ -1085,6 +1125,12 @@ module remosaic_tb;
             end
             outputs_cycle_before = outputs_last_cycle;
             outputs_last_cycle = input_frame_outputs();
+            status_sent_cycle_before = status_sent_last_cycle;
+            status_sent_last_cycle = status_sent;
+            while (status_due.size() > 0 && status_due[0] <= cycle) begin
+                void'(status_due.pop_front());
+                status_charged += STATUS_BEATS;
+            end
             if (m_transfer || !source_done)
                 idle_output_cycles = 0;
             else if (m_axis_tready === 1'b1)

@@ -26,7 +26,7 @@
      // Status requests in the order of their causes at s_axis
      int requests_made = 0;
      int requests_answered = 0;
-@@ -246,6 +258,8 @@
+@@ -255,6 +267,8 @@
                   latency_checked, latency_max, latency_unbound, first_cycle_transfers);
          $display("frames: %0d started, %0d samples placed and %0d status packets matched to their cause at s_axis",
                   records_opened, frame_samples_checked, status_packets_checked);
@@ -35,7 +35,7 @@
          $display("s_axis_tready checked against the credits in %0d cycles and held low after a frame end in %0d",
                   credit_checks, held_checks);
          report_next_beat(END_WHOLE, "frames of whole lines", "3W + 33 after the last sample", 3);
-@@ -650,6 +664,7 @@
+@@ -677,6 +691,7 @@
              return;
          end
          request_kind[requests_made % REQUESTS] = kind;
@@ -43,7 +43,7 @@
          requests_made++;
      endtask
  
-@@ -665,11 +680,27 @@
+@@ -692,11 +707,27 @@
                  height = int'(value[13:0]);
                  tracked_height = height < 8 ? 8 : height;
              end
@@ -71,7 +71,7 @@
      task automatic end_input_frame(input bit early);
          int record;
          int lines;
-@@ -708,7 +739,12 @@
+@@ -740,7 +771,12 @@
          record_outputs[record] = 0;
          record_start[record] = cycle;
          record_whole[record] = 1'b1;
@@ -84,7 +84,7 @@
          input_active = 1'b1;
          input_row = 0;
          input_column = 0;
-@@ -756,7 +792,7 @@
+@@ -788,7 +824,7 @@
  
          // Long lines end at sample W-1, short ones are padded with zeros
          width = record_width[(records_opened - 1) % RECORDS];
@@ -93,7 +93,7 @@
          last_line_padded = 1'b0;
          if (input_column == width) begin
              input_discard = !last;
-@@ -766,12 +802,14 @@
+@@ -798,12 +834,14 @@
          end else if (last) begin
              record_whole[(records_opened - 1) % RECORDS] = 1'b0;
              last_line_padded = 1'b1;
@@ -110,7 +110,7 @@
      task automatic check_status_start();
          int request;
          int record;
-@@ -787,6 +825,8 @@
+@@ -819,6 +857,8 @@
              cause = "frame end";
          if (m_axis_tdata[1:0] != request_kind[request])
              report_error($sformatf("frame check: status beat 0 is %h, expected the answer to a %s", m_axis_tdata, cause));
@@ -119,7 +119,7 @@
          else
              status_packets_checked++;
          if (request_kind[request] != REQUEST_FRAME)
-@@ -825,12 +865,27 @@
+@@ -863,12 +903,27 @@
              return;
          end
          frame_samples_checked++;
