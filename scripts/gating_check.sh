@@ -51,7 +51,8 @@ echo "$runs" | while read -r plusargs; do
     [ "$result" = PASS ] || { echo "$verdict" | tail -n +2 | sed 's/^/    /'; grep -m 3 '^ERROR\|^GATING ERROR\|%Error' "$log" | sed 's/^/    /'; }
 done | tee "$logs/${SIMULATOR}_summary.txt"
 
-total=$(grep -c ' \(PASS\|FAIL\|ERROR\) ' "$logs/${SIMULATOR}_summary.txt")
-passed=$(grep -c ' PASS ' "$logs/${SIMULATOR}_summary.txt")
+# Count the runs' own lines, which start in the first column, and not the indented details of a failed run
+total=$(grep -c '^[^ ][^ ]* \+\(PASS\|FAIL\|ERROR\) ' "$logs/${SIMULATOR}_summary.txt")
+passed=$(grep -c '^[^ ][^ ]* \+PASS ' "$logs/${SIMULATOR}_summary.txt")
 echo "gating check: $passed of $total runs pass"
 [ "$total" -gt 0 ] && [ "$passed" -eq "$total" ]
