@@ -115,3 +115,8 @@ ci-1.8,2026-12-26,8427847,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean cl
 own-checks-1.1.1,2026-12-26,6b5f84b,signoff,,,,,,,,"scripts/full_signoff.sh on a clean clone with build/ linked to an empty cache folder and HOME=/tmp, stopped by hand once its own checks were done and the first whole sign-off run had started: 30 of 30 own checks passed in 61.7 min (flow 601 s, views 325/339/360 s, view self-tests pass, bypass-equivalence 140 s); the three whole sign-off runs were not made, they are the release run still to come"
 ci-1.9,2026-12-26,9590bb3,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone, empty HOME: 23 of 23 passed in 28.6 min; later commits change only the README and the run table"
 bench-status-wait,2026-12-26,3434810,bench,,,,,,,,"scripts/run_bench.sh verilator: 11 of 12 pass with unchanged cycle counts; test=status_wait fails, samples (0, 23) to (0, 27) behind the waiting status of packet 0xC000 leave at latencies 33 to 37 (the run stops at its fifth error); +stall_after=3117 +stall_cycles=2000 alone gives the same five samples of frame B at 33 to 37; the four-state simulator agrees; make bypass-bench: 25 of 27 pass, status_wait and bypass_status_wait fail the same way; signoff --only design,bench: design passes, bench fails on this run alone"
+bench-status-credits,2026-12-26,155e64c,bench,,,,,,,,"scripts/run_bench.sh verilator with status beats in the credit check: 12 of 12 pass with unchanged cycle counts, where the bench of f07eb6c failed status_wait at s_axis_tready low with 19 samples in flight, input sample (3, 22); status_wait judges s_axis_tready in 5612 cycles, 3387 of them with status beats in flight (at most 9), largest latency 29 (with +figures latency_cycles 29, and the run fails the throughput test there, 535 per kcycle behind the 2000-cycle stalls); make bypass-bench: 27 of 27 pass, bypass_status_wait largest latency 29; make gating-check: 12 of 12; the four-state simulator (run_bench.sh sim) also passes 12 of 12 (tb/README.rst)"
+bench-status-unrepaired,2026-12-26,155e64c,bench,,,,,,,,"rmx_frame_ctrl.v, rmx_axis_out.v and remosaic.v of acdf81d~1 in a copy of rtl/: bench of f07eb6c 11 of 12, status_wait fails at latency 33 to 37 for samples (0, 23) on; new bench 11 of 12, status_wait fails at s_axis_tready high with 28 in flight (19 samples, 9 status beats), input sample (3, 22), and with +stall_after=3117 +stall_cycles=2000 alone the same in the second case; the four-state simulator fails status_wait the same way; gating check on it 0 of 1 (tb/README.rst)"
+bench-status-charge-8,2026-12-26,155e64c,bench,,,,,,,,"hand-made defect, STATUS_BEATS 8 and no credit returned for a status packet's last beat: bench of f07eb6c 11 of 12 (status_wait, s_axis_tready low with 20 samples in flight); new bench 11 of 12 (status_wait, s_axis_tready high with 28 in flight (19 samples, 9 status beats) at both stalls) (tb/README.rst)"
+bench-status-charge-8-return-9,2026-12-26,155e64c,bench,,,,,,,,"hand-made defect, STATUS_BEATS 8 with a credit returned for each of the 9 beats: the 5-bit count wraps after the first status packet and no frame is taken; both benches 0 of 12, eleven on the watchdog and config on the scan clock run's port check, and the credit check judges no beat (tb/README.rst)"
+bench-status-charge-10,2026-12-26,155e64c,bench,,,,,,,,"hand-made defect, STATUS_BEATS 10, one credit lost per status packet: both benches 1 of 12 (workload passes), first errors s_axis_tready low with 15 to 27 samples and no status beat in flight, in malformed_lines latency 29 with the link ready"
