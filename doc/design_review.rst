@@ -33,12 +33,20 @@ it. A run named ``test=NAME`` is a run of the top-level testbench.
      - ``m_axis_tready`` low for 10 cycles mid-frame with the source always
        valid. The FIFO stays full and every later sample waits as many cycles
        as there are credits, which could exceed 32.
-     - At most 28 samples in flight, a 25-cycle pipeline, and credits taken by
-       the flush and drain shifts too. The worst latency is 31 cycles.
+     - At most 28 samples and status beats in flight, a 25-cycle pipeline,
+       and credits taken by the flush and drain shifts and by the 9 beats of
+       a requested status packet, which leaves ahead of every waiting sample.
+       The worst latency is 31 cycles.
      - ``test=stall`` checks the latency of every sample against 32, the flush
        samples after a stall included, largest 29 (run
        ``bench-flush-released``). The bypass block's copy of the bench
        reaches 31 in its stall runs (run ``bypass-bench-flush``).
+       ``test=status_wait`` holds ``m_axis_tready`` low for 2,000 cycles
+       behind the status packet of a configuration packet and behind that of
+       a frame, each with the next frame admitted, and checks that status
+       beats take credits, largest latency 29 in both modes (run
+       ``bench-status-credits``). Before status beats took credits it failed
+       at 33 to 37 (run ``bench-status-wait``).
    * - DR-3
      - serious
      - W = 24 with no blanking: word 0 of line r is read for line r+1 before

@@ -44,8 +44,9 @@ line. A well-formed frame is H lines of W samples, with the start-of-frame
 flag on the first sample only and ``s_axis_tlast`` on sample W-1 of every
 line. Lines may follow each other with no gap. After the last sample of a
 frame the source must leave at least 3W + 32 cycles before its next beat,
-because the engine then computes the last three output lines and takes no
-beat. A shorter gap only delays the next beat.
+because the engine then computes the last three output lines with
+``s_axis_tready`` low (see Flow control). A shorter gap only delays the next
+beat.
 
 A beat with ``s_axis_tuser[1]`` high is a configuration beat, whatever
 ``s_axis_tuser[0]`` holds. Configuration beats form packets that end with
@@ -59,36 +60,50 @@ Output stream
 For each frame the engine emits H lines of W samples, with
 ``m_axis_tuser[0]`` on the first sample and ``m_axis_tlast`` on sample W-1 of
 every line. A frame that ends early has fewer lines (see Malformed input).
-Status packets have ``m_axis_tuser[1]`` high on every beat and
-``m_axis_tlast`` on the last. The link layer may hold ``m_axis_tready`` low
-for any time. The engine then holds the output and, once 28 beats or samples
-are in flight, stops taking input.
+Status packets have ``m_axis_tuser[1]`` high and ``m_axis_tuser[0]`` low on
+every beat, and ``m_axis_tlast`` on the last. The link layer may hold
+``m_axis_tready`` low for any time. The engine then holds the output and,
+once 28 samples and status beats are in flight, stops taking input.
 
 Flow control
 ------------
 
 A sample is in flight from its transfer at ``s_axis`` until its output sample
 is transferred at ``m_axis``. Pad samples and the shifts of the drain and the
-flush are counted in the same way (specification, "Credits"). While a frame
-is active and no line is being padded, ``s_axis_tready`` in cycle n is high
-only while fewer than C = 28 samples are in flight, and it is high whenever
-fewer than 28 would be in flight with every output sample transferred up to
-cycle n - 2 counted as gone. The credit of an output sample transferred in
-cycle k therefore reaches ``s_axis_tready`` in cycle k + 2 at the latest.
-Both the credit count and ``s_axis_tready`` are registered, which gives these
-two cycles, and the cycle is a property of the interface so that a source can
-size its buffer for link stalls on it.
+flush are counted in the same way (specification, "Credits"). A status packet
+leaves ahead of every waiting sample, so each of its 9 beats is in flight too,
+from its request until the beat is transferred. The engine requests a
+frame's status packet 2 cycles after the frame's last output sample is
+transferred, and a configuration packet's once the packet is handled, so at a
+request only the beats held in the input stage can be in flight. While a frame is active and no line is being padded,
+``s_axis_tready`` in cycle n is high only while fewer than C = 28 samples and
+status beats are in flight, and it is high whenever fewer than 28 would be in
+flight with every beat transferred at ``m_axis`` up to cycle n - 2 counted as
+gone. The credit of a beat transferred in cycle k therefore reaches
+``s_axis_tready`` in cycle k + 2 at the latest. Both the credit count and
+``s_axis_tready`` are registered, which gives these two cycles, and the cycle
+is a property of the interface so that a source can size its buffer for link
+stalls on it.
+
+``s_axis_tready`` is registered, so it falls one cycle after the beat that
+ends a frame, ends a line short or ends a frame early, and a beat transferred
+in that cycle waits in the input stage until the flush, the padding or the
+early end is over.
 
 For example, in the middle of a line with 28 samples in flight and a sample
 offered in every cycle, an output sample taken in cycle 100 raises
-``s_axis_tready`` by cycle 102, and the sample offered then is taken.
+``s_axis_tready`` by cycle 102, and the sample offered then is taken. If the
+link layer holds ``m_axis_tready`` low while the status packet of a
+configuration packet waits, the frame behind it has at most 19 samples in
+flight until the status beats leave.
 
 Configuration packet
 --------------------
 
 The first beat of a packet is a header. Bits 15:12 must be 0xC and bits 11:0
 give the start address A. Data beat i (from 1) writes the register at address
-A + i - 1. A packet may hold any number of data beats, none included.
+A + i - 1. Beats past address 0xFFF write nothing. A packet may hold any
+number of data beats, none included.
 
 Registers
 ~~~~~~~~~
@@ -157,7 +172,8 @@ Beat  Content
 ====  ==========================================================================
 
 One status packet is sent after every frame and one after every accepted
-configuration packet, including one with a bad header. A status packet
+configuration packet, including one with a bad header. The status packet that
+answers a rejected packet already counts it in beat 8. A status packet
 carries the counters as they were in the cycle in which it was requested, so
 beats dropped while it waits or is sent count in the next one.
 
@@ -173,7 +189,14 @@ Frames and configuration
 The engine is idle, active (receiving a frame) or in the flush. Configuration
 packets are accepted only while it is idle, and the registers they write take
 effect from the next frame. A sample beat with the start-of-frame flag starts
-a frame only while the engine is idle.
+a frame only while the engine is idle. A frame is active from the cycle in
+which the engine takes its start of frame.
+
+A start of frame transferred fewer than 4 cycles after a packet's last beat
+waits until the packet is answered, with ``s_axis_tready`` low for up to 3
+cycles. After a frame the engine is idle 3 cycles after the frame's last
+output sample is transferred, once no earlier status packet is waiting or
+being sent.
 
 Where requests meet
 -------------------
@@ -183,10 +206,11 @@ Requests                                       Outcome
 =============================================  ==============================================================================
 status packet and output samples               A frame's status packet is sent after the frame's last sample and before any
                                                sample of a later frame. A status packet never starts inside an output line.
-status packet and configuration packet         A packet header is taken only when no earlier status packet is waiting or
-                                               being sent, so configuration packets are answered in order.
+status packet and configuration packet         A packet header is handled only when no earlier status packet is waiting or
+                                               being sent, so configuration packets are answered in order. Until then the
+                                               header and at most one beat behind it wait in the input stage.
 configuration beat and an active frame         The frame ends early (below), then the packet is accepted.
-configuration beat and the flush               The beat waits with ``s_axis_tready`` low until the engine is idle.
+configuration beat and the flush               The beat waits in the input stage until the engine is idle (Flow control).
 start of frame and an active frame             The frame ends early (below), then the beat starts the next frame.
 start of frame and the flush                   The beat waits until the engine is idle, then starts the frame.
 ``MODE`` write and an active frame (1.1)       The configuration beat ends the frame early, as above. The ended frame, its
@@ -207,8 +231,7 @@ more than one line time plus the flush.
 Case                                        Outcome                                                               Counter
 ==========================================  ====================================================================  =======================
 sample beat while idle, without the flag    dropped                                                               dropped sample beats
-``s_axis_tlast`` before sample W-1          the line is padded with zero samples to W samples, with               short lines
-                                            ``s_axis_tready`` low meanwhile
+``s_axis_tlast`` before sample W-1          the line is padded with zero samples to W samples (Flow control)      short lines
 no ``s_axis_tlast`` on sample W-1           the line ends there, and the following sample beats are dropped up    long lines (once),
                                             to and including one with ``s_axis_tlast``                            dropped sample beats
 start of frame while a frame is active      the current line, if started, is padded, the drain is completed and   frames ended early

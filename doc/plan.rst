@@ -30,7 +30,7 @@ one line before the next line reads it (DR-3).
 Output line k is computed while input line k+3 arrives, because the window
 reaches three lines down. After the last input line the engine computes the
 last three output lines on its own (the flush) and holds ``s_axis_tready`` low
-while it does so. The flush takes 3W + 3 window shifts. The source must
+while it does so (interface, "Flow control"). The flush takes 3W + 3 window shifts. The source must
 therefore leave at least 3W + 32 cycles between the last sample of a frame and
 the first beat after it. With 16% blanking at full size there are about 980
 line times of vertical blanking, so a real sensor is never stalled.
@@ -406,10 +406,19 @@ and the output FIFO holds 28 samples, so a stalled link layer throttles the
 input and never the pipeline. Self-shifts and the flush take credits like
 received samples.
 
+The output stage sends a requested status packet ahead of every sample in its
+FIFO, so its 9 beats take credits as well, from the cycle after the request
+until each beat is transferred. Frame control requests a status packet only
+when no output sample is owed, so at most the two beats in the input stage are
+in flight then and the charge always finds the credits free. With the link
+layer stalled behind a waiting status packet, the next frame has at most 19
+samples in flight.
+
 Right after a stall of the link layer the FIFO stays full while input and
-output both run at one sample per cycle, so every sample then waits C = 28
-cycles. A drain centre enters the pipeline up to 3 cycles after its completing
-sample, so the worst latency is 31 cycles. In steady streaming an output
+output both run at one beat per cycle, so every sample then waits at most C =
+28 cycles, status beats ahead of it included. A drain centre enters the
+pipeline up to 3 cycles after its completing sample, so the worst latency is
+31 cycles. In steady streaming an output
 leaves D = 25 cycles after its completing sample, and 28 after it at the end
 of a line.
 
