@@ -234,7 +234,8 @@ proc separate_from_markers {file} {
 proc route {name} {
     global reports block
     global_route -end_incremental
-    for {set call 1} {$call <= 3} {incr call} {
+    set calls 6
+    for {set call 1} {$call <= $calls} {incr call} {
         set drc $reports/kit_eco_${name}_drc.rpt
         detailed_route -output_drc $drc -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
         lassign [marker_nets $drc] markers nets
@@ -245,7 +246,7 @@ proc route {name} {
         set stream [open $reports/kit_eco_routes.rpt a]
         puts $stream "$name call $call markers $markers on signal nets, $all in all"
         close $stream
-        if {$markers == 0 || $call == 3} break
+        if {$markers == 0 || $call == $calls} break
 
         # A further call keeps the wires it has, and the same markers would stay, so the nets
         # that they name, and those of the cells moved off them, are wired anew
