@@ -249,7 +249,8 @@ proc route {name} {
         if {$markers == 0 || $call == $calls} break
 
         # A further call keeps the wires it has, and the same markers would stay, so the nets
-        # that they name, and those of the cells moved off them, are wired anew
+        # that they name, and those of the cells moved off them, are wired anew. Clock nets
+        # keep their wires, so that the frozen tree's insertion stays; their neighbours move.
         global_route -start_incremental
         foreach inst [separate_from_markers $drc] {
             foreach iterm [$inst getITerms] {
@@ -259,7 +260,8 @@ proc route {name} {
         }
         foreach net_name [lsort -unique $nets] {
             set net [$block findNet $net_name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         global_route -end_incremental
     }
