@@ -8,7 +8,10 @@ clock, reset and scan pins at the middle of the south edge, and carries its own
 supply mesh up to M9. These notes give what the parent needs to place, route,
 time and supply it. The figures of the frozen block come from the final layout
 of run ``final-k8-6`` and from the views built from it, unless a row names
-another run.
+another run. These are the layouts of release 1.1. The blocks that this tree
+builds are laid out again from the RTL in which status beats take credits, and
+their figures stand in the record "Status beats take credits" until their
+whole sign-off runs are made and these notes are renewed from them.
 
 Views
 -----

@@ -1,0 +1,157 @@
+Status beats take credits: the RTL change and the three blocks rebuilt
+=====================================================================
+
+A status packet that waited at ``m_axis`` held back samples that the credits
+had already let in. Frame control counted samples only, and the output stage
+sends a requested status packet ahead of every sample in its FIFO. With the
+link layer stalled behind a waiting status packet, the next frame filled the
+28 credits with samples, and once the link layer was ready again the 9 status
+beats went first. Samples (0,23) to (0,27) of that frame then left with
+latencies of 33 to 37 cycles, against the limit of 32. This happens behind
+the status of a configuration packet and behind the status of a well-formed
+frame when the next frame follows at the gap that the interface asks for.
+
+The fix (commit acdf81d) counts the status beats in the same credits. Frame
+control charges 9 credits in the cycle after a status request, and the output
+stage returns one for every status beat transferred (``status_return``), as
+it does for every sample. A request comes only when no output sample is owed,
+so the charge always finds the credits free, and with the link layer ready
+the status beats leave within the first line of the next frame, long before
+its first output sample. Nothing changes at one sample per cycle or in the
+gap after a frame. The interface's "Flow control" and the specification's
+"Credits" state the rule.
+
+The testbench
+-------------
+
+The run ``test=status_wait`` drives both cases: a packet 0xC000 with a 96 x 8
+frame right behind it, and two well-formed frames at the gap of 3W + 32 with
+the link layer held low from the first beat of the first frame's status
+packet. Each stall lasts 2,000 cycles. The bench's latency check judges every
+output sample, and its credit check counts status beats with samples. The
+same cases run in bypass mode as ``bypass_status_wait`` in the bypass block's
+extra bench.
+
+========================================  ===============================================================
+Run                                       Result
+========================================  ===============================================================
+``bench-status-wait`` (RTL before the     ``status_wait`` fails, samples (0,23) to (0,27) at latencies 33
+fix, bench without status credits)        to 37 in each case; the other 11 runs pass
+``bench-status-credits`` (fixed RTL,      12 of 12, and 27 of 27 in ``make bypass-bench``; largest
+bench with status credits)                latency in ``status_wait`` 29, and 29 in bypass mode
+``bench-status-unrepaired`` (RTL before   ``status_wait`` fails on ``s_axis_tready`` high with 28 in
+the fix, bench with status credits)       flight (19 samples, 9 status beats)
+``bench-status-charge-8``,                each fails, on the credit check or on the watchdog
+``bench-status-charge-8-return-9``,
+``bench-status-charge-10`` (hand-made
+charge defects)
+========================================  ===============================================================
+
+A 13th run would break the sign-off's limit of 12 runs, so ``status_wait``
+takes the place of the plain ``small_w`` run and starts with the same
+``small_w`` stream, unstalled.
+
+Layout
+------
+
+The frozen, ECO'd and bypass blocks were rebuilt from the changed RTL rather
+than changed by a functional ECO. The flow builds every block from the
+committed sources in about half an hour, so a new layout run costs no more
+than an ECO and leaves no hand-placed change to carry. The kit update and
+bypass mode are applied by their ECOs as before: ``make kit-eco`` on the new
+frozen database and ``make bypass-eco`` on the new ECO'd one.
+
+The bypass ECO stopped on the first try. It named three nets that it reads by
+their drivers (``rebuffer28``, ``u_axis_out._1409_`` and ``rebuffer7965`` in
+the layout, and ``_2397_`` and ``_6153_`` in the synthesized netlist), and
+those names belong to one synthesis and one repair run. It now finds them by
+function (commit 9e5114f): the first inverter by name behind the reset
+stage's QN and behind ``m_axis_tready``, and the net behind ``m_axis_tvalid``'s
+port buffers. On the new layout its NAND2xp5 that takes an output transfer
+then drove 21 fF to the status-bit gate, with a slew of 405 ps, and the path
+from ``m_axis_tready`` to ``m_axis_tdata[11]`` missed setup at SS by 52 ps
+in the ECO's own report. The gate is a NAND2x1p5 now (commit 71cfd8c), and
+the ECO leaves the ECO'd block's worst setup of +13.0 ps as it is.
+
+Run ``layout-status-credits-a1`` made the flow and both ECOs on a fresh
+machine with an empty build folder, at commit 71cfd8c, and run
+``own-checks-status-a1`` the project's 30 own checks on the result, all
+passing in 48.6 minutes (views 654, 585 and 406 s). The synthesis gives 87,358
+cells and 102,609.8 um2, 45 um2 more than the RTL before the change, and the
+floorplan, which sized the core for 63% of the synthesized cells and macros,
+grew by two sites to a die of 474.444 x 355.59 um.
+
+==================================  =====================  =====================  =====================
+Figure (flow and own checks, a1)    Frozen block           ECO'd block            Bypass block
+==================================  =====================  =====================  =====================
+Setup at SS (flow's extraction)     +38.1 ps               +13.0 ps               +13.0 ps
+Hold at FF                          +12.7 ps               +10.5 ps (shift)       +10.5 ps (shift)
+Insertion / skew at SS              327.5 / 49.6 ps        342.2 / 50.1 ps        342.2 / 50.1 ps
+Insertion / skew at FF              221.1 / 45.0 ps        230.5 / 45.8 ps        230.5 / 45.8 ps
+Placed cells                        105,761                108,486                108,507
+SLVT share                          22.34%                 22.61%                 22.61%
+Instances changed by the ECO                               32,839                 21 added
+Router markers                      0                      0                      0
+==================================  =====================  =====================  =====================
+
+The kit-update ECO swapped 27,944 instances, remapped 2,162, resized 8, added
+563 hold buffers and moved 3,685, and the bypass ECO added 21 cells and moved,
+removed and resized none.
+
+Sign-off
+--------
+
+``signoff run signoff/remosaic.toml --record`` on the frozen block of
+``layout-status-credits-a1`` (run ``signoff-frozen-status-a1``, 21:22 to 22:59
+UTC, beside the own checks and a CI trial) ended::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+            fail die_area_um2/max: 1.6871e+05 (at most 1.687e+05)
+    SIGNOFF FAIL remosaic (not signed off): 27 passed; failed: goals; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: setup +43.4 ps at SS (+96.3 TT, +116.7 FF), hold
++12.3 ps at FF in both modes, mutants 90% and 95% with the same four
+survivors, coverage 99.62% and 99.12%, gatesim 24 of 24, static drop 1.42%
+(8.92 mV) and power 142.0 mW. The record it wrote was not kept.
+
+The floorplan was then given the frozen outline, 8704 sites by 1301 rows
+(commit 8caf9ab), which the changed synthesis fills to 63.06%. On that
+layout (run ``layout-status-credits-b``) the frozen block met setup by
++11.8 ps in the flow, and its whole run ``signoff-frozen-status-b`` (23:27 to 01:24 UTC, beside the
+ECO trials) ended in ``SIGNOFF PASS remosaic: 28 passed``, with the die at
+168,669.1 um2, setup +11.8 ps at SS (+50.5 TT, +72.0 FF), hold +12.1 ps at FF
+in both modes, mutants 90% and 95%, coverage 99.62% and 99.12%, static drop
+1.42% (8.93 mV) and power 142.3 mW. Its record was not kept, since this tree
+does not build that layout.
+The kit-update ECO did not close on it:
+
+* The route after the banned-cell swaps left 37, 33 and 26 markers in three
+  calls, at the corner of raw_slot_2's second macro and at the south edge of
+  feat_slot_0's third macro. Up to six calls closed it (commit 562215b).
+* One of those calls wired the clock net of feat_slot_0's first macro anew,
+  20 um further south, and the clock report's skew reached 63.4 ps at FF
+  against the limit of 60. Clock nets now keep their wires (commit 56895fd),
+  and the route then closed in four calls.
+* Setup at SS then ended at -5.0 ps after three repair rounds. The two
+  failing paths run from the falling-edge launch registers of
+  ``u_feat_slot_0.u_sram_0`` (``wd_in[16]``) and ``u_sram_1``
+  (``wd_in[96]``), placed at y = 183.6 um, about 90 um from their macros'
+  pins, over a 64 fF wire with a slew of 230 ps at the pin. The repair moves
+  no cell and did not mend them. A trial that put a buffer at the mouth of the
+  pin channel was legalised up to 66 um away and was not taken further.
+
+The floorplan went back to the outline sized from synthesis (commit d56713a)
+so that CI stays green, and the fixed outline waits for a placement that keeps
+those launch registers at their macros' pin channels.
+
+Still open
+----------
+
+* The frozen block misses the die-area goal by 7.5 um2 in this tree; with the
+  fixed outline the kit-update ECO misses setup by 5 ps (above).
+* The ECO'd and bypass blocks have no whole sign-off run on the new layouts,
+  and the integration notes still give release 1.1's figures.
+* ``make kit-eco-figures`` compares the clock nets' pins but not their wires,
+  so it did not see the rerouted clock net; only the clock report's skew did.
+

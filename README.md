@@ -11,58 +11,44 @@ per sample.
 
 ![Layout of the remosaic level](doc/layout.png)
 
-Release 1.1 is made from commit 0500253, and every figure below comes from
-it unless a row names another run. `make signoff SIGNOFF_ARGS=--release` on a
-clean clone of that commit rebuilt the frozen block from synthesis to GDS,
-applied the late kit update to it by ECO, added bypass mode to the ECO'd block
-by a functional ECO, ran the project's 29 own checks on the three blocks,
-built and read back the hand-off views of all three, wrote the SRAM macros'
-sign-off models, and ran the three whole sign-off runs under the release bars,
-one after the other, in 4 h 52.5 min (run `release-1.1`, runs/release_1_1.rst):
+The RTL in this tree differs from release 1.1 in one respect: a status
+packet's beats take credits like samples, so that no sample waits behind a
+status packet for more than 32 cycles (record "Status beats take credits",
+runs/status_credits.rst). From the committed sources, with an empty build
+folder, the flow rebuilds the frozen block from synthesis to GDS, applies the
+late kit update to it by ECO and adds bypass mode to the ECO'd block by a
+functional ECO. On those layouts the project's 30 own checks pass (run
+`own-checks-status-a1`), but the blocks are **not signed off** yet. The
+frozen block's whole sign-off run passes every check but one goal: its die
+is 7.5 um2 over the locked area, because the floorplan still sizes the core
+from each synthesis (run `signoff-frozen-status-a1`). With the core fixed at
+the frozen outline, the frozen block passes (run `signoff-frozen-status-b`),
+but the kit-update ECO on it misses setup at SS by 5 ps, so that outline
+waits for a placement fix. The ECO'd and bypass blocks have no whole sign-off
+run on the new layouts.
 
-- the frozen block, signoff/remosaic.toml: `SIGNOFF PASS`, 29 checks passing,
-  in both modes at SS, TT and FF;
-- the ECO'd block, signoff/remosaic_eco.toml, with the update's extraction
-  rules at every corner and the frozen outline, pins, pin order, ports and
-  clock tree held: `SIGNOFF PASS`, 30 checks passing;
-- the bypass block, signoff/remosaic_bypass.toml, the ECO'd block with bypass
-  mode added, with the update's rules and the ECO'd block's outline, pins, pin
-  order, ports, placement and clock tree held: `SIGNOFF PASS`, 30
-  checks passing.
+Bypass mode passes the input mosaic to the output unchanged (`MODE` at
+0x004, [doc/interface.rst](doc/interface.rst)), so that the sensor can be
+brought up without the learned weights. The RTL and bench changes are
+patches in eco/bypass that make applies to copies, and `make bypass-eco`
+adds 21 cells to the ECO'd layout by script, moving, removing and resizing
+none. The SRAM views are typical-only abstracts, so timing through the
+macros, power and drop are estimates.
 
-All three blocks are **signed off**, and their figures lie within 2% of those
-recorded in runs/signoff.csv. Bypass mode passes the input mosaic to the
-output unchanged (`MODE` at 0x004, [doc/interface.rst](doc/interface.rst)),
-so that the sensor can be brought up without the learned weights. The RTL and
-bench changes are patches in eco/bypass that make applies to copies, and
-`make bypass-eco` adds 21 cells to the ECO'd layout by script, moving,
-removing and resizing none (runs/bypass_eco.rst). The frozen and ECO'd
-layouts, netlists and figures are those of release 1.0.1 (commit a18f987,
-runs/release_1_0_1.rst), which counts each SRAM macro's power once, as the
-specification's figure, and writes a hand-off SDC that stands alone. The SRAM
-views are typical-only abstracts, so timing through the macros, power and drop
-are estimates.
-
-Changes after release 1.1 leave the layouts as they are. The bypass block's
-bench checks more (commits 10e6091, 435bceb and 7b16c96), the views' SPEF
-comes from the extractor that sign-off runs (da04acf), so that views built
-now differ from the release's in their parasitics, models and constraints,
-the ECO change report compares each net's routing as drawn (4a38464), and the
-clock script reads the same extraction as the views (e573105). The released
-bench now carries the checks that need no model (record "Released bench
-checks"), and the interface states the cycle in which a freed credit reaches
-`s_axis_tready`. The bypass netlist is proved equal to the patched RTL
-through a synthesis of that RTL (85b0a55), and the clock-gate check, the
-scan clock case, two new cases, a counter bench and unit proofs answer 28 of
-the 36 surviving mutants (record "Better tests for the surviving mutants").
-Each is recorded with its runs in runs/.
+Release 1.1 (commit 0500253, runs/release_1_1.rst) signed off the three
+blocks as they were laid out before status beats took credits, with one
+`make signoff SIGNOFF_ARGS=--release` on a clean clone. Its layouts and
+views are not those of this tree.
 
 ## RTL freeze
 
 The RTL was frozen at commit 37e1a76 (the output FIFO's read past its last
-entry), and rtl/ has not changed since. A later RTL change needs a reason
-from a report, a review or a failing test. The outline is fixed with it and is
-a locked goal:
+entry). It changed once since, at commit acdf81d, where status beats take
+credits, for the failing run `test=status_wait` (record "Status beats take
+credits"), and all three blocks were laid out again from it. A later RTL
+change needs a reason from a report, a review or a failing test. The outline
+is fixed with it and is a locked goal, which the floorplan of this tree misses
+by 7.5 um2 (Targets and results):
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
@@ -73,6 +59,34 @@ The core is a 4:3 rectangle sized for 63% utilization of the synthesized cells
 and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
 
 ## Targets and results
+
+The blocks that this tree builds, from the RTL in which status beats take
+credits. Sign-off figures of the frozen block come from its whole run
+`signoff-frozen-status-a1`, which fails only the die-area goal. The ECO'd and
+bypass blocks have no whole sign-off run on these layouts yet, so their
+timing comes from the ECOs' own reports on the update's extracted wires
+(runs `layout-status-credits-a1` and `own-checks-status-a1`, record "Status
+beats take credits").
+
+| Target | Limit | Frozen block | ECO'd block | Bypass block |
+|---|---|---|---|---|
+| Core clock, setup at SS | 714 ps | +43.4 ps (+96.3 TT, +116.7 FF), sign-off | +13.0 ps, the ECO's report | +13.0 ps, the ECO's report |
+| Hold at FF | 0 ps | +12.3 ps in both modes, sign-off | +10.5 ps (shift), +10.7 ps (func), the ECO's report | the same as the ECO'd block |
+| Latency | at most 32 cycles | 28 in the workload, 29 behind a waiting status packet (`test=status_wait`) | the same RTL | 29 in both modes in `status_wait` and `bypass_status_wait` |
+| Clock insertion (clock script) | at most 380 ps | 327.5 ps at SS, 221.1 ps at FF | 342.2 ps at SS, 230.5 ps at FF | 342.2 ps at SS, 230.5 ps at FF |
+| Clock skew (clock script) | at most 60 ps | 49.6 ps at SS, 45.0 ps at FF | 50.1 ps at SS, 45.8 ps at FF | 50.1 ps at SS, 45.8 ps at FF |
+| Static IR drop | at most 3% per rail | 1.42% (8.92 mV), worst rail, sign-off | not run | not run |
+| Power at SS, workload | no limit | 142.0 mW (SRAM macros 105.5 mW), sign-off | not run | not run |
+| SLVT share | at most 35% | 22.34% | 22.61% | 22.61% |
+| Banned cells (xp33, SLVT sequential) | 0 after the update | 30,106 xp33, 0 SLVT flops | 0 | 0 |
+| Scan chains | 16, every flop | 16 of 16 flush | 16 of 16 flush | 16 of 16 flush |
+| Equivalence with the RTL | proved | final netlist, exit 0 | final netlist, exit 0 | three proofs through the patched RTL's synthesis, exit 0 |
+| Cells | about 84,000 | 87,316 synthesized, 105,761 placed | 108,486 placed | 108,507 placed (21 added) |
+| Die area | 168,600 to 168,700 um2 | 168,707.5 um2 (474.44 x 355.59 um), missed | the same outline | the same outline |
+| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors, sign-off | the same bench | not run |
+| Coverage | 90% lines and branches | 99.62% and 99.12%, sign-off | the same bench | not run |
+
+Release 1.1, signed off on the RTL before status beats took credits:
 
 | Target | Limit | Frozen block, `release-1.1` | ECO'd block, `release-1.1` | Bypass block, `release-1.1` |
 |---|---|---|---|---|
@@ -128,17 +142,15 @@ against its DEF (13 checks), and `make views-selftest views-eco-selftest`
 damages one view at a time and passes only when the read-back fails on each
 (`make views-bypass-selftest` likewise).
 They are built, never committed, and build/views/MANIFEST lists them with
-their sizes. The frozen block's, from `release-1.0`, with the SDC from
-`release-1.0.1-a1` (the ECO'd block's are in runs/release_1_0.rst and
-runs/release_1_0_1.rst):
+their sizes. The frozen block's, from `own-checks-status-a1`:
 
 | View | Files | Size |
 |---|---|---|
 | GDS | remosaic.gds | 309 MB |
 | LEF abstract | remosaic.lef | 15 kB |
-| Liberty, func and shift at SS, TT, FF | remosaic_MODE_CORNER.lib | 125 to 197 kB each |
-| Netlist | remosaic.v | 73 MB |
-| SPEF (one set of rules serves every corner) | remosaic_SS/TT/FF.spef | 291 MB |
+| Liberty, func and shift at SS, TT, FF | remosaic_MODE_CORNER.lib | 127 to 196 kB each |
+| Netlist | remosaic.v | 74 MB |
+| SPEF (one set of rules serves every corner) | remosaic_SS/TT/FF.spef | 290 MB |
 | SDC by mode and corner, standing alone | remosaic_MODE_CORNER.sdc | 2.6 to 4.3 kB each |
 | Pin order | remosaic_pins.csv | 3 kB |
 
@@ -147,19 +159,13 @@ the port budgets count from in this layout, in place of the sign-off script
 that measures it, and sources nothing (scripts/views_sdc.tcl). The read-back
 loads the views' netlist, SPEF and SDC in a plain OpenSTA session and holds
 each mode's worst port slacks at each corner to those of the block's own
-constraints on the same views. They agree to the last digit in both blocks.
+constraints on the same views.
 
 The SPEF is extracted from the final DEF by the open extractor that sign-off
 runs, with the same rules and via resistances (scripts/extract_spef.tcl), in
 the layout's folder, where the clock report reads it too. The views copy it,
 so a view build needs the block's clock report first (`make final`,
-`make kit-eco-clock` or `make bypass-clock`). The views then give sign-off's
-figures: the frozen block's shift hold at FF is +3.45 ps, the ECO'd block's
-input setup at SS +12.4 ps and the bypass block's +14.1 ps, with sign-off's
-reference registers (run `views-parasitics`, runs/views_parasitics.rst). Up
-to release 1.1 the views took the layout tool's own extraction, on which the
-clock arrived about 6 ps earlier. The size table above is from that earlier build, apart from the
-SPEF, which is from `views-parasitics`.
+`make kit-eco-clock` or `make bypass-clock`).
 
 [doc/integration.rst](doc/integration.rst) gives the top-level owner the
 pins, port budgets, clock insertion at SS, TT and FF, reset and scan use,
@@ -201,15 +207,29 @@ Closed:
   and views, and a whole sign-off run that passes (`signoff-bypass-1`,
   runs/bypass_eco.rst), with the review's findings DR-18 to DR-21.
 
+- Status beats take credits (commit acdf81d): the run `test=status_wait`
+  fails on the RTL before it with latencies of 33 to 37 and passes after it
+  with 29, in both modes, and the bench's credit check counts status beats
+  (record "Status beats take credits").
+
 Open:
 
+- The blocks of this tree are not signed off. The frozen block's whole run
+  fails the die-area goal by 7.5 um2, since the floorplan sizes the core from
+  each synthesis (run `signoff-frozen-status-a1`). With the core fixed at the
+  frozen outline the frozen block passes (run `signoff-frozen-status-b`), but
+  the kit-update ECO on it ends at -5.0 ps of setup at SS: two launch
+  registers of feat_slot_0's outer macros sit about 90 um from their macro
+  pins, and the ECO's repair moves no cell. The ECO'd and bypass blocks have
+  no whole run on the new layouts.
 - The bench holds the engine to the gap that a source leaves after a frame
   (3W + 33 after the last sample, 4W + 33 after a padded last line or an
-  early end) only in frames during which the link layer stayed ready. After
-  a link stall the specification fixes no gap, and the time to the next beat
-  is not bounded. An engine that waits four cycles more before going idle
-  after a stalled frame passes every run (run `bench-idle-4-stalled`, record
-  "Released bench checks").
+  early end) only in frames during which the link layer stayed ready. The
+  interface now states that the engine is idle 3 cycles after a frame's last
+  output sample is transferred, but the bench does not judge that cycle
+  after a link stall, so an engine that waits four cycles more before going
+  idle after a stalled frame passes every run (run `bench-idle-4-stalled`,
+  record "Released bench checks").
 - Of the 36 mutants that survived the default draw and twelve more draws on
   the bypass sources, 23 are now caught by a test and 5 are proved to change
   no port. The 14 in clock-gate enables are caught only by the project's
@@ -226,9 +246,10 @@ Open:
 - The clock wires of the eight outer feature macros run 64 um over a raw
   group's corner, and their route depends on congestion there
   (runs/frozen_closure.rst).
-- Hold in the shift mode at FF is +3.45 ps in the frozen block, from
-  `scan_in[10]` to the scan input of a register behind a clock gate
-  (`u_window.g_column[2].column_entries[212]`).
+- Hold in the shift mode at FF was +3.45 ps in release 1.1's frozen block,
+  from `scan_in[10]` to the scan input of a register behind a clock gate
+  (`u_window.g_column[2].column_entries[212]`). The frozen layout of this
+  tree gives +12.3 ps (run `signoff-frozen-status-a1`).
 - Mode `shift` holds the clock gates' test enable at 1, and the kit's ICG
   model then passes no clock in a plain timer. The views are written and
   read back with a build-time copy of the kit's sequential Liberty without
