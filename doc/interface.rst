@@ -72,18 +72,18 @@ A sample is in flight from its transfer at ``s_axis`` until its output sample
 is transferred at ``m_axis``. Pad samples and the shifts of the drain and the
 flush are counted in the same way (specification, "Credits"). A status packet
 leaves ahead of every waiting sample, so each of its 9 beats is in flight too,
-from its request until the beat is transferred. The engine requests a
-frame's status packet 2 cycles after the frame's last output sample is
-transferred, and a configuration packet's once the packet is handled, so at a
-request only the beats held in the input stage can be in flight. While a frame is active and no line is being padded,
-``s_axis_tready`` in cycle n is high only while fewer than C = 28 samples and
-status beats are in flight, and it is high whenever fewer than 28 would be in
-flight with every beat transferred at ``m_axis`` up to cycle n - 2 counted as
-gone. The credit of a beat transferred in cycle k therefore reaches
-``s_axis_tready`` in cycle k + 2 at the latest. Both the credit count and
-``s_axis_tready`` are registered, which gives these two cycles, and the cycle
-is a property of the interface so that a source can size its buffer for link
-stalls on it.
+from its request until the beat is transferred. The engine requests a frame's
+status packet 2 cycles after the frame's last output sample is transferred,
+and a configuration packet's once the packet is handled, so at a request only
+the beats held in the input stage can be in flight. While a frame is active
+and no line is being padded, ``s_axis_tready`` in cycle n is high only while
+fewer than C = 28 samples and status beats are in flight, and it is high
+whenever fewer than 28 would be in flight with every beat transferred at
+``m_axis`` up to cycle n - 2 counted as gone. The credit of a beat transferred
+in cycle k therefore reaches ``s_axis_tready`` in cycle k + 2 at the latest.
+Both the credit count and ``s_axis_tready`` are registered, which gives these
+two cycles, and the cycle is a property of the interface so that a source can
+size its buffer for link stalls on it.
 
 ``s_axis_tready`` is registered, so it falls one cycle after the beat that
 ends a frame, ends a line short or ends a frame early, and a beat transferred
