@@ -127,3 +127,4 @@ ci-2.0,2026-12-26,08fef1b,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean cl
 layout-status-credits-b,2026-12-26,8caf9ab,flow,11.8,0,12.6,,0,107349,107742,"make final gds with the core fixed at the frozen outline (8704 sites by 1301 rows, 63.06% of the changed synthesis): frozen setup +11.8 hold +12.6 ps in the flow, insertion 328.1 ps skew 43.9 ps at SS and 222.0/44.7 ps at FF; SLVT 21.03%; 30485 xp33; own checks of the frozen block and its views pass; not the layout that this tree builds (d56713a)"
 signoff-frozen-status-b,2026-12-27,8caf9ab,signoff,11.8,0,12.1,,0,107349,,"signoff run signoff/remosaic.toml --record on layout-status-credits-b (23:27 to 01:24 UTC, beside the ECO trials): SIGNOFF PASS, 28 checks; die 168669.1 um2; setup +11.8/+50.5/+72.0 ps SS/TT/FF, hold +12.1 ps FF both modes; mutants 90/95% (survivors 15 22 29 95); coverage 99.62/99.12%; IR 1.42% (8.93 mV); power 142.3 mW; clock arrival 301.1 ps, skew 49.8 ps; record not kept"
 kit-eco-status-b,2026-12-27,56895fd,kit-eco,-5.0,-5.2,12.8,,0,,,"kit-update ECO on layout-status-credits-b: banned route 37/33/26 markers in three calls, closed in six (562215b) but one call rerouted the clock net of feat_slot_0.u_sram_0 (11.5 to 19.8 fF, skew 63.4 ps at FF over the limit); with clock nets keeping their wires (56895fd) closed in four calls; setup -5.0 ps (TNS -5.2) at SS after three repair rounds, from the launch registers of feat_slot_0.u_sram_0 wd_in[16] and u_sram_1 wd_in[96] about 90 um from their pins; timing check FAIL"
+ci-2.1,2026-12-27,8c69da1,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone of 8c69da1 (the tree of d56713a), empty HOME, with nothing else heavy on the machine: 23 of 23 passed in 37.8 min; flow 577 s with frozen setup +38.1 hold +12.7 ps (the layout of layout-status-credits-a1); kit ECO banned route closed in two calls, setup -0.9 ps after the swaps and +13.0 ps after one repair round; the ECO change script counts 67 of 1140 clock nets with other wires (a stricter check tried on these DEFs, not committed)"

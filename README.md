@@ -297,7 +297,9 @@ of the bypass netlist (run `ci-1.7`). Those two checks now run only in the
 bypass block's whole sign-off run, since the project's proof covers that
 netlist in CI in 2.6 minutes. On 8427847, without them, CI passed 23 of 23
 in 27.6 minutes (run `ci-1.8`), and on 9590bb3 in 28.6 minutes (run
-`ci-1.9`).
+`ci-1.9`). On 8c69da1, the tree of d56713a with the changed RTL, it passed 23
+of 23 in 37.8 minutes (run `ci-2.1`), the kit-update ECO now taking a second
+route call and a repair round.
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
