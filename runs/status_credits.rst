@@ -156,9 +156,9 @@ Still open
   so it did not see the rerouted clock net; only the clock report's skew did.
   A form of the script that also compares the clock nets' wires was tried on
   the DEFs of run ``ci-2.1``, the layout of this tree. It counts 67 of 1,140
-  clock nets with other wires after the kit-update ECO, while insertion and
-  skew stay within 0.5 ps of the flow's. It is not committed, because it would
-  fail this layout, and the cause of those 67 is not yet known.
+  clock nets with other wires after the kit-update ECO. It is not committed,
+  because it would fail this layout, and neither the cause of those 67 nor
+  their effect on insertion was looked into.
 * CI takes 37.8 minutes (run ``ci-2.1``), over the half hour that it should
   keep to, because the kit-update ECO takes a second route call and a repair
   round on this layout.
