@@ -9,7 +9,9 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { global dbu; expr {double($value) / $dbu} }
 
-# Outline from the synthesized area
+# Outline, fixed at the RTL freeze. It was sized then for a 4:3 die whose core held 63% of
+# the synthesized cells and the macros, and a later synthesis never resizes it, since the die
+# area is a locked goal. The floorplan check holds the share that this synthesis gives.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,20 +23,16 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 
-# A die of 4:3 whose core, inside the margin, has the target area
 set site_width 0.054
 set row_height 0.27
 set m $core_margin
-set core_width [expr {($die_aspect - 1.0) * $m + sqrt(pow(($die_aspect - 1.0) * $m, 2) + $die_aspect * $core_target)}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$die_width / $die_aspect}]
-set core_height [expr {floor(($die_height - 2 * $m) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $m}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.2f%%, die %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -4,6 +4,10 @@
 set core_utilization 0.63
 set die_aspect [expr {4.0 / 3.0}]
 set core_margin 2.16
+
+# Core of the outline fixed at the RTL freeze, 470.016 x 351.27 um
+set core_sites 8704
+set core_rows 1301
 set channel_min 6.0
 set channel_max 10.0
 set raw_channel 8.0
