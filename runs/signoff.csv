@@ -2,19 +2,19 @@ name,figure,value
 remosaic,bench_cycles,91174
 remosaic,bench_latency_cycles,28
 remosaic,bench_samples_per_kcycle,1000
-remosaic,cell_area_um2,15347
+remosaic,cell_area_um2,15276.8
 remosaic,core_area_um2,85406.6
 remosaic,die_area_um2,168669
 remosaic,excepted_endpoints,20
 remosaic,exceptions,9
-remosaic,hold_slack_ns,0.00345
+remosaic,hold_slack_ns,0.012119
 remosaic,max_delays_ns,0.714
 remosaic,period_ns,0.714
-remosaic,power_mw,142.162
-remosaic,setup_slack_ns,0.043815
-remosaic,synth_cells,86779
-remosaic,timed_endpoints,109570
-remosaic,wire_length_um,2.29796e+06
+remosaic,power_mw,142.31
+remosaic,setup_slack_ns,0.011829
+remosaic,synth_cells,87316
+remosaic,timed_endpoints,109420
+remosaic,wire_length_um,2.30002e+06
 remosaic-bypass,bench_cycles,91174
 remosaic-bypass,bench_latency_cycles,28
 remosaic-bypass,bench_samples_per_kcycle,1000
