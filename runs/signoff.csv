@@ -34,16 +34,16 @@ remosaic-bypass,wire_length_um,2.28307e+06
 remosaic-eco,bench_cycles,91174
 remosaic-eco,bench_latency_cycles,28
 remosaic-eco,bench_samples_per_kcycle,1000
-remosaic-eco,cell_area_um2,15673.5
+remosaic-eco,cell_area_um2,15608.8
 remosaic-eco,core_area_um2,85406.6
 remosaic-eco,die_area_um2,168669
 remosaic-eco,excepted_endpoints,20
 remosaic-eco,exceptions,9
-remosaic-eco,hold_slack_ns,0.012472
+remosaic-eco,hold_slack_ns,0.012202
 remosaic-eco,max_delays_ns,0.714
 remosaic-eco,period_ns,0.714
-remosaic-eco,power_mw,143.781
-remosaic-eco,setup_slack_ns,0.012439
-remosaic-eco,synth_cells,86779
-remosaic-eco,timed_endpoints,109570
-remosaic-eco,wire_length_um,2.28252e+06
+remosaic-eco,power_mw,143.863
+remosaic-eco,setup_slack_ns,0.017375
+remosaic-eco,synth_cells,87316
+remosaic-eco,timed_endpoints,109420
+remosaic-eco,wire_length_um,2.27461e+06
