@@ -6,12 +6,13 @@ The remosaic engine is handed to the top level as one hard block,
 readout front end on the west and the CSI-2 link layer on the east, takes its
 clock, reset and scan pins at the middle of the south edge, and carries its own
 supply mesh up to M9. These notes give what the parent needs to place, route,
-time and supply it. The figures of the frozen block come from the final layout
-of run ``final-k8-6`` and from the views built from it, unless a row names
-another run. These are the layouts of release 1.1. The blocks that this tree
-builds are laid out again from the RTL in which status beats take credits, and
-their figures stand in the record "Status beats take credits" until their
-whole sign-off runs are made and these notes are renewed from them.
+time and supply it. They describe the blocks laid out from the RTL in which
+status beats take credits (record "Status beats take credits"): the frozen
+block of run ``layout-status-credits-b``, and the ECO'd and bypass blocks of
+run ``layout-status-credits-c``. Views and clock figures come from run
+``own-checks-status-c``, and sign-off figures from the blocks' whole runs
+``signoff-frozen-status-c`` and ``signoff-eco-status-c``, unless a row names another run. Release 1.1's
+blocks and views came before that RTL change.
 
 Views
 -----
@@ -46,8 +47,10 @@ sign-off does. The extraction is made in the layout's folder
 (``14_final_rcx.spef``, ``kit_eco_rcx.spef``, ``bypass_eco_rcx.spef``) by
 ``make final``, ``make kit-eco-clock`` or ``make bypass-clock``, because the
 block's clock report reads the same file, and the views copy it. The mean
-clock arrival for the frozen block in mode ``func`` at SS is 296.1 ps on both,
-and the worst port slacks on the views are sign-off's (run
+clock arrival at the frozen block's rising-edge registers in mode ``func`` at
+SS is 301.1 ps in the hand-off SDC and in sign-off's clock check (runs
+``own-checks-status-c`` and ``signoff-frozen-status-c``). On release 1.1's
+layouts the worst port slacks on the views were also sign-off's (run
 ``views-parasitics``, runs/views_parasitics.rst). Up to release 1.1 the
 SPEF came from the layout tool's own extractor, on which the clock arrived
 about 6 ps earlier and port slacks differed by up to 4.5 ps. The ECO'd block
@@ -163,29 +166,30 @@ Clock insertion
 Both neighbours balance their trees to this block. The figure to balance to is
 the mean arrival at the rising-edge registers, since the port budgets count
 from it. The table gives it for an ideal edge at the pin, from the models'
-sessions of run ``views-parasitics`` on the final layouts of release 1.1, with
-the earliest and latest sink of every register and macro clock pin without
+sessions of run ``own-checks-status-c`` (``remosaic_clock.csv``), with the
+earliest and latest sink of every register and macro clock pin without
 derates.
 
 ======  ==============  =========================================  =========================================
 Corner  Clock           Frozen: earliest / latest / mean rising    ECO'd: earliest / latest / mean rising
 ======  ==============  =========================================  =========================================
-SS      ``core_clk``    232.0 / 288.8 / 257.4 ps                   238.5 / 296.8 / 264.8 ps
-TT      ``core_clk``    184.6 / 233.0 / 204.1 ps                   190.0 / 239.3 / 209.8 ps
-FF      ``core_clk``    159.3 / 203.6 / 176.0 ps                   163.9 / 209.1 / 180.7 ps
-SS      ``scan_clk``    230.0 / 286.0 / 255.1 ps                   236.5 / 293.9 / 262.3 ps
-TT      ``scan_clk``    182.8 / 230.5 / 202.0 ps                   188.1 / 236.7 / 207.5 ps
-FF      ``scan_clk``    157.6 / 201.2 / 173.9 ps                   162.1 / 206.5 / 178.5 ps
+SS      ``core_clk``    238.7 / 295.0 / 261.7 ps                   249.4 / 306.9 / 272.9 ps
+TT      ``core_clk``    186.8 / 238.0 / 205.1 ps                   195.2 / 248.1 / 214.4 ps
+FF      ``core_clk``    156.7 / 208.7 / 175.6 ps                   164.3 / 218.3 / 183.7 ps
+SS      ``scan_clk``    243.4 / 299.0 / 266.0 ps                   254.1 / 310.8 / 277.2 ps
+TT      ``scan_clk``    191.1 / 241.7 / 209.2 ps                   199.4 / 251.8 / 218.4 ps
+FF      ``scan_clk``    160.7 / 212.2 / 179.4 ps                   168.2 / 221.8 / 187.4 ps
 ======  ==============  =========================================  =========================================
 
 The block's own clock report (``make final``) measures insertion with the
 constraints' ``BUFx2_ASAP7_75t_L`` driving ``core_clk``. That driver's delay
-lands on the first wire inside the pin, so its figures are 33 to 49 ps larger
-at SS. On the same extraction as the views (run ``clock-rcx``) it gives
-277.3 to 321.4 ps with 44.1 ps of skew at SS, and 179.9 to 216.4 ps with
-36.4 ps of skew at FF, on the frozen block, and 287.6 to 333.3 ps (skew
-45.7 ps) at SS and 185.7 to 223.5 ps (skew 37.7 ps) at FF on the ECO'd and
-the bypass block. The limit of 380 ps from the pin is judged on those larger
+lands on the first wire inside the pin, so its figures are 33 to 51 ps larger
+at SS. On the same extraction as the views it gives 284.3 to 328.1 ps with
+43.9 ps of skew at SS, and 177.3 to 222.0 ps with 44.7 ps of skew at FF, on
+the frozen block (run ``layout-status-credits-b``), 300.3 to 342.8 ps (skew
+42.5 ps) at SS and 185.7 to 234.0 ps (skew 48.3 ps) at FF on the ECO'd block,
+and 300.4 to 342.9 ps (skew 42.4 ps) and 185.8 to 234.1 ps (skew 48.3 ps) on
+the bypass block (run ``own-checks-status-c``). The limit of 380 ps from the pin is judged on those larger
 figures. The clock report covers SS and FF only, so the TT row comes from the
 model alone. The parent's timer adds its real driver's delay to the models'
 figures.
@@ -207,7 +211,7 @@ Reset) gives the full behaviour.
 Scan
 ----
 
-Every flop is scanned, in 16 chains of 1,416 or 1,417 flops (22,666 in all),
+Every flop is scanned, in 16 chains of 1,416 or 1,417 flops (22,667 in all),
 stitched by location. One ``scan_clk`` pulse shifts every chain by one place,
 and a chain returns at ``scan_out`` after N pulses what went into ``scan_in``,
 uninverted.
@@ -243,8 +247,8 @@ half a pitch in both directions. A bump feeds the straps of its net under its
 pad, at the pad's centre line and at both edges, which gives 189 ``VDD`` and
 162 ``VSS`` points. On these points the frozen block drops 1.07% (6.7 mV) on
 ``VDD`` and 1.42% (8.9 mV) on ``VSS`` at SS, at the power given below (run
-``record-1.0.1``). The ECO'd block drops 1.07% (6.8 mV) and 1.42% (9.0 mV) (run
-``record-eco-1.0.1``). The limit is 3% per rail. The levels' drops add, so the
+``signoff-frozen-status-c``). The ECO'd block drops 1.07% (6.7 mV) and 1.42% (9.0 mV) (run
+``signoff-eco-status-c``). The limit is 3% per rail. The levels' drops add, so the
 parent's path from its bumps to the block's straps may drop at most 1.93%
 (12.1 mV) on ``VDD`` and 1.58% (9.9 mV) on ``VSS``, for either block. A
 different bump grid needs a new drop run of the block.
@@ -265,19 +269,19 @@ for the 24 and 18 of them. The kit's SRAM views carry placeholder internal
 power and leakage of their own. Sign-off therefore reads a copy without them
 (``scripts/macro_models.py``), which keeps their timing and pins. The
 switching of the wires that the macros drive is charged to the macros. The
-figures come from runs ``record-1.0.1`` and ``record-eco-1.0.1``.
+figures come from runs ``signoff-frozen-status-c`` and ``signoff-eco-status-c``.
 
 ====================================  =============  =============
 Power at SS, workload                 Frozen         ECO'd
 ====================================  =============  =============
 SRAM macros (specified)               104.4 mW       104.4 mW
 SRAM macros' output wires             1.1 mW         1.2 mW
-Sequential cells                      19.4 mW        19.6 mW
-Clock network (buffers and gates)     7.3 mW         7.5 mW
-Combinational cells                   10.0 mW        11.0 mW
-Total                                 142.2 mW       143.8 mW
-of which standard-cell leakage        1.8 mW         2.0 mW
-Average current, ``VDD`` and ``VSS``  225.7 mA       228.2 mA
+Sequential cells                      19.2 mW        19.5 mW
+Clock network (buffers and gates)     7.8 mW         8.0 mW
+Combinational cells                   9.8 mW         10.8 mW
+Total                                 142.3 mW       143.9 mW
+of which standard-cell leakage        1.8 mW         1.9 mW
+Average current, ``VDD`` and ``VSS``  225.9 mA       228.3 mA
 Static drop, ``VDD`` / ``VSS``        1.07% / 1.42%  1.07% / 1.42%
 ====================================  =============  =============
 
@@ -300,36 +304,38 @@ Frozen and ECO'd block
 ----------------------
 
 The ECO'd block takes the late kit update on the frozen routed database. It
-keeps the outline, the macro placement, the clock tree and every pin, so the
+keeps the outline, the macro placement, the clock tree's cells and
+connections and every pin, so the
 abstract and the pin order are the same files. Its cells and timing are not.
-The frozen column comes from runs ``final-k8-6`` and ``signoff-k8-6``, the
-ECO'd one from runs ``kit-eco-k8-6`` and ``signoff-eco-k8-6`` on the updated wires.
+The frozen column comes from runs ``layout-status-credits-b`` and
+``signoff-frozen-status-c``, the ECO'd one from runs ``layout-status-credits-c``
+and ``signoff-eco-status-c`` on the updated wires.
 
 ====================================  ====================  =========================================
 Item                                  Frozen block          ECO'd block
 ====================================  ====================  =========================================
 Outline, pins, macro placement        as above              the same (sign-off's frozen check)
-xp33 cells                            29,673                0
+xp33 cells                            30,485                0
 SLVT flops                            0                     0
 M1 to M7 wire capacitance             450.9 pF              505.1 pF (12% more coupling and fringe)
-Changed instances                                           32,321 (27,662 swapped, 2,011 remapped)
-Setup slack at SS                     +43.8 ps (sign-off)   +12.4 ps (sign-off)
-Hold slack at FF                      +3.5 ps (sign-off)    +12.5 ps (sign-off)
-Clock insertion at SS, ``clock-rcx``  321.4 ps              333.3 ps
+Changed instances                                           33,434 (28,313 swapped, 2,172 remapped)
+Setup slack at SS                     +11.8 ps (sign-off)   +17.4 ps (sign-off)
+Hold slack at FF                      +12.1 ps (sign-off)   +12.2 ps (sign-off)
+Clock insertion at SS, clock report   328.1 ps              342.8 ps
 Models, SPEF and insertion table      build/views           build/views_eco
 ====================================  ====================  =========================================
 
 The parent should balance its tree to the ECO'd block's table when it takes
-that block, since its clock arrives some 8 ps later at SS.
+that block, since its mean clock arrival is 11.2 ps later at SS.
 
-Bypass block (release 1.1)
---------------------------
+Bypass block
+------------
 
-Release 1.1 hands over a third block, the ECO'd block with bypass mode added
-by a functional ECO on its final database (the plan's "Bypass ECO" section,
-runs/bypass_eco.rst). It is signed off by ``signoff/remosaic_bypass.toml``,
-and ``make views-bypass`` builds its views into build/views_bypass, read back
-like the others. What differs from the ECO'd block of release 1.0:
+A third block is the ECO'd block with bypass mode added by a functional ECO
+on its final database (the plan's "Bypass ECO" section, runs/bypass_eco.rst).
+It is signed off by ``signoff/remosaic_bypass.toml``, and
+``make views-bypass`` builds its views into build/views_bypass, read back
+like the others. What differs from the ECO'd block:
 
 - Function: the configuration register ``MODE`` at 0x004, bit 0 ``BYPASS``,
   reset 0, passes the input mosaic to the output unchanged with the normal
@@ -339,52 +345,28 @@ like the others. What differs from the ECO'd block of release 1.0:
   written as 0, so a stream for release 1.0 that wrote an odd value to 0x004
   would select bypass mode here.
 - Cells: 21 added (two scan flops, 17 gates and two scan-link inverters), in
-  free sites, with no cell moved, removed or resized and 31 nets routed
-  again. Outline, pins, pin order, ports, macro placement and the clock tree's
+  free sites, with no cell moved, removed or resized and 31 nets rewired.
+  Outline, pins, pin order, ports, macro placement and the clock tree's
   cells are those of the ECO'd block, so the abstract and the pin order are
   the same files.
-- Scan: chains 11 and 13 each gain one flop and now hold 1,417, so the chains
-  hold 1,416 or 1,417 flops (22,668 in all).
-- Timing, clock insertion and skew: unchanged from the ECO'd block to
-  0.1 ps in the ECO's own reports (run ``bypass-eco-1``); the figures that
-  the parent uses are those of the views in build/views_bypass.
+- Scan: chains 9 and 13 each gain one flop and now hold 1,417, so the chains
+  hold 1,416 or 1,417 flops (22,669 in all).
+- Timing in the ECO's own reports (run ``layout-status-credits-c``): setup
+  +11.2 ps at SS as in the ECO'd block, and hold +11.9 ps at FF against the
+  ECO'd block's +12.8 ps. The clock report gives 300.4 to 342.9 ps (skew
+  42.4 ps) at SS, 0.1 ps from the ECO'd block's.
 
-``make views-bypass`` (run ``bypass-eco-1``'s layout) built the views and
-read them back in 13 checks, and ``make views-bypass-selftest`` passed. The
-figures here are those of run ``views-parasitics``. The clock insertion
-table (``remosaic_clock.csv``) is the ECO'd block's to the last digit at
-every mode and corner. The two new flops move the mean rising-edge arrival
-in mode ``func`` at SS by 0.004 ps (307.267 for 307.271 ps), and the hand-off
-SDC then names another reference register, the nearest to that mean
-(``u_feat_slot_5.active_word[201]`` for ``u_softmax.carry[1].sample[52]``),
-the same one that sign-off picks. The worst port slacks on the views move by
-up to 1.7 ps against the ECO'd block's (input setup in mode ``func`` at SS:
-+14.1 ps for +12.4 ps), as in sign-off. The two registers lie equally close
-to the mean, but the timer's late arrival at their clock pins differs by
-1.7 ps, and the budgets count from that. The hand-off SDC gives the block's
-own constraints' figures to 0.000 ps, as in the other blocks.
+``make views-bypass`` built the views in run ``own-checks-status-c`` and read
+them back in 13 checks, and ``make views-bypass-selftest`` passed. The clock
+insertion table (``remosaic_clock.csv``) is the ECO'd block's at every mode
+and corner but one: the mean rising-edge arrival in mode ``func`` at SS is
+273.0 ps against 272.9 ps. The hand-off SDC names another reference
+register than the ECO'd block's, the nearest to the mean arrival at SS
+(``u_softmax.entry_carry[7].entry_q[32]``, 315.597 ps, for
+``u_feat_slot_2.active_word[125]``, 315.552 ps), and it gives the block's own
+constraints' port slacks to 0.000 ps, as in the other blocks.
 
-The bypass block's whole sign-off run, ``signoff-bypass-1``, passed (29
-checks), with the update's extraction rules at every corner and the ECO'd
-block's outline, pins, pin order, ports, placement and clock tree held:
-
-====================================  ==========================================
-Item                                  Bypass block (``signoff-bypass-1``)
-====================================  ==========================================
-Setup slack at SS                     +14.1 ps (ECO'd block +12.4 ps)
-Hold slack at FF                      +12.5 ps in both modes
-Mean clock arrival, skew at SS        307.3 ps, 38.2 ps
-Power at SS, workload                 143.8 mW: SRAM macros 105.6 mW, sequential
-                                      19.6 mW, clock network 7.5 mW,
-                                      combinational 11.0 mW; leakage 2.0 mW
-Average current, VDD and VSS          228.2 mA
-Static drop, VDD / VSS                1.07% / 1.42% (8.97 mV)
-Models, SPEF and insertion table      build/views_bypass
-====================================  ==========================================
-
-Power, current and drop are the ECO'd block's to 0.1 mW and 0.01%, so the
-parent's drop allowance above holds for this block too. Setup at SS differs
-because the input ports' budgets count from another reference register.
+The bypass block has no whole sign-off run on this layout yet.
 
 Typical-only SRAM models
 ------------------------

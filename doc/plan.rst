@@ -704,7 +704,14 @@ keeps the pin shapes, such as INVxp67 for INVxp33, the wires stay. The flow's
 constraints leave ``scan_in`` false, so the hold of the scan inputs into their
 first flops is repaired in the last stage on the shift mode's own constraints.
 
-A routing call that leaves markers is followed by one more. Before it, every
+Before the first repair round, every macro input with less than 20 ps of setup
+slack whose wire runs over 1.4 times the span of its net is wired anew, bound
+to M6 and M7 within 1.2 times that span. The write data of slot 0's outer
+feature macros crosses a raw column from the band, and a detour there puts
+most of such a path into one wire once the update's capacitance is on it.
+
+A routing call that leaves markers is followed by one more, up to six calls.
+Clock nets keep their wires in these calls. Before each, every
 cell that stands against an instance named by a marker is moved one site off
 it, and the nets that the markers name lose their wires. A swap to a wider
 drive can put a cell against a flop whose pin access then breaks an
@@ -805,6 +812,17 @@ layout goes from 450.9 pF to 505.1 pF under the updated rules.
 On ``final-k8-6`` the update alone costs 25.9 ps of setup and the remaps 16.1 ps
 more before repair. The ECO ends with 10.1 ps, inside the 35 ps that the frozen
 design keeps. Sign-off of the ECO'd and bypass layouts is in the record "Release 1.1".
+
+On the frozen layout of the RTL in which status beats take credits (run
+``layout-status-credits-b``, outline fixed at the frozen 8704 sites by 1301
+rows), the same stages (run ``layout-status-credits-c``) changed 33,434
+instances: 28,313 swapped, 2,172 remapped with as many inner cells, none
+resized, 777 hold buffers added and 3,833 moved. The route after the swaps
+took four calls. Seven macro inputs were wired anew before repair, among them
+``wd_in[16]`` of slot 0's first feature macro, whose wire went from 251.7 um
+to 113 um for a span of 111.5 um. The ECO ends with +11.2 ps of setup and
++12.8 ps of hold in its own reports, and the record "Status beats take
+credits" gives its sign-off.
 
 Bypass ECO (release 1.1)
 ------------------------

@@ -120,11 +120,15 @@ bench-status-unrepaired,2026-12-26,155e64c,bench,,,,,,,,"rmx_frame_ctrl.v, rmx_a
 bench-status-charge-8,2026-12-26,155e64c,bench,,,,,,,,"hand-made defect, STATUS_BEATS 8 and no credit returned for a status packet's last beat: bench of f07eb6c 11 of 12 (status_wait, s_axis_tready low with 20 samples in flight); new bench 11 of 12 (status_wait, s_axis_tready high with 28 in flight (19 samples, 9 status beats) at both stalls) (tb/README.rst)"
 bench-status-charge-8-return-9,2026-12-26,155e64c,bench,,,,,,,,"hand-made defect, STATUS_BEATS 8 with a credit returned for each of the 9 beats: the 5-bit count wraps after the first status packet and no frame is taken; both benches 0 of 12, eleven on the watchdog and config on the scan clock run's port check, and the credit check judges no beat (tb/README.rst)"
 bench-status-charge-10,2026-12-26,155e64c,bench,,,,,,,,"hand-made defect, STATUS_BEATS 10, one credit lost per status packet: both benches 1 of 12 (workload passes), first errors s_axis_tready low with 15 to 27 samples and no status beat in flight, in malformed_lines latency 29 with the link ready"
-layout-status-credits-a1,2026-12-26,71cfd8c,flow,38.1,0,12.7,,0,105761,107654,"make final gds kit-update kit-eco bypass-eco on the RTL of acdf81d with an empty build folder: synthesis 87358 cells, 102609.8 um2 (45 um2 over the old RTL's), which widened the core sized from it by two sites to a die of 474.44 x 355.59 um; frozen setup +38.1 hold +12.7 ps in the flow, insertion 327.5 ps skew 49.6 ps at SS; kit ECO setup +13.0 ps; the bypass ECO stopped on the driver names of the old netlist, and after the names were found by function (9e5114f) missed setup by 52 ps on the new NAND2xp5, closed with a NAND2x1p5 (71cfd8c); the layout that this tree builds (d56713a)"
+layout-status-credits-a1,2026-12-26,71cfd8c,flow,38.1,0,12.7,,0,105761,107654,"make final gds kit-update kit-eco bypass-eco on the RTL of acdf81d with an empty build folder: synthesis 87358 cells, 102609.8 um2 (45 um2 over the old RTL's), which widened the core sized from it by two sites to a die of 474.44 x 355.59 um; frozen setup +38.1 hold +12.7 ps in the flow, insertion 327.5 ps skew 49.6 ps at SS; kit ECO setup +13.0 ps; the bypass ECO stopped on the driver names of the old netlist, and after the names were found by function (9e5114f) missed setup by 52 ps on the new NAND2xp5, closed with a NAND2x1p5 (71cfd8c); the layout of d56713a, which the fixed outline of d5d196f replaced"
 signoff-frozen-status-a1,2026-12-26,71cfd8c,signoff,43.4,0,12.3,,0,105761,,"signoff run signoff/remosaic.toml --record on layout-status-credits-a1 (21:22 to 22:59, beside the own checks and a CI trial): SIGNOFF FAIL, 27 checks pass, goals fails on die_area_um2 168,707.5 um2 (at most 168,700); mutants 90/95% with survivors 15 22 29 95; coverage 99.62/99.12%; gatesim 24 of 24; hold +12.3 ps at FF in both modes; IR 1.42%; power 142.0 mW; the record it wrote was not kept; led to the fixed outline of 8caf9ab"
-own-checks-status-a1,2026-12-26,71cfd8c,signoff,,,,,,,,the own-check steps of scripts/full_signoff.sh on layout-status-credits-a1: 30 of 30 passed in 48.6 min (views 654/585/406 s); the layouts that this tree builds (d56713a)
+own-checks-status-a1,2026-12-26,71cfd8c,signoff,,,,,,,,the own-check steps of scripts/full_signoff.sh on layout-status-credits-a1: 30 of 30 passed in 48.6 min (views 654/585/406 s); the layouts of d56713a
 ci-2.0,2026-12-26,08fef1b,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone, empty HOME, beside a sign-off run and the own checks: 23 of 23 passed in 28.3 min; the layout is that of layout-status-credits-a1"
-layout-status-credits-b,2026-12-26,8caf9ab,flow,11.8,0,12.6,,0,107349,107742,"make final gds with the core fixed at the frozen outline (8704 sites by 1301 rows, 63.06% of the changed synthesis): frozen setup +11.8 hold +12.6 ps in the flow, insertion 328.1 ps skew 43.9 ps at SS and 222.0/44.7 ps at FF; SLVT 21.03%; 30485 xp33; own checks of the frozen block and its views pass; not the layout that this tree builds (d56713a)"
+layout-status-credits-b,2026-12-26,8caf9ab,flow,11.8,0,12.6,,0,107349,107742,"make final gds with the core fixed at the frozen outline (8704 sites by 1301 rows, 63.06% of the changed synthesis): frozen setup +11.8 hold +12.6 ps in the flow, insertion 328.1 ps skew 43.9 ps at SS and 222.0/44.7 ps at FF; SLVT 21.03%; 30485 xp33; own checks of the frozen block and its views pass; the frozen layout of this tree again from d5d196f"
 signoff-frozen-status-b,2026-12-27,8caf9ab,signoff,11.8,0,12.1,,0,107349,,"signoff run signoff/remosaic.toml --record on layout-status-credits-b (23:27 to 01:24 UTC, beside the ECO trials): SIGNOFF PASS, 28 checks; die 168669.1 um2; setup +11.8/+50.5/+72.0 ps SS/TT/FF, hold +12.1 ps FF both modes; mutants 90/95% (survivors 15 22 29 95); coverage 99.62/99.12%; IR 1.42% (8.93 mV); power 142.3 mW; clock arrival 301.1 ps, skew 49.8 ps; record not kept"
 kit-eco-status-b,2026-12-27,56895fd,kit-eco,-5.0,-5.2,12.8,,0,,,"kit-update ECO on layout-status-credits-b: banned route 37/33/26 markers in three calls, closed in six (562215b) but one call rerouted the clock net of feat_slot_0.u_sram_0 (11.5 to 19.8 fF, skew 63.4 ps at FF over the limit); with clock nets keeping their wires (56895fd) closed in four calls; setup -5.0 ps (TNS -5.2) at SS after three repair rounds, from the launch registers of feat_slot_0.u_sram_0 wd_in[16] and u_sram_1 wd_in[96] about 90 um from their pins; timing check FAIL"
 ci-2.1,2026-12-27,8c69da1,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone of 8c69da1 (the tree of d56713a), empty HOME, with nothing else heavy on the machine: 23 of 23 passed in 37.8 min; flow 577 s with frozen setup +38.1 hold +12.7 ps (the layout of layout-status-credits-a1); kit ECO banned route closed in two calls, setup -0.9 ps after the swaps and +13.0 ps after one repair round; the ECO change script counts 67 of 1140 clock nets with other wires (a stricter check tried on these DEFs, not committed)"
+layout-status-credits-c,2026-12-27,9454cba,kit-eco,11.2,0,12.8,,0,110298,,"make kit-eco on the frozen layout of layout-status-credits-b with the detoured macro inputs wired anew (9454cba): 7 nets below 20 ps of setup slack with wires over 1.4 times their span, wd_in[16] of feat_slot_0.u_sram_0 from 251.7 to 113 um of wire and wd_in[96] of u_sram_1 from 241.2 to 88 um; banned route 37/33/26/0 markers in four calls; setup +11.2 ps hold +12.8 ps after one repair round; 33434 instances changed (28313 swapped, 2172 remapped, 777 hold buffers, 3833 moved); insertion/skew 342.8/42.5 ps SS, 234.0/48.3 ps FF; bypass ECO on it (in own-checks-status-c) 21 cells added, setup +11.2 hold +11.9 ps, 110319 cells"
+own-checks-status-c,2026-12-27,9454cba,signoff,,,,,,,,"the own-check steps of scripts/full_signoff.sh on layout-status-credits-b and -c: 30 of 30 passed in 53.3 min (views-eco 562 s, views-bypass 516 s; frozen views current from the b layout), beside signoff-frozen-status-c; a stricter ECO change script (clock wires compared, not committed) counts 14 of 1247 clock nets with other wires after the kit ECO"
+signoff-frozen-status-c,2026-12-27,9454cba,signoff,11.8,0,12.1,,0,107349,,"signoff run signoff/remosaic.toml --record -j 8 on layout-status-credits-b (02:51 to 04:52 UTC, beside the own checks and a CI trial): SIGNOFF PASS, 28 checks; die 168669.1 um2; setup +11.8/+50.5/+72.0 ps SS/TT/FF, hold +12.1 ps FF both modes; mutants 90/95% (survivors 15 22 29 95); coverage 99.62/99.12%; gatesim 24 of 24; IR 1.07% (6.71 mV) VDD, 1.42% (8.93 mV) VSS; power 142.3 mW; clock arrival 301.1 ps, slew 48.7 ps; its figures are the frozen rows of runs/signoff.csv"
+ci-2.2,2026-12-27,9454cba,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone of 9454cba (the fixed outline), empty HOME, beside signoff-frozen-status-c: 23 of 23 passed in 51.6 min; flow 642 s; kit ECO 1301 s, its banned route four calls of 185 to 360 s (37/33/26/0 markers), one repair round"

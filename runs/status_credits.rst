@@ -1,5 +1,5 @@
 Status beats take credits: the RTL change and the three blocks rebuilt
-=====================================================================
+======================================================================
 
 A status packet that waited at ``m_axis`` held back samples that the credits
 had already let in. Frame control counted samples only, and the output stage
@@ -142,24 +142,87 @@ The kit-update ECO did not close on it:
   pin channel was legalised up to 66 um away and was not taken further.
 
 The floorplan went back to the outline sized from synthesis (commit d56713a)
-so that CI stays green, and the fixed outline waits for a placement that keeps
-those launch registers at their macros' pin channels.
+so that CI stays green, until the fixed outline's ECO closed.
+
+The fixed outline, closed
+-------------------------
+
+The two failing nets were read on the ECO's repaired database. Their launch
+registers' drivers reach the macro pins over wires of 251.7 um for a span of
+111.5 um (``wd_in[16]`` of ``u_feat_slot_0.u_sram_0``) and 241.2 um for
+86.3 um (``wd_in[96]`` of ``u_sram_1``), nearly all on M6 and M7: the router
+had taken them round the crowded corner of the raw group, and the last wire
+alone took 100 ps. A placement change was not needed. Before its first repair
+round the ECO now takes every macro input with less than 20 ps of setup slack
+whose wire is over 1.4 times its span, bounds its route to M6 and M7 within
+1.2 times the span (the layout options' ``route_short``, as the clock tree
+does for the macro clock wires) and has it wired anew (commit 9454cba). The
+outline went back to 8704 sites by 1301 rows (commit d5d196f), so the frozen
+block is that of ``layout-status-credits-b``.
+
+Run ``layout-status-credits-c`` (the ECO's stages from the banned-cell swaps
+on, at 9454cba): seven nets qualified, ``wd_in[16]`` came out with 113 um of
+wire and ``wd_in[96]`` with 88 um, and the first repair round ended at
++11.2 ps of setup and +12.8 ps of hold; the banned-cell route took four calls
+(37, 33, 26 and 0 markers). Run ``own-checks-status-c`` made the bypass ECO on
+it and the 30 own checks on all three blocks, all passing in 53.3 minutes
+(views of the ECO'd and bypass blocks 562 and 516 s; the frozen views of
+``layout-status-credits-b`` were current).
+
+==================================  =====================  =====================  =====================
+Figure (flow and own checks)        Frozen block (b)       ECO'd block (c)        Bypass block (c)
+==================================  =====================  =====================  =====================
+Setup at SS (flow's extraction)     +11.8 ps               +11.2 ps               +11.2 ps
+Hold at FF                          +12.6 ps               +12.8 ps               +11.9 ps
+Insertion / skew at SS              328.1 / 43.9 ps        342.8 / 42.5 ps        342.9 / 42.4 ps
+Insertion / skew at FF              222.0 / 44.7 ps        234.0 / 48.3 ps        234.1 / 48.3 ps
+Placed cells                        107,349                110,298                110,319
+SLVT share                          21.03%                 21.35%                 21.35%
+Instances changed by the ECO                               33,434                 21 added
+Router markers                      0                      0                      0
+==================================  =====================  =====================  =====================
+
+The kit-update ECO swapped 28,313 instances, remapped 2,172, resized none,
+added 777 hold buffers and moved 3,833; the bypass ECO added 21 cells and
+moved, removed and resized none, and scan chains 9 and 13 each gained a flop.
+
+``signoff run signoff/remosaic.toml --record -j 8`` on the frozen block (run
+``signoff-frozen-status-c``, 02:51 to 04:52 UTC, beside the own checks and a
+CI trial) ended in ``SIGNOFF PASS remosaic: 28 passed``: setup +11.8 ps at SS
+(+50.5 TT, +72.0 FF), hold +12.1 ps at FF in both modes, die 168,669.1 um2,
+mutants 90% and 95% with the same four survivors, coverage 99.62% and 99.12%,
+gatesim 24 of 24, static drop 1.07% (6.71 mV) on VDD and 1.42% (8.93 mV) on
+VSS, power 142.3 mW, mean clock arrival 301.1 ps and clock slew 48.7 ps. Its
+figures are the frozen rows of runs/signoff.csv.
+
+``signoff run signoff/remosaic_eco.toml --record -j 14`` on the ECO'd block
+(run ``signoff-eco-status-c``, 04:52 to 06:46 UTC) ended in ``SIGNOFF PASS
+remosaic-eco: 29 passed``: setup +17.4 ps at SS (+82.7 TT, +102.3 FF), its
+worst path from ``u_softmax.weight_sample[72]`` to
+``u_aggregate.product_q[175]`` and no longer a macro's write data; hold
++12.2 ps at FF in both modes; outline, pins, pin order, ports and clock tree
+unchanged by the frozen check, with 2,949 cells added, 30,485 resized (the
+swaps and remaps), 3,833 moved, none removed and 49,208 nets rerouted, as
+``make kit-eco-figures`` counts them; static drop 1.07% (6.72 mV) on VDD and
+1.42% (8.96 mV) on VSS; power 143.9 mW; mean clock arrival 315.6 ps and clock
+slew 50.9 ps. Its figures are the ECO'd rows of runs/signoff.csv.
 
 Still open
 ----------
 
-* The frozen block misses the die-area goal by 7.5 um2 in this tree; with the
-  fixed outline the kit-update ECO misses setup by 5 ps (above).
-* The ECO'd and bypass blocks have no whole sign-off run on the new layouts,
-  and the integration notes still give release 1.1's figures.
-* ``make kit-eco-figures`` compares the clock nets' pins but not their wires,
-  so it did not see the rerouted clock net; only the clock report's skew did.
+* The bypass block has no whole sign-off run on the new layout yet.
+* ``make kit-eco-figures`` compares the clock nets' pins but not their wires.
   A form of the script that also compares the clock nets' wires was tried on
-  the DEFs of run ``ci-2.1``, the layout of this tree. It counts 67 of 1,140
-  clock nets with other wires after the kit-update ECO. It is not committed,
-  because it would fail this layout, and neither the cause of those 67 nor
-  their effect on insertion was looked into.
-* CI takes 37.8 minutes (run ``ci-2.1``), over the half hour that it should
-  keep to, because the kit-update ECO takes a second route call and a repair
-  round on this layout.
-
+  the DEFs of run ``ci-2.1`` (the outline sized from synthesis), where it
+  counted 67 of 1,140 clock nets with other wires after the kit-update ECO,
+  and on those of ``layout-status-credits-c``, where it counts 14 of 1,247:
+  seven ``clknet_0_clock_macro*`` nets, two ``clock_macro*`` nets, three
+  ``clock_macro_delay*`` nets and two nets of the register tree. Which step
+  of the ECO changes them was not traced. The stricter script is not
+  committed, because it would fail this layout. The clock report's skew on
+  the ECO'd block is 42.5 ps at SS and 48.3 ps at FF, against 43.9 and
+  44.7 ps on the frozen one.
+* CI took 51.6 minutes on 9454cba beside a whole sign-off run (run
+  ``ci-2.2``), over the half hour that it should keep to. The kit-update
+  ECO's route after the banned-cell swaps took four calls of 3 to 6 minutes
+  each (21.7 minutes for the ECO). It has not been timed alone on this tree.

@@ -18,14 +18,11 @@ runs/status_credits.rst). From the committed sources, with an empty build
 folder, the flow rebuilds the frozen block from synthesis to GDS, applies the
 late kit update to it by ECO and adds bypass mode to the ECO'd block by a
 functional ECO. On those layouts the project's 30 own checks pass (run
-`own-checks-status-a1`), but the blocks are **not signed off** yet. The
-frozen block's whole sign-off run passes every check but one goal: its die
-is 7.5 um2 over the locked area, because the floorplan still sizes the core
-from each synthesis (run `signoff-frozen-status-a1`). With the core fixed at
-the frozen outline, the frozen block passes (run `signoff-frozen-status-b`),
-but the kit-update ECO on it misses setup at SS by 5 ps, so that outline
-waits for a placement fix. The ECO'd and bypass blocks have no whole sign-off
-run on the new layouts.
+`own-checks-status-c`). The frozen and ECO'd blocks pass their whole
+sign-off runs on the layouts of commit 9454cba (`SIGNOFF PASS`, runs
+`signoff-frozen-status-c` and `signoff-eco-status-c`). The bypass block has
+no whole sign-off run on its new layout yet, so it is **not signed off** in
+this tree.
 
 Bypass mode passes the input mosaic to the output unchanged (`MODE` at
 0x004, [doc/interface.rst](doc/interface.rst)), so that the sensor can be
@@ -47,44 +44,48 @@ entry). It changed once since, at commit acdf81d, where status beats take
 credits, for the failing run `test=status_wait` (record "Status beats take
 credits"), and all three blocks were laid out again from it. A later RTL
 change needs a reason from a report, a review or a failing test. The outline
-is fixed with it and is a locked goal, which the floorplan of this tree misses
-by 7.5 um2 (Targets and results):
+is fixed with it, at 8704 sites by 1301 rows (flow/settings.tcl), and its area
+is a locked goal:
 
 | Outline | Width | Height | Area |
 |---|---|---|---|
 | Die | 474.34 um | 355.59 um | 168,669.1 um2 |
 | Core | 470.02 um | 351.27 um | 165,102.5 um2 |
 
-The core is a 4:3 rectangle sized for 63% utilization of the synthesized cells
-and the macros. It holds 65.3% in the frozen layout and 65.5% after the ECO.
+The core is the 4:3 rectangle that 63% utilization of the frozen RTL's
+synthesized cells and macros gave. The synthesis of this tree fills 63.06% of
+it, the frozen layout 65.26% and the ECO'd one 65.46% (runs
+`layout-status-credits-b` and `layout-status-credits-c`).
 
 ## Targets and results
 
 The blocks that this tree builds, from the RTL in which status beats take
-credits. Sign-off figures of the frozen block come from its whole run
-`signoff-frozen-status-a1`, which fails only the die-area goal. The ECO'd and
-bypass blocks have no whole sign-off run on these layouts yet, so their
-timing comes from the ECOs' own reports on the update's extracted wires
-(runs `layout-status-credits-a1` and `own-checks-status-a1`, record "Status
-beats take credits").
+credits. Sign-off figures come from the blocks' whole runs
+`signoff-frozen-status-c` and `signoff-eco-status-c`, clock insertion and skew from the project's clock
+script on sign-off's extraction, and the other figures from the layout runs
+`layout-status-credits-b` (frozen) and `layout-status-credits-c` (ECO'd and
+bypass) and their own checks (`own-checks-status-c`), record "Status beats
+take credits".
 
 | Target | Limit | Frozen block | ECO'd block | Bypass block |
 |---|---|---|---|---|
-| Core clock, setup at SS | 714 ps | +43.4 ps (+96.3 TT, +116.7 FF), sign-off | +13.0 ps, the ECO's report | +13.0 ps, the ECO's report |
-| Hold at FF | 0 ps | +12.3 ps in both modes, sign-off | +10.5 ps (shift), +10.7 ps (func), the ECO's report | the same as the ECO'd block |
+| Core clock, setup at SS | 714 ps | +11.8 ps (+50.5 TT, +72.0 FF) | +17.4 ps (+82.7 TT, +102.3 FF) | +11.2 ps, the ECO's report |
+| Hold at FF | 0 ps | +12.1 ps in both modes | +12.2 ps in both modes | +11.9 ps, the ECO's report |
+| Throughput | 1000 samples per kcycle | 1000, bench `test=workload` | 1000, the same bench (netlist proved equal) | not run (`make bypass-bench` passes 27 of 27) |
 | Latency | at most 32 cycles | 28 in the workload, 29 behind a waiting status packet (`test=status_wait`) | the same RTL | 29 in both modes in `status_wait` and `bypass_status_wait` |
-| Clock insertion (clock script) | at most 380 ps | 327.5 ps at SS, 221.1 ps at FF | 342.2 ps at SS, 230.5 ps at FF | 342.2 ps at SS, 230.5 ps at FF |
-| Clock skew (clock script) | at most 60 ps | 49.6 ps at SS, 45.0 ps at FF | 50.1 ps at SS, 45.8 ps at FF | 50.1 ps at SS, 45.8 ps at FF |
-| Static IR drop | at most 3% per rail | 1.42% (8.92 mV), worst rail, sign-off | not run | not run |
-| Power at SS, workload | no limit | 142.0 mW (SRAM macros 105.5 mW), sign-off | not run | not run |
-| SLVT share | at most 35% | 22.34% | 22.61% | 22.61% |
-| Banned cells (xp33, SLVT sequential) | 0 after the update | 30,106 xp33, 0 SLVT flops | 0 | 0 |
+| Clock insertion (clock script) | at most 380 ps | 328.1 ps at SS, 222.0 ps at FF | 342.8 ps at SS, 234.0 ps at FF | 342.9 ps at SS, 234.1 ps at FF |
+| Clock skew (clock script) | at most 60 ps | 43.9 ps at SS, 44.7 ps at FF | 42.5 ps at SS, 48.3 ps at FF | 42.4 ps at SS, 48.3 ps at FF |
+| Static IR drop | at most 3% per rail | 1.42% (8.93 mV) on VSS, 1.07% on VDD | 1.42% (8.96 mV) on VSS, 1.07% on VDD | not run |
+| Power at SS, workload | no limit | 142.3 mW (SRAM macros 105.5 mW) | 143.9 mW (SRAM macros 105.6 mW) | not run |
+| SLVT share | at most 35% | 21.03% | 21.35% | 21.35% |
+| Banned cells (xp33, SLVT sequential) | 0 after the update | 30,485 xp33, 0 SLVT flops | 0 | 0 |
+| Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 | the same, router markers 0 |
 | Scan chains | 16, every flop | 16 of 16 flush | 16 of 16 flush | 16 of 16 flush |
 | Equivalence with the RTL | proved | final netlist, exit 0 | final netlist, exit 0 | three proofs through the patched RTL's synthesis, exit 0 |
-| Cells | about 84,000 | 87,316 synthesized, 105,761 placed | 108,486 placed | 108,507 placed (21 added) |
-| Die area | 168,600 to 168,700 um2 | 168,707.5 um2 (474.44 x 355.59 um), missed | the same outline | the same outline |
-| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors, sign-off | the same bench | not run |
-| Coverage | 90% lines and branches | 99.62% and 99.12%, sign-off | the same bench | not run |
+| Cells | about 84,000 | 87,316 synthesized, 107,349 placed | 110,298 placed | 110,319 placed (21 added) |
+| Die area | 168,600 to 168,700 um2 | 168,669.1 um2 (474.34 x 355.59 um) | the same outline | the same outline |
+| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors | the same bench | not run |
+| Coverage | 90% lines and branches | 99.62% and 99.12% | the same bench | not run |
 
 Release 1.1, signed off on the RTL before status beats took credits:
 
@@ -117,21 +118,17 @@ and figures) and `bypass-eco-1` (the same final DEF). Runs are listed in [runs/r
 each in runs/. The closure of the frozen block (setup margin and insertion) is
 in runs/frozen_closure.rst, the ECO in runs/kit_eco.rst.
 
-The bypass ECO added 21 cells to the ECO'd layout (two scan flops, 17
-gates and two scan-link inverters) and removed, resized and moved none, by
-the project's `make bypass-figures` and by sign-off's frozen figures
-(`cells_added` 21, `cells_removed`, `cells_resized` and `cells_moved` 0).
-The project's script counts 56 nets with other wires (31 rewired, 21 added
-and 4 redrawn by the router with the same pins), as sign-off's
-`nets_rerouted` 56.
-
-The ECO changed 32,321 of 113,531 instances (fillers left out), by
-`make kit-eco-figures`: 27,662 swapped to the next legal drive, 2,011
-remapped to two legal cells each, 46 resized, 589 hold buffers added, none
-removed and 4,253 moved. Pins, macros and the clock tree did not change.
-The same script counts 46,379 nets with other wires (5,484 rewired, 38,295
-redrawn by the router with the same pins and 2,600 added), as sign-off's
-`nets_rerouted` 46,379 in `release-1.1-eco`.
+In this tree the kit-update ECO changed 33,434 of 112,625 instances
+(fillers left out), by `make kit-eco-figures` in run `own-checks-status-c`:
+28,313 swapped to the next legal drive, 2,172 remapped to two legal cells
+each, none resized, 777 hold buffers added, none removed and 3,833 moved.
+Pins, macros and the clock tree's cells did not change. The same script
+counts 49,208 nets with other wires (6,020 rewired, 40,239 redrawn by the
+router with the same pins and 2,949 added), as sign-off's `nets_rerouted` 49,208 in `signoff-eco-status-c`. The bypass ECO then
+added 21 cells to the ECO'd layout (two scan flops, 17 gates and two
+scan-link inverters) and removed, resized and moved none, by
+`make bypass-figures`; the script counts 82 nets with other wires (31
+rewired, 21 added and 30 redrawn by the router with the same pins).
 
 ## Hand-off views
 
@@ -142,16 +139,16 @@ against its DEF (13 checks), and `make views-selftest views-eco-selftest`
 damages one view at a time and passes only when the read-back fails on each
 (`make views-bypass-selftest` likewise).
 They are built, never committed, and build/views/MANIFEST lists them with
-their sizes. The frozen block's, from `own-checks-status-a1`:
+their sizes. The frozen block's, from `own-checks-status-c`:
 
 | View | Files | Size |
 |---|---|---|
-| GDS | remosaic.gds | 309 MB |
+| GDS | remosaic.gds | 310 MB |
 | LEF abstract | remosaic.lef | 15 kB |
-| Liberty, func and shift at SS, TT, FF | remosaic_MODE_CORNER.lib | 127 to 196 kB each |
+| Liberty, func and shift at SS, TT, FF | remosaic_MODE_CORNER.lib | 129 to 200 kB each |
 | Netlist | remosaic.v | 74 MB |
-| SPEF (one set of rules serves every corner) | remosaic_SS/TT/FF.spef | 290 MB |
-| SDC by mode and corner, standing alone | remosaic_MODE_CORNER.sdc | 2.6 to 4.3 kB each |
+| SPEF (one set of rules serves every corner) | remosaic_SS/TT/FF.spef | 291 MB |
+| SDC by mode and corner, standing alone | remosaic_MODE_CORNER.sdc | 2.5 to 4.2 kB each |
 | Pin order | remosaic_pins.csv | 3 kB |
 
 The hand-off SDC of each mode and corner names the register clock pin that
@@ -214,14 +211,21 @@ Closed:
 
 Open:
 
-- The blocks of this tree are not signed off. The frozen block's whole run
-  fails the die-area goal by 7.5 um2, since the floorplan sizes the core from
-  each synthesis (run `signoff-frozen-status-a1`). With the core fixed at the
-  frozen outline the frozen block passes (run `signoff-frozen-status-b`), but
-  the kit-update ECO on it ends at -5.0 ps of setup at SS: two launch
-  registers of feat_slot_0's outer macros sit about 90 um from their macro
-  pins, and the ECO's repair moves no cell. The ECO'd and bypass blocks have
-  no whole run on the new layouts.
+- The bypass block has no whole sign-off run on its new layout yet.
+- The blocks of this tree have not been through one
+  `make signoff SIGNOFF_ARGS=--release` on a clean clone, as the releases
+  were; each whole run was made on its own in the working build folder.
+- The write data of feat_slot_0's two outer macros crosses a raw column from
+  the band, and the frozen layout's worst setup path (+11.8 ps) is one of those
+  wires. The kit-update ECO met setup only after it wired seven of them anew
+  within 1.2 times their span (record "Status beats take credits").
+- The kit-update ECO keeps the clock tree's cells and pins, but 14 of its
+  1,247 clock nets, most of them macro clock nets, come out of the ECO's route
+  with other wires. `make kit-eco-figures` does not compare clock wires; the
+  clock report's skew stays at 42.5 ps at SS and 48.3 ps at FF.
+- CI took 51.6 minutes beside a sign-off run (run `ci-2.2`), over its half
+  hour: the kit-update ECO's route after the banned-cell swaps needs four
+  calls (21.7 minutes). It has not been timed alone on this tree.
 - The bench holds the engine to the gap that a source leaves after a frame
   (3W + 33 after the last sample, 4W + 33 after a padded last line or an
   early end) only in frames during which the link layer stayed ready. The
@@ -249,7 +253,7 @@ Open:
 - Hold in the shift mode at FF was +3.45 ps in release 1.1's frozen block,
   from `scan_in[10]` to the scan input of a register behind a clock gate
   (`u_window.g_column[2].column_entries[212]`). The frozen layout of this
-  tree gives +12.3 ps (run `signoff-frozen-status-a1`).
+  tree gives +12.1 ps (run `signoff-frozen-status-c`).
 - Mode `shift` holds the clock gates' test enable at 1, and the kit's ICG
   model then passes no clock in a plain timer. The views are written and
   read back with a build-time copy of the kit's sequential Liberty without
@@ -297,9 +301,11 @@ of the bypass netlist (run `ci-1.7`). Those two checks now run only in the
 bypass block's whole sign-off run, since the project's proof covers that
 netlist in CI in 2.6 minutes. On 8427847, without them, CI passed 23 of 23
 in 27.6 minutes (run `ci-1.8`), and on 9590bb3 in 28.6 minutes (run
-`ci-1.9`). On 8c69da1, the tree of d56713a with the changed RTL, it passed 23
-of 23 in 37.8 minutes (run `ci-2.1`), the kit-update ECO now taking a second
-route call and a repair round.
+`ci-1.9`). On 8c69da1, with the changed RTL and the outline sized from
+synthesis, it passed 23 of 23 in 37.8 minutes (run `ci-2.1`). On 9454cba,
+with the fixed outline and beside a whole sign-off run, it passed 23 of 23 in
+51.6 minutes, 21.7 of them in the kit-update ECO, whose route after the
+banned-cell swaps took four calls (run `ci-2.2`).
 
 The flow is driven by make, one database and DEF a stage under build/flow/:
 
