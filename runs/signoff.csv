@@ -18,19 +18,19 @@ remosaic,wire_length_um,2.30002e+06
 remosaic-bypass,bench_cycles,91174
 remosaic-bypass,bench_latency_cycles,28
 remosaic-bypass,bench_samples_per_kcycle,1000
-remosaic-bypass,cell_area_um2,15675.7
+remosaic-bypass,cell_area_um2,15611.1
 remosaic-bypass,core_area_um2,85406.6
 remosaic-bypass,die_area_um2,168669
 remosaic-bypass,excepted_endpoints,20
 remosaic-bypass,exceptions,9
-remosaic-bypass,hold_slack_ns,0.012472
+remosaic-bypass,hold_slack_ns,0.011176
 remosaic-bypass,max_delays_ns,0.714
 remosaic-bypass,period_ns,0.714
-remosaic-bypass,power_mw,143.788
-remosaic-bypass,setup_slack_ns,0.014097
-remosaic-bypass,synth_cells,86798
-remosaic-bypass,timed_endpoints,109578
-remosaic-bypass,wire_length_um,2.28307e+06
+remosaic-bypass,power_mw,143.864
+remosaic-bypass,setup_slack_ns,0.017387
+remosaic-bypass,synth_cells,87335
+remosaic-bypass,timed_endpoints,109428
+remosaic-bypass,wire_length_um,2.27566e+06
 remosaic-eco,bench_cycles,91174
 remosaic-eco,bench_latency_cycles,28
 remosaic-eco,bench_samples_per_kcycle,1000
