@@ -11,7 +11,8 @@ status beats take credits (record "Status beats take credits"): the frozen
 block of run ``layout-status-credits-b``, and the ECO'd and bypass blocks of
 run ``layout-status-credits-c``. Views and clock figures come from run
 ``own-checks-status-c``, and sign-off figures from the blocks' whole runs
-``signoff-frozen-status-c`` and ``signoff-eco-status-c``, unless a row names another run. Release 1.1's
+``signoff-frozen-status-c``, ``signoff-eco-status-c`` and
+``signoff-bypass-status-c``, unless a row names another run. Release 1.1's
 blocks and views came before that RTL change.
 
 Views
@@ -366,7 +367,29 @@ register than the ECO'd block's, the nearest to the mean arrival at SS
 ``u_feat_slot_2.active_word[125]``, 315.552 ps), and it gives the block's own
 constraints' port slacks to 0.000 ps, as in the other blocks.
 
-The bypass block has no whole sign-off run on this layout yet.
+The bypass block's whole sign-off run, ``signoff-bypass-status-c``, passed
+(29 checks), with the update's extraction rules at every corner and the ECO'd
+block's outline, pins, pin order, ports, placement and clock tree held (21
+cells added, 82 nets rerouted):
+
+====================================  ==========================================
+Item                                  Bypass block (``signoff-bypass-status-c``)
+====================================  ==========================================
+Setup slack at SS                     +17.4 ps (ECO'd block +17.4 ps)
+Hold slack at FF                      +11.2 ps in both modes (ECO'd +12.2 ps)
+Mean clock arrival at SS              315.6 ps
+Power at SS, workload                 143.9 mW: SRAM macros 105.6 mW, sequential
+                                      19.5 mW, clock network 8.0 mW,
+                                      combinational 10.8 mW; leakage 1.9 mW
+Average current, VDD and VSS          228.3 mA
+Static drop, VDD / VSS                1.07% / 1.42% (8.96 mV)
+Models, SPEF and insertion table      build/views_bypass
+====================================  ==========================================
+
+Power, current and drop are the ECO'd block's to 0.1 mW and 0.01%, so the
+parent's drop allowance above holds for this block too. Its worst hold path
+runs from ``u_frame_ctrl.count_lines[14]`` to the scan input of
+``u_axis_out.snap_long[3]``.
 
 Typical-only SRAM models
 ------------------------

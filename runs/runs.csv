@@ -132,3 +132,5 @@ layout-status-credits-c,2026-12-27,9454cba,kit-eco,11.2,0,12.8,,0,110298,,"make 
 own-checks-status-c,2026-12-27,9454cba,signoff,,,,,,,,"the own-check steps of scripts/full_signoff.sh on layout-status-credits-b and -c: 30 of 30 passed in 53.3 min (views-eco 562 s, views-bypass 516 s; frozen views current from the b layout), beside signoff-frozen-status-c; a stricter ECO change script (clock wires compared, not committed) counts 14 of 1247 clock nets with other wires after the kit ECO"
 signoff-frozen-status-c,2026-12-27,9454cba,signoff,11.8,0,12.1,,0,107349,,"signoff run signoff/remosaic.toml --record -j 8 on layout-status-credits-b (02:51 to 04:52 UTC, beside the own checks and a CI trial): SIGNOFF PASS, 28 checks; die 168669.1 um2; setup +11.8/+50.5/+72.0 ps SS/TT/FF, hold +12.1 ps FF both modes; mutants 90/95% (survivors 15 22 29 95); coverage 99.62/99.12%; gatesim 24 of 24; IR 1.07% (6.71 mV) VDD, 1.42% (8.93 mV) VSS; power 142.3 mW; clock arrival 301.1 ps, slew 48.7 ps; its figures are the frozen rows of runs/signoff.csv"
 ci-2.2,2026-12-27,9454cba,ci,,,,,,,,"scripts/ci.sh through .ci/run on a clean clone of 9454cba (the fixed outline), empty HOME, beside signoff-frozen-status-c: 23 of 23 passed in 51.6 min; flow 642 s; kit ECO 1301 s, its banned route four calls of 185 to 360 s (37/33/26/0 markers), one repair round"
+signoff-eco-status-c,2026-12-27,9454cba,signoff,17.4,0,12.2,,0,110298,,"signoff run signoff/remosaic_eco.toml --record -j 14 on layout-status-credits-c (04:52 to 06:46 UTC, alone): SIGNOFF PASS, 29 checks; setup +17.4/+82.7/+102.3 ps SS/TT/FF (worst u_softmax.weight_sample[72] to u_aggregate.product_q[175]), hold +12.2 ps FF both modes; frozen check: outline, pins, pin order, ports and clock tree unchanged, cells added 2949, resized 30485, moved 3833, removed 0, nets rerouted 49208 (as make kit-eco-figures); IR 1.07% (6.72 mV) VDD, 1.42% (8.96 mV) VSS; power 143.9 mW; clock arrival 315.6 ps, slew 50.9 ps; its figures are the ECO'd rows of runs/signoff.csv"
+signoff-bypass-status-c,2026-12-27,9454cba,signoff,17.4,0,11.2,,0,110319,,"signoff run signoff/remosaic_bypass.toml --record -j 14 on the bypass ECO of layout-status-credits-c (06:46 to 08:40 UTC, alone): SIGNOFF PASS, 29 checks; setup +17.4/+82.7/+102.3 ps SS/TT/FF, hold +11.2 ps FF both modes (u_frame_ctrl.count_lines[14] to u_axis_out.snap_long[3]/SI); frozen check against the ECO'd block: 21 cells added, none removed, resized or moved, 82 nets rerouted (as make bypass-figures); bench 12 runs, 1000 per kcycle, latency 28; mutants 90/95% (survivors 15 22 29 95); coverage 99.62/99.13%; IR 1.07% (6.72 mV) VDD, 1.42% (8.96 mV) VSS; power 143.9 mW; its figures are the bypass rows of runs/signoff.csv"

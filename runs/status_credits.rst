@@ -207,10 +207,26 @@ swaps and remaps), 3,833 moved, none removed and 49,208 nets rerouted, as
 1.42% (8.96 mV) on VSS; power 143.9 mW; mean clock arrival 315.6 ps and clock
 slew 50.9 ps. Its figures are the ECO'd rows of runs/signoff.csv.
 
+``signoff run signoff/remosaic_bypass.toml --record -j 14`` on the bypass
+block (run ``signoff-bypass-status-c``, 06:46 to 08:40 UTC) ended in
+``SIGNOFF PASS remosaic-bypass: 29 passed``: setup +17.4 ps at SS (+82.7 TT,
++102.3 FF) on the ECO'd block's worst path; hold +11.2 ps at FF in both modes,
+from ``u_frame_ctrl.count_lines[14]`` to the scan input of
+``u_axis_out.snap_long[3]``; the frozen check held outline, pins, pin order,
+ports, placement and clock tree against the ECO'd block, with 21 cells added,
+none removed, resized or moved and 82 nets rerouted, as ``make
+bypass-figures`` counts them; bench 12 runs at 1000 samples per kcycle and
+latency 28, mutants 90% and 95% with the same four survivors, coverage 99.62%
+and 99.13% of the patched sources; static drop 1.07% (6.72 mV) and 1.42%
+(8.96 mV); power 143.9 mW. Its figures are the bypass rows of
+runs/signoff.csv.
+
 Still open
 ----------
 
-* The bypass block has no whole sign-off run on the new layout yet.
+* The three blocks have not been through one ``make signoff
+  SIGNOFF_ARGS=--release`` on a clean clone; each whole run was made on its
+  own in the working build folder.
 * ``make kit-eco-figures`` compares the clock nets' pins but not their wires.
   A form of the script that also compares the clock nets' wires was tried on
   the DEFs of run ``ci-2.1`` (the outline sized from synthesis), where it

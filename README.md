@@ -18,11 +18,10 @@ runs/status_credits.rst). From the committed sources, with an empty build
 folder, the flow rebuilds the frozen block from synthesis to GDS, applies the
 late kit update to it by ECO and adds bypass mode to the ECO'd block by a
 functional ECO. On those layouts the project's 30 own checks pass (run
-`own-checks-status-c`). The frozen and ECO'd blocks pass their whole
-sign-off runs on the layouts of commit 9454cba (`SIGNOFF PASS`, runs
-`signoff-frozen-status-c` and `signoff-eco-status-c`). The bypass block has
-no whole sign-off run on its new layout yet, so it is **not signed off** in
-this tree.
+`own-checks-status-c`), and all three blocks are **signed off**: each passes
+its whole sign-off run on the layouts of commit 9454cba (`SIGNOFF PASS`,
+runs `signoff-frozen-status-c`, `signoff-eco-status-c` and
+`signoff-bypass-status-c`).
 
 Bypass mode passes the input mosaic to the output unchanged (`MODE` at
 0x004, [doc/interface.rst](doc/interface.rst)), so that the sensor can be
@@ -61,7 +60,8 @@ it, the frozen layout 65.26% and the ECO'd one 65.46% (runs
 
 The blocks that this tree builds, from the RTL in which status beats take
 credits. Sign-off figures come from the blocks' whole runs
-`signoff-frozen-status-c` and `signoff-eco-status-c`, clock insertion and skew from the project's clock
+`signoff-frozen-status-c`, `signoff-eco-status-c` and
+`signoff-bypass-status-c`, clock insertion and skew from the project's clock
 script on sign-off's extraction, and the other figures from the layout runs
 `layout-status-credits-b` (frozen) and `layout-status-credits-c` (ECO'd and
 bypass) and their own checks (`own-checks-status-c`), record "Status beats
@@ -69,14 +69,14 @@ take credits".
 
 | Target | Limit | Frozen block | ECO'd block | Bypass block |
 |---|---|---|---|---|
-| Core clock, setup at SS | 714 ps | +11.8 ps (+50.5 TT, +72.0 FF) | +17.4 ps (+82.7 TT, +102.3 FF) | +11.2 ps, the ECO's report |
-| Hold at FF | 0 ps | +12.1 ps in both modes | +12.2 ps in both modes | +11.9 ps, the ECO's report |
-| Throughput | 1000 samples per kcycle | 1000, bench `test=workload` | 1000, the same bench (netlist proved equal) | not run (`make bypass-bench` passes 27 of 27) |
+| Core clock, setup at SS | 714 ps | +11.8 ps (+50.5 TT, +72.0 FF) | +17.4 ps (+82.7 TT, +102.3 FF) | +17.4 ps (+82.7 TT, +102.3 FF) |
+| Hold at FF | 0 ps | +12.1 ps in both modes | +12.2 ps in both modes | +11.2 ps in both modes |
+| Throughput | 1000 samples per kcycle | 1000, bench `test=workload` | 1000, the same bench (netlist proved equal) | 1000, bench `test=workload` and `test=bypass_full` |
 | Latency | at most 32 cycles | 28 in the workload, 29 behind a waiting status packet (`test=status_wait`) | the same RTL | 29 in both modes in `status_wait` and `bypass_status_wait` |
 | Clock insertion (clock script) | at most 380 ps | 328.1 ps at SS, 222.0 ps at FF | 342.8 ps at SS, 234.0 ps at FF | 342.9 ps at SS, 234.1 ps at FF |
 | Clock skew (clock script) | at most 60 ps | 43.9 ps at SS, 44.7 ps at FF | 42.5 ps at SS, 48.3 ps at FF | 42.4 ps at SS, 48.3 ps at FF |
-| Static IR drop | at most 3% per rail | 1.42% (8.93 mV) on VSS, 1.07% on VDD | 1.42% (8.96 mV) on VSS, 1.07% on VDD | not run |
-| Power at SS, workload | no limit | 142.3 mW (SRAM macros 105.5 mW) | 143.9 mW (SRAM macros 105.6 mW) | not run |
+| Static IR drop | at most 3% per rail | 1.42% (8.93 mV) on VSS, 1.07% on VDD | 1.42% (8.96 mV) on VSS, 1.07% on VDD | 1.42% (8.96 mV) on VSS, 1.07% on VDD |
+| Power at SS, workload | no limit | 142.3 mW (SRAM macros 105.5 mW) | 143.9 mW (SRAM macros 105.6 mW) | 143.9 mW (SRAM macros 105.6 mW) |
 | SLVT share | at most 35% | 21.03% | 21.35% | 21.35% |
 | Banned cells (xp33, SLVT sequential) | 0 after the update | 30,485 xp33, 0 SLVT flops | 0 | 0 |
 | Signal layers | M1 to M7 | M2 to M7, router markers 0 | the same, router markers 0 | the same, router markers 0 |
@@ -84,8 +84,8 @@ take credits".
 | Equivalence with the RTL | proved | final netlist, exit 0 | final netlist, exit 0 | three proofs through the patched RTL's synthesis, exit 0 |
 | Cells | about 84,000 | 87,316 synthesized, 107,349 placed | 110,298 placed | 110,319 placed (21 added) |
 | Die area | 168,600 to 168,700 um2 | 168,669.1 um2 (474.34 x 355.59 um) | the same outline | the same outline |
-| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors | the same bench | not run |
-| Coverage | 90% lines and branches | 99.62% and 99.12% | the same bench | not run |
+| Mutants | 85% of 30, 70% of 20 control | 90% and 95%, four survivors | the same bench | 90% and 95%, the same four survivors |
+| Coverage | 90% lines and branches | 99.62% and 99.12% | the same bench | 99.62% and 99.13% |
 
 Release 1.1, signed off on the RTL before status beats took credits:
 
@@ -128,7 +128,9 @@ router with the same pins and 2,949 added), as sign-off's `nets_rerouted` 49,208
 added 21 cells to the ECO'd layout (two scan flops, 17 gates and two
 scan-link inverters) and removed, resized and moved none, by
 `make bypass-figures`; the script counts 82 nets with other wires (31
-rewired, 21 added and 30 redrawn by the router with the same pins).
+rewired, 21 added and 30 redrawn by the router with the same pins), as
+sign-off's `nets_rerouted` 82 in `signoff-bypass-status-c`, which also counts
+21 cells added and none removed, resized or moved.
 
 ## Hand-off views
 
@@ -207,11 +209,13 @@ Closed:
 - Status beats take credits (commit acdf81d): the run `test=status_wait`
   fails on the RTL before it with latencies of 33 to 37 and passes after it
   with 29, in both modes, and the bench's credit check counts status beats
-  (record "Status beats take credits").
+  (record "Status beats take credits"). The three blocks were laid out again
+  from it on the fixed outline, pass the 30 own checks and pass their whole
+  sign-off runs (`signoff-frozen-status-c`, `signoff-eco-status-c`,
+  `signoff-bypass-status-c`).
 
 Open:
 
-- The bypass block has no whole sign-off run on its new layout yet.
 - The blocks of this tree have not been through one
   `make signoff SIGNOFF_ARGS=--release` on a clean clone, as the releases
   were; each whole run was made on its own in the working build folder.
