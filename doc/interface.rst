@@ -85,10 +85,12 @@ Both the credit count and ``s_axis_tready`` are registered, which gives these
 two cycles, and the cycle is a property of the interface so that a source can
 size its buffer for link stalls on it.
 
-``s_axis_tready`` is registered, so it falls one cycle after the beat that
-ends a frame, ends a line short or ends a frame early, and a beat transferred
-in that cycle waits in the input stage until the flush, the padding or the
-early end is over.
+``s_axis_tready`` is registered, so one more beat can be transferred after
+the beat that ends a frame, ends a line short or ends a frame early. It waits
+in the input stage until the flush, the padding or the early end is over. That
+beat comes in the next cycle, unless the ending beat itself waited in the
+input stage, as it can at or behind a start of frame that waits for a packet
+to be answered.
 
 For example, in the middle of a line with 28 samples in flight and a sample
 offered in every cycle, an output sample taken in cycle 100 raises
